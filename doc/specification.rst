@@ -1,0 +1,325 @@
+Catawba-PME specification
+=========================
+
+Catawba-PME is the ik-differentiation field engine of the molecular dynamics
+accelerator. Once per step it takes the influence-weighted half spectrum of the
+16 x 16 x 16 charge mesh, multiplies every sample by i times its signed
+wavenumber index along x, y and z, and runs three inverse real 3D transforms
+that give the x, y and z field grids. The per-axis scale is applied downstream
+in the force interpolation block.
+
+The engine is built in ASAP7 for a 1.05 GHz core clock. The top level,
+``catawba_pme``, holds the spectrum store, the ik stage, the scatter crossbar,
+the output assembler, the step sequencer and the APB register file. Four copies
+of one hardened transform lane, ``pme_lane``, do the transforms.
+
+Port-level behaviour, the register map and the reset rules that a testbench
+needs are in the interface description (Catawba-PME interface). This document
+covers the data flow, the arithmetic, the schedule, the clocks and the
+physical plan.
+
+Data and order
+--------------
+
+A sample is complex, with 16-bit two's-complement real and imaginary parts. The
+real part is in bits 15:0 of the sample's 32-bit slot. A 128-bit word holds
+four samples, sample 0 in bits 31:0. Mesh indices run from 0 to 15. The signed
+index of k is ``s(k) = k`` for k below 8 and ``k - 16`` for k above 8. Index 8
+is the Nyquist index and has no signed value.
+
+The spectrum arrives as 576 beats in column order:
+
+* plane kz = 0 to 8, slowest,
+* then column kx = 0 to 15,
+* then beat b = 0 to 3, where beat b holds ky = b, b + 4, b + 8 and b + 12 as
+  samples 0 to 3.
+
+Beat number ``n = 64 kz + 4 kx + b``. The 64 beats of plane kz = 8 are accepted
+and dropped, because every sample with an index of 8 is zero in all three
+components.
+
+The fields leave as 768 beats of 16 real values. Beat number
+``n = 256 c + 16 y + x`` carries the z-line (c, x, y) of component c (0 = x,
+1 = y, 2 = z), with value z in bits ``16 z + 15 : 16 z``. Consecutive beats
+therefore come from lanes 0, 1, 2 and 3 in turn.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement and exact except at the rounding points
+below. ``rnd(v, s)`` is a right shift by s bits with rounding half up,
+``(v + 2^(s-1)) >> s`` for s > 0 and ``v`` for s = 0, with an arithmetic shift.
+``sat16(v)`` clamps v to [-32768, 32767]. Every saturation that changes a value
+sets the overflow flag of its pass.
+
+ik stage
+   For a sample X at (kx, ky, kz) with kz = 0 to 7, component c uses the
+   multiplier ``m = s(k_c)``. If kx or ky is 8, all three components are zero.
+   Otherwise the component is ``i m X``, computed as
+   ``re = sat16(rnd(-m * X.im, S_ik))`` and ``im = sat16(rnd(m * X.re, S_ik))``.
+   The product is exact (19 bits). ``S_ik`` is 0 to 3.
+
+16-point inverse transform
+   The pipeline computes ``X[k] = sum_n x[n] exp(+2 pi i n k / 16)`` with two
+   radix-4 stages. The input arrives in four cycles, cycle b carrying
+   ``x[b + 4 m]`` for m = 0 to 3 as samples 0 to 3. Input parts are 17 bits
+   wide (column and row inputs are 16-bit values, sign-extended).
+
+   1. First butterfly, per input cycle b:
+      ``Y[b][k1] = sum_m x[b + 4 m] * i^(m k1)`` for k1 = 0 to 3 (19 bits).
+   2. First scaling: ``Y'[b][k1] = rnd(Y[b][k1], S1)``, with no saturation.
+   3. Twiddle: ``T[b][k1] = Y' * W(b k1)``, where
+      ``W(e) = Wr + i Wi`` with ``Wr = round(16384 cos(2 pi e / 16))`` and
+      ``Wi = round(16384 sin(2 pi e / 16))``, rounded to nearest. The real
+      part is ``(Y'.re Wr - Y'.im Wi + 8192) >> 14`` and the imaginary part
+      ``(Y'.re Wi + Y'.im Wr + 8192) >> 14``. For b = 0 or k1 = 0 this returns
+      Y' unchanged, so only three multipliers (k1 = 1, 2 and 3) are built.
+   4. Second butterfly, per k1:
+      ``X[k1 + 4 k2] = sum_b T[b][k1] * i^(b k2)`` for k2 = 0 to 3.
+   5. Second scaling: ``out = sat16(rnd(X, S2))``.
+
+   Output cycle t carries ``X[k1 + 4 k2]`` for k2 = 0 to 3 as samples 0 to 3,
+   with ``k1 = (t + r) mod 4``. The rotation r is 0 for column and depth passes
+   and the lane's rotation command for row passes.
+
+   The quantized twiddles are, for e = 0 to 9, Wr = 16384, 15137, 11585, 6270,
+   0, -6270, -11585, -15137, -16384, -15137 and Wi = 0, 6270, 11585, 15137,
+   16384, 15137, 11585, 6270, 0, -6270.
+
+Passes
+   Each pass has its own pair of shifts (S1, S2), each 0 to 3, from the SCALE
+   register. The column pass transforms along ky, the row pass along kx and
+   the depth pass along kz. Column and row outputs are 16-bit complex values.
+
+Depth pass and real output
+   The depth pass of row y in lane L takes the eight words (kz, y), kz = 0 to 7,
+   of one component. Each word holds the four lines x = L + 4 m, m = 0 to 3, as
+   ``G_m[kz]``. Lines m = 0 and 1 form one transform and lines 2 and 3 another.
+   For a pair (A, B) the transform input is
+
+   * ``Z[0] = A[0].re + i B[0].re``; the imaginary parts at kz = 0 are dropped
+     because the exact values are real,
+   * ``Z[k] = (A.re - B.im) + i (A.im + B.re)`` at k for k = 1 to 7,
+   * ``Z[8] = 0``,
+   * ``Z[k] = (A.re + B.im) + i (B.re - A.im)`` taken at 16 - k, for k = 9 to 15.
+
+   These parts are 17 bits wide. The output ``a[z] + i b[z]`` gives line A as
+   the real parts and line B as the imaginary parts, after the depth pass's
+   ``sat16(rnd(., S2))``.
+
+Units
+-----
+
+================== ======= ====================================================== ==========================
+unit               level   function                                               memory
+================== ======= ====================================================== ==========================
+spectrum store     top     one step's spectrum, planes kz = 0 to 7                 3 x fakeram_256x128
+ik stage           top     three components of each store word                    none
+scatter crossbar   top     4 x 4, 128 bits and a tag per port, static slots       none
+output assembler   top     two lane words into one 256-bit field beat, 8-beat     flip-flops
+                           FIFO behind credits
+step sequencer     top     phases, windows and every lane command                 none
+APB register file  top     control, scaling, status, overflow, step counter       flip-flops
+FFT pipeline       lane    16-point inverse radix-4, four samples a cycle         none
+transpose buffer   lane    two planes, ping-pong, masked single-sample writes     2 x fakeregfile_128x64
+field store        lane    one macro per component for x = L, L+4, L+8, L+12      3 x fakeram_256x128
+================== ======= ====================================================== ==========================
+
+``LANE_SAMPLES`` is 4. A lane width of 2 samples a cycle would take about
+5,000 cycles a step and miss the bound of 3,200, so 4 is the only width built.
+
+Spectrum store
+   Plane kz is kept in macro ``kz mod 3`` at word ``64 (kz div 3) + 4 kx + b``.
+   The ik stage reads plane kz while the input writes a later plane. Planes kz
+   and kz + 3 share a macro, so a write that would meet an ik read of the same
+   macro in the same cycle waits: ``spec_ready`` is low in that cycle. Reads
+   have priority because the slot schedule cannot move.
+
+Transpose buffer
+   Column kx = a + 4 j (a = 0 to 3, j = 0 to 3) of a plane is stored in words
+   that hold the pair (a + 8 J, y) and (a + 8 J + 4, y), with ``J = j div 2``
+   and slot ``h = j mod 2`` (slot 0 in bits 31:0). The bank rule puts the word
+   (a, J, y) into macro ``J xor (y mod 2)`` at address ``64 p + 4 y + a``,
+   where p is the ping-pong plane, ``kz mod 2``. A column output cycle carries
+   four rows of one parity, so it goes to one macro, and each macro takes eight
+   samples of every column. Each macro writes one sample a cycle through its
+   write mask from an eight-sample queue. A row read takes word (b, 0, y) from
+   one macro and word (b, 1, y) from the other in the same cycle, which gives
+   the four samples kx = b, b + 4, b + 8 and b + 12 of input cycle b.
+
+Field store
+   Macro c of lane L holds component c for the planes x = L + 4 m. After the
+   row pass, word ``8 y + kz`` holds the four samples x = L + 4 m of (kz, y).
+   The depth pass reads the eight words of row y into a staging register and
+   writes the four real lines back over the same words: line m, values z = 0
+   to 7, goes to word ``8 y + 2 m`` and values 8 to 15 to word ``8 y + 2 m + 1``.
+
+Jobs and schedule
+-----------------
+
+A job is the 2D inverse transform of one component on one plane kz = 0 to 7.
+Job ``j = 3 kz + c`` runs in lane ``j mod 4``, so each lane has six jobs and one
+read of the store feeds three lanes.
+
+All lanes share an 8-cycle superframe, defined at the crossbar output register:
+cycles 0 to 3 are the ik slot and cycles 4 to 7 the scatter slot.
+
+Window w (w = 0 to 8) is 16 superframes long.
+
+* In window w < 8 the ik stage reads plane w, one column per superframe, four
+  store reads feeding the ik slot. Component c goes to lane (3 w + c) mod 4,
+  which writes the column transform into transpose plane ``w mod 2``.
+* The row pass of plane w - 1 runs in every lane that had a job in window
+  w - 1, one row per superframe, delayed by a fixed number of superframes
+  against the window start so that the last column of window w - 1 has been
+  written. Lane L's output cycle t of a row goes to lane ``(t + L) mod 4``,
+  because its rotation command is L. In scatter cycle s the crossbar sends
+  source lane L to lane ``(L + s) mod 4``, so the four sources reach four
+  different lanes.
+* Window w may start only when plane w has been stored. With ``spec_valid``
+  high the input stays ahead, so windows follow each other without gaps.
+
+The scatter path is four clock edges long: the lane's output register, the
+crossbar input register, the crossbar output register and the lane's input
+register. The word is written into the field macro on the next edge. The lane's
+latency from a row command to its output register is 20 cycles, 4 modulo 8,
+which puts row output exactly into the scatter slot.
+
+After window 8 the depth pass of component x runs in all four lanes, one row of
+16 cycles at a time. Readout of component x starts after its last depth write.
+Depth passes of y and z run during readout of x, and readout of y and z each
+wait for their own depth pass.
+
+============ ============================================================ =================
+phase        work                                                         cycles (plan)
+============ ============================================================ =================
+input        576 beats into the store, overlapped with phase 1            576
+1            windows 0 to 8                                               about 1,200
+2            depth pass of x, 16 rows of 16 cycles                        about 270
+3            readout of 768 beats, depth passes of y and z ahead of it    about 820
+step         first spectrum beat to last field beat                       about 2,300
+============ ============================================================ =================
+
+The bound of 3,200 cycles holds with ``spec_valid`` and ``field_ready`` held
+high. The difference, about 900 cycles, is the stall budget. A new step's first
+beat is accepted only after the last field beat of the previous step.
+
+Lane interface
+--------------
+
+Every lane port is registered at the lane boundary. Cycle 0 below is the cycle
+in which a value is on the port.
+
+================== ====== ==================================================================
+port               dir    meaning
+================== ====== ==================================================================
+clk                in     core clock
+rst_n              in     synchronous reset, low active, from the top's synchronizer
+li_valid           in     inbound word valid
+li_tag[12:0]       in     inbound tag (below)
+li_data[127:0]     in     inbound word
+lo_valid           out    outbound word valid
+lo_tag[12:0]       out    outbound tag
+lo_data[127:0]     out    outbound word
+ctl_row_valid      in     row read beat
+ctl_row_plane[2:0] in     kz of the row job (transpose plane kz mod 2)
+ctl_row_comp[1:0]  in     component of the row job
+ctl_row_y[3:0]     in     row
+ctl_row_beat[1:0]  in     input cycle b of the row
+ctl_row_rot[1:0]   in     output rotation r
+ctl_depth_valid    in     start the depth pass of one row
+ctl_depth_comp[1:0] in    component
+ctl_depth_y[3:0]   in     row
+ctl_read_valid     in     read one field word to lo_
+ctl_read_comp[1:0] in     component
+ctl_read_addr[7:0] in     field word address
+ctl_clear          in     clears the overflow flags (step start)
+ctl_overflow[2:0]  out    sticky flags: column, row, depth pass
+cfg_col_shift[3:0] in     {S2, S1} of the column pass
+cfg_row_shift[3:0] in     {S2, S1} of the row pass
+cfg_depth_shift[3:0] in   {S2, S1} of the depth pass
+scan_en            in     scan enable, also the clock gates' test enable
+scan_in[7:0]       in     scan chain inputs
+scan_out[7:0]      out    scan chain outputs
+================== ====== ==================================================================
+
+The tag is ``{kind[1:0], comp[1:0], plane[2:0], line[3:0], beat[1:0]}``:
+
+========= ========= ===================== ======================= =================
+kind      name      plane                 line                    beat
+========= ========= ===================== ======================= =================
+0         idle      0                     0                       0
+1         column    kz                    kx                      b
+2         scatter   kz                    y                       output cycle t
+3         field     {0, 0, h}             y                       m
+========= ========= ===================== ======================= =================
+
+Timing at the lane ports, which the sequencer relies on:
+
+* A column beat on ``li_`` in cycle 0 starts a column transform when b = 0;
+  beats 1 to 3 follow in cycles 1 to 3. Its transpose writes fall in cycles
+  8 to 28.
+* A scatter word on ``li_`` in cycle 0 is written into field macro comp at
+  ``8 y + kz`` at the end of cycle 1.
+* A row command with b = 0 in cycle 0, and b = 1 to 3 in cycles 1 to 3, reads
+  the transpose buffer at the end of cycles 1 to 4. Its four output words are
+  on ``lo_`` in cycles 20 to 23 with kind scatter.
+* A depth command is accepted every 16 cycles. The lane accesses field macro
+  comp only in cycles 1 to 64 after it, and only after the last depth command
+  of a component has ended (cycle 64) is the component complete.
+* A read command in cycle 0 puts the word on ``lo_`` in cycle 3 with kind field.
+
+The sequencer never lets two of these meet on one field macro, on the FFT
+pipeline or on ``lo_``.
+
+Clocks, resets and modes
+------------------------
+
+======= ======================= ================================== ===============================
+clock   source                  period                             domain
+======= ======================= ================================== ===============================
+clk     port, south edge centre 0.952 ns in func, 10 ns in shift   core, all lanes
+pclk    port, west edge         10 ns                              APB, asynchronous to clk
+======= ======================= ================================== ===============================
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in both. Setup is closed at SS (0.63 V, 100 C) with 5% OCV and
+hold at SS and FF. The SRAM views are typical only and get a 10% derate.
+
+``rst_n`` resets the core domain and ``preset_n`` the APB domain. Each passes
+through a two-flop synchronizer, for assertion as well as release, and the
+synchronized reset drives the synchronous reset of every flip-flop in its
+domain. All flip-flops are therefore scan flops. ``test_mode`` holds both
+synchronized resets inactive.
+
+``spec_ready``, ``field_valid`` and ``apb_ready`` are registered and also
+gated by the synchronized reset of their domain. They fall in the same cycle
+as the synchronized reset asserts, one edge before the logic behind them is
+reset, and change only on their own clock edges.
+
+Configuration crosses from ``pclk`` to ``clk`` by a four-phase request and
+acknowledge on two-flop synchronizers. The payload is held while the request
+is high, and the synchronized request loads a ``clk`` shadow register. At each
+step start the shadow is copied into the working copy that drives the lanes and
+the ik stage. Status crosses back the same way. Each side also sends a
+registered alive flag, which is low while its domain is in reset, through a
+two-flop synchronizer to the other side.
+
+* The APB side holds its request low while it sees the core not alive. When
+  the core becomes alive, and after every release of ``preset_n``, it loads
+  the current registers into the payload and sends them. Only a transfer that
+  the core received while alive sets the core's configuration-valid flag, and
+  ``spec_ready`` stays low until that flag is set.
+* The core side returns its status after every step, after its own reset and
+  whenever the APB side becomes alive again.
+* Handshake payload registers have no reset. They are loaded only when their
+  side is idle and sees the other side's acknowledge low, so a reset of one
+  side never changes a payload that the other side may be capturing.
+
+Every clock-gate enable is forced on while its domain is in reset, so gated
+banks see the synchronous reset. The clock gates are the ASAP7 ICG cells behind
+a wrapper, with the test enable on ``scan_en``.
+
+Each reset must stay low for at least 50 ns with both clocks running. That
+covers the two synchronizer stages, the reset edge of the logic and four
+``pclk`` cycles in which the other side drops its half of each handshake.
