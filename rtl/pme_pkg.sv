@@ -18,6 +18,9 @@ package pme_pkg;
   localparam int DEPTH_SPACING = 16;
   localparam int DEPTH_DONE = 64;
 
+  // FFT pipeline, first input beat to first output beat
+  localparam int FFT_LATENCY = 12;
+
   typedef struct packed {
     logic [1:0] kind;
     logic [1:0] comp;
