@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and once more later from the same documents. Each
+finding below was worked through as a concrete case. The table gives the case,
+its severity, the change to the plan and the test or run that shows the fix.
+Rows R1 to R12 come from the first review and S1 to S4 from the second.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Spectrum words that held four kx of one ky could not feed the column
+       transform, which needs four ky of one kx a cycle, without a 2 Kbit
+       corner turn.
+     - medium
+     - The spectrum arrives in column order. Beat b of column kx holds
+       ky = b, b + 4, b + 8 and b + 12, so a store word feeds the pipeline
+       as it stands.
+     - Every bench run compares the fields with the model in this order.
+   * - R2
+     - With 64-bit transpose words written four samples a cycle, a word
+       could not share kx on write and y on read, so a row transform took
+       8 cycles and phase 1 grew to about 1,730 cycles.
+     - medium
+     - Words hold (kx, y) and (kx + 4, y). Each macro writes one sample a
+       cycle through its mask from an eight-sample queue, and the bank rule
+       spreads each column over both macros.
+     - The ``distinct`` case, whose samples all differ, in the workload run;
+       ``step_cycles`` of the workload run.
+   * - R3
+     - Slots defined at the lane made scatter words collide with ik words on
+       the shared inbound bus in three cycles of four.
+     - medium
+     - Slots are defined at the crossbar output register, and the lane's
+       latency from a row command to its output register is 20 cycles,
+       4 modulo 8.
+     - RTL assertion at the crossbar output register, active in every run.
+   * - R4
+     - Readout of component z began about 28 cycles before its depth pass
+       ended, so one single-port field macro saw two users in one cycle.
+     - medium
+     - Readout of a component starts only after its last depth write.
+     - RTL assertions on every field macro and on the readout interlock.
+   * - R5
+     - A reset of one domain alone left the two copies of configuration and
+       status different.
+     - medium
+     - On release of either reset the configuration is sent again and status
+       returned, and ``spec_ready`` stays low until the configuration has
+       arrived.
+     - Runs ``reset_core`` and ``reset_apb``.
+   * - R6
+     - Register banks behind clock gates got no edge during a synchronous
+       reset, so pointers, credits and ``field_valid`` stayed unknown.
+     - medium
+     - Every clock-gate enable is forced on while its domain is in reset.
+     - Four-state reset simulation: no control output unknown after reset.
+   * - R7
+     - ``spec_ready``, ``field_valid`` and ``apb_ready`` stayed high at the
+       first edge after the reset was asserted, so a beat could be taken and
+       lost.
+     - medium
+     - Superseded by S4. The outputs are registered and gated by the
+       synchronized reset, so they fall before the logic behind them resets.
+     - Runs ``reset_core``, ``reset_apb`` and ``reset_both``.
+   * - R8
+     - Configuration captured at step start could sample an APB write in
+       flight.
+     - medium
+     - The synchronized request loads a ``clk`` shadow register, and the
+       step start copies the shadow inside ``clk``.
+     - Run ``apb`` (write during a step) and the sign-off crossings check.
+   * - R9
+     - The 3,200-cycle bound failed with back-pressure.
+     - medium
+     - The bound is stated with ``spec_valid`` and ``field_ready`` held high,
+       with a stall budget of about 900 cycles.
+     - Workload run prints ``FIGURE step_cycles``; the stall runs check data.
+   * - R10
+     - At 147 x 116 um the lane would land at 55 to 60% after scan, hold
+       buffers and repair.
+     - high
+     - The lane outline is set from the scan netlist plus growth so that the
+       routed lane lands at 50%.
+     - Utilization of the placed and routed lane; floorplan check in CI.
+   * - R11
+     - Lane bus pins on the north and south edges put about 320 wires into
+       each 12 um channel.
+     - medium
+     - Bus pins face the centre. Only the outer lanes use the channels, about
+       190 wires each.
+     - Global route of the top with no overflow; pin-side check in CI.
+   * - R12
+     - The reserved M7 tracks leave room only for minimum-width M7 lines,
+       so stock straps and via arrays cannot be drawn.
+     - medium
+     - M7 power is drawn as 0.032 um lines on free tracks with single V6 and
+       V7 cuts at a stated pitch.
+     - M7 check of the yield-rule script; sign-off ir and drc at the top.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset in mid-input returned the engine to beat 0 while the
+       forward stage went on from beat 300, so every later step was
+       misframed without an error flag.
+     - high
+     - The stream has no start marker, so the interface requires both
+       neighbours to share the core reset and restart at beat 0. This is an
+       integration rule, stated in the interface and integration notes.
+     - Run ``reset_core``: the driver restarts at beat 0 and the next step
+       matches the model.
+   * - S2
+     - A configuration request raised while the core was in reset was
+       loaded on release, with a payload older than a second APB write, and
+       the first step ran with stale scaling.
+     - medium
+     - The APB side holds its request low while it sees the core in reset,
+       then sends the current registers. Only a transfer received while the
+       core is alive sets the configuration-valid flag.
+     - Run ``reset_cdc`` and ``reset_core``.
+   * - S3
+     - A core reset cleared the status payload while ``pclk`` was capturing
+       it, so APB reads could return a mixture of old and cleared bits.
+     - medium
+     - Handshake payload registers have no reset and change only when their
+       side is idle and sees the other side's acknowledge low.
+     - Run ``reset_cdc``; the payload registers have no reset in the netlist.
+   * - S4
+     - The asynchronously forced ``field_valid``, ``spec_ready`` and
+       ``apb_ready`` could fall inside a running neighbour's setup window.
+     - medium
+     - Reset assertion is synchronized too. The ports are registered and
+       gated by the synchronized reset, and the minimum reset length includes
+       the synchronizer delay.
+     - Runs ``reset_core``, ``reset_apb``, ``reset_both``; setup and hold of
+       the port paths at sign-off.
