@@ -268,6 +268,11 @@ Timing at the lane ports, which the sequencer relies on:
   comp only in cycles 1 to 64 after it, and only after the last depth command
   of a component has ended (cycle 64) is the component complete.
 * A read command in cycle 0 puts the word on ``lo_`` in cycle 3 with kind field.
+* The FFT pipeline takes a column transform in cycles 1 to 4 after its beat 0
+  was on ``li_``, a row transform in cycles 7 to 10 after its command's beat 0,
+  and the two depth transforms of a row in cycles 9 to 16 after the depth
+  command. With column beats on ``li_`` in the ik slot, row commands therefore
+  start at superframe cycle 6, so that the two kinds alternate in the FFT.
 
 The sequencer never lets two of these meet on one field macro, on the FFT
 pipeline or on ``lo_``.
