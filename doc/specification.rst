@@ -258,7 +258,9 @@ Timing at the lane ports, which the sequencer relies on:
 
 * A column beat on ``li_`` in cycle 0 starts a column transform when b = 0;
   beats 1 to 3 follow in cycles 1 to 3. Its transpose writes fall in cycles
-  8 to 28.
+  15 to 23. Each macro's queue writes its samples in the order the FFT
+  delivers them, output cycle t = 0 to 3 and then k2 = 0 to 3, so the sample
+  of row 0 is written first, by cycle 21.
 * A scatter word on ``li_`` in cycle 0 is written into field macro comp at
   ``8 y + kz`` at the end of cycle 1.
 * A row command with b = 0 in cycle 0, and b = 1 to 3 in cycles 1 to 3, reads
@@ -276,6 +278,13 @@ Timing at the lane ports, which the sequencer relies on:
 
 The sequencer never lets two of these meet on one field macro, on the FFT
 pipeline or on ``lo_``.
+
+The row pass of a plane starts so that beat 0 of row y reaches the lanes
+142 + 8 y cycles after the plane's first column word. Row 0 then reads its
+samples after the last column of the plane has written row 0, and row 15 reads
+one cycle before the next-but-one window can overwrite it. Offsets of 134 and
+150 also give correct results in simulation. 126 reads row 0 before it is
+written, and 158 meets a transpose write.
 
 Clocks, resets and modes
 ------------------------
