@@ -34,9 +34,34 @@ scan_in[15:0]             in             scan chain inputs
 scan_out[15:0]            out            scan chain outputs
 ========================= ====== ======= ==========================================================
 
-Both streams follow the usual valid/ready rule: a beat moves on a rising
-``clk`` edge where valid and ready are both high, valid never waits for ready,
-and data is held while valid is high and ready low.
+Streams and steps
+-----------------
+
+Both streams follow the usual valid/ready rule. A beat moves on a rising
+``clk`` edge where valid and ready are both high. Valid never waits for ready,
+and data is held while valid is high and ready low. The engine keeps this rule
+on ``field_valid`` and ``field_data`` as well, so a field beat that you stall
+stays on the port unchanged until you accept it.
+
+A step is 576 spectrum beats followed by 768 field beats. The spectrum arrives
+in column order and the fields leave one z-line per beat, component by
+component. The data layout and both orders are defined in the Catawba-PME
+specification, section "Data and order". The 64 beats of plane kz = 8 must be
+sent like every other beat, and the engine drops them.
+
+The first spectrum beat of a step is accepted only after the last field beat
+of the previous step has been accepted. Inside a step ``spec_ready`` can also
+fall for single cycles, when a store write would meet a read of the same
+macro. Because the next spectrum is taken only after the last field beat,
+``field_ready`` must never depend on ``spec_valid`` or ``spec_ready``.
+
+``step_cycles`` is the number of ``clk`` cycles from the cycle in which the
+first spectrum beat is accepted to the cycle in which the last field beat is
+accepted, both included. With ``spec_valid`` and ``field_ready`` held high it
+is at most 3,200. The planned step takes about 2,300 cycles, which leaves
+about 900 cycles of stall budget. Stalls on either stream lengthen
+``step_cycles`` but never lose or repeat a beat, because field reads are
+issued only against free places in the 8-beat FIFO of the output assembler.
 
 Registers
 ---------
@@ -58,7 +83,117 @@ address name       access reset        fields
 0x014   CYCLES     RO     0x00000000   [11:0] step_cycles of the last completed step, saturating at 4095
 ======= ========== ====== ============ =====================================================================
 
-A write to SCALE takes effect at the first step that starts after the value
-has reached the core, so a write during a step changes only later steps.
-OVERFLOW accumulates the flags of every returned status, and a write of 1
-clears a bit.
+A transfer is decided in its setup cycle. A read returns the register as it
+was at the end of the setup cycle, and a write takes effect at that edge. An
+error response carries zero read data. Reserved bits read 0 and ignore writes.
+
+Configuration and status
+------------------------
+
+SCALE is copied into the core by a request and acknowledge handshake between
+the two clocks. A write to SCALE starts a transfer when none is running, and
+STATUS[0] stays high until the core has acknowledged the value. The core keeps
+the received value in a shadow register and copies it into the lanes and the
+ik stage at every step start. A SCALE write therefore takes effect at the
+first step that starts after STATUS[0] has returned to 0, and a step that is
+already running keeps its shifts. When no transfer is running, the value is
+in the core about 3 ns after the write ends, and STATUS[0] falls four ``pclk``
+cycles after the end of the setup cycle.
+
+After every step the core returns a status with the step count, the
+``step_cycles`` of that step and its overflow flags. STEPS and CYCLES show the
+last status received. OVERFLOW is sticky. Each status sets the flags that it
+carries, and a write of 1 clears a bit.
+
+Where requests meet
+-------------------
+
+============================================== ============================================================
+case                                           outcome
+============================================== ============================================================
+SCALE write during a step                      The running step keeps its shifts. The value is used from
+                                               the first step that starts after it reached the core.
+SCALE write while a transfer is running        The running transfer ends with the older value, then the
+                                               newest value is sent. Values written in between may never
+                                               reach the core.
+Several statuses while one is being returned   STEPS and CYCLES take the latest. The flags of every step
+                                               are collected and reach OVERFLOW with the next transfer.
+OVERFLOW clear and a new flag in one cycle     The new flag stays set.
+``field_ready`` low during readout             ``field_valid`` and the beat are held. Readout pauses when
+                                               the FIFO credits run out, and no beat is lost.
+``spec_valid`` low during input                The step waits. The schedule resumes with the next beat.
+Spectrum beat before the last field beat       ``spec_ready`` stays low until the last field beat of the
+                                               previous step has been accepted.
+============================================== ============================================================
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``preset_n`` the APB domain. Each is
+taken into its own clock domain by a two-flop synchronizer, for assertion as
+well as release. ``spec_ready`` and ``field_valid`` are low within three
+``clk`` edges after ``rst_n`` falls, and ``apb_ready`` within three ``pclk``
+edges after ``preset_n`` falls. None of them rises while its raw reset is low,
+so no port accepts a transfer while the logic behind it is in reset.
+
+Each reset must be held low for at least 50 ns with both clocks running. The
+core reset sets the bound. Before the core leaves reset, the APB side must see
+the core's alive flag fall, so that it sends the configuration again, and it
+must finish its half of any status transfer that the reset cut short, or it
+can take the old status in place of the new one. Both take up to three ``clk``
+cycles and three ``pclk`` cycles from the fall of ``rst_n``, and one more
+``pclk`` cycle if a synchronizer resolves late, about 43 ns.
+
+When you release both resets after power-up, the APB side sends the SCALE
+reset value to the core, and the core returns a status of zeros.
+``spec_ready`` rises once the configuration has arrived.
+
+A reset of one domain alone returns that side of both handshakes to idle.
+The other side sees its alive flag fall, abandons any transfer it had started
+and waits.
+
+=========================== ================================================ ================================================
+                            core reset alone (``rst_n``)                     APB reset alone (``preset_n``)
+=========================== ================================================ ================================================
+step in progress            abandoned                                        continues with its shifts
+streams                     ``spec_ready`` stays low until the configuration  not affected
+                            has arrived again, ``field_valid`` low
+registers                   keep their values, STATUS[1] reads 0 while the   return to their reset values
+                            core is in reset
+after release               SCALE is sent again. STEPS and CYCLES read 0     SCALE (now 0x00002AA8) is sent to the core, and
+                            once the core's status of zeros has arrived.     later steps use it. The core returns its latest
+                            OVERFLOW keeps its bits.                         status, so STEPS and CYCLES show the last step.
+lost                        flags of a step whose status was still on its    flags that had reached OVERFLOW. A status that
+                            way                                              was on its way is sent again with its flags.
+=========================== ================================================ ================================================
+
+The stream has no start marker. After a core reset the engine expects beat 0
+of a new step and sends field beat 0 of its next step. Both stream neighbours
+must therefore restart their streams at beat 0 before ``spec_ready`` rises. A
+neighbour that keeps its position misframes every later step. The simplest way
+is for both neighbours to share ``rst_n`` with the engine.
+
+A transfer that meets a reset edge ends as follows.
+
+================================================= =====================================================================
+case                                              outcome
+================================================= =====================================================================
+spectrum beat in the cycle the core reset asserts not accepted, because ``spec_ready`` is already low
+field beat in the cycle the core reset asserts    not offered, because ``field_valid`` is already low. The rest of the
+                                                  step is lost.
+APB access cycle in which the APB reset asserts   ``apb_ready`` stays low and the registers are reset at the next edge,
+                                                  which undoes a write of that transfer. If the master holds the
+                                                  transfer through the reset, it ends with one wait state after the
+                                                  release and is performed then.
+APB setup in the first cycle after release        ends normally in the next cycle without wait states
+spectrum beat right after the core reset ends     not accepted until the configuration has arrived
+================================================= =====================================================================
+
+Test mode and scan
+------------------
+
+``test_mode`` high holds both synchronized resets inactive, so that a scan
+shift cannot reset the design. ``scan_en`` selects the shift path of every
+scan flop and also turns on every clock gate. Both must be low in functional
+operation. The state after a shift is arbitrary, so you must apply both resets
+after you leave test mode and before you start a step.
