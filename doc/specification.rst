@@ -302,8 +302,10 @@ hold at SS and FF. The SRAM views are typical only and get a 10% derate.
 
 ``rst_n`` resets the core domain and ``preset_n`` the APB domain. Each passes
 through a two-flop synchronizer, for assertion as well as release, and the
-synchronized reset drives the synchronous reset of every flip-flop in its
-domain. All flip-flops are therefore scan flops. ``test_mode`` holds both
+synchronized reset drives the synchronous reset of every control flip-flop in
+its domain. Data registers whose contents are qualified by a valid bit, and
+the handshake payloads, have no reset. No flip-flop has an asynchronous reset,
+so every one of them becomes a scan flop. ``test_mode`` holds both
 synchronized resets inactive.
 
 ``spec_ready``, ``field_valid`` and ``apb_ready`` are registered and also
