@@ -1,0 +1,48 @@
+# Transform lane
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+
+# Design
+export DESIGN_NAME = pme_lane
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/pme_lane_func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+
+# SRAM macros
+SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+
+# Floorplan
+# The outline is a multiple of 1.728 um wide and 8.64 um high, so that rows, sites and the M1
+# to M7 tracks line up again wherever the top places or mirrors the lane.
+export DIE_AREA = 0 0 160.704 129.6
+export CORE_AREA = 1.08 1.08 159.624 128.52
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_lane.tcl
+
+# Scan
+export SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+
+# Clock tree and routing
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export MAX_ROUTING_LAYER = M6

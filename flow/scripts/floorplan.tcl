@@ -1,0 +1,95 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set ::floorplan_dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $::floorplan_dbu}]
+set core_y0 [expr {double([$core yMin]) / $::floorplan_dbu}]
+set core_x1 [expr {double([$core xMax]) / $::floorplan_dbu}]
+set core_y1 [expr {double([$core yMax]) / $::floorplan_dbu}]
+set ::floorplan_site 0.054
+
+# Place the one macro whose name matches a pattern
+# Names are matched without the escapes that the database keeps before brackets. Each location
+# is snapped down to the site grid, so that the cut rows beside the macro stay whole.
+proc place_by_name {pattern x y orient} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [regexp -- $pattern $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern, expected one"
+  }
+  set inst [lindex $found 0]
+  set x [expr {floor($x / $::floorplan_site + 1e-6) * $::floorplan_site}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set box [$inst getBBox]
+  puts [format "floorplan: %-45s %-4s %8.3f %8.3f to %8.3f %8.3f" [$inst getName] $orient \
+    [expr {double([$box xMin]) / $::floorplan_dbu}] [expr {double([$box yMin]) / $::floorplan_dbu}] \
+    [expr {double([$box xMax]) / $::floorplan_dbu}] [expr {double([$box yMax]) / $::floorplan_dbu}]]
+  return $inst
+}
+
+proc master_width {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / $::floorplan_dbu}]
+}
+
+switch $::env(DESIGN_NAME) {
+  pme_lane {
+    # Field macros along the south edge
+    # The native pins are on the west side, so MY turns them east, toward the pipeline and the bus
+    # edge. The 10 um channel in front of each macro holds its hold buffers.
+    set channel 10.0
+    set x $core_x0
+    foreach component {0 1 2} {
+      set inst [place_by_name "^u_field_store\\.g_macro\\\[$component\\\]\\." $x $core_y0 MY]
+      set field_x($component) [expr {double([[$inst getBBox] xMin]) / $::floorplan_dbu}]
+      set x [expr {$field_x($component) + [master_width $inst] + $channel}]
+    }
+
+    # Transpose macros along the north edge, above field macros 1 and 2
+    foreach bank {0 1} column {1 2} {
+      set height 33.6
+      place_by_name "^u_transpose\\.g_bank\\\[$bank\\\]\\." $field_x($column) [expr {$core_y1 - $height}] MY
+    }
+  }
+
+  catawba_pme {
+    # Lanes from west to east
+    # Lanes 2 and 3 are mirrored so that every lane's bus edge faces the central region. The
+    # lane outline and the gaps are whole multiples of 1.728 um, the common pitch of the sites and
+    # of the M1 to M7 tracks, so a mirrored lane keeps its pins on the top's tracks.
+    set lane_gap 10.368
+    set channel 11.904
+    set centre_width 84.672
+    set lane_width [expr {[[[ord::get_db] findMaster pme_lane] getWidth] / double($::floorplan_dbu)}]
+    set x $core_x0
+    foreach lane {0 1} {
+      place_by_name "^u_lane$lane\$" $x [expr {$core_y0 + $channel}] R0
+      set x [expr {$x + $lane_width + $lane_gap}]
+    }
+    set centre_x0 $x
+    set centre_x1 [expr {$x + $centre_width}]
+    set x [expr {$centre_x1 + $lane_gap}]
+    foreach lane {2 3} {
+      place_by_name "^u_lane$lane\$" $x [expr {$core_y0 + $channel}] MY
+      set x [expr {$x + $lane_width + $lane_gap}]
+    }
+
+    # Spectrum store in the central region, just above the south channel
+    # Store macros 0 and 1 face east, and macro 2 faces west across the ik stage.
+    set store_y [expr {$core_y0 + $channel}]
+    set store_channel 10.0
+    set inst [place_by_name {^u_store\.g_macro\[0\]\.} $centre_x0 $store_y MY]
+    set x [expr {$centre_x0 + [master_width $inst] + $store_channel}]
+    set inst [place_by_name {^u_store\.g_macro\[1\]\.} $x $store_y MY]
+    place_by_name {^u_store\.g_macro\[2\]\.} [expr {$centre_x1 - [master_width $inst]}] $store_y R0
+  }
+
+  default {
+    error "floorplan: no macro plan for $::env(DESIGN_NAME)"
+  }
+}
