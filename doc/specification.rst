@@ -339,3 +339,124 @@ a wrapper, with the test enable on ``scan_en``.
 Each reset must stay low for at least 50 ns with both clocks running. That
 covers the two synchronizer stages, the reset edge of the logic and four
 ``pclk`` cycles in which the other side drops its half of each handshake.
+
+Size
+----
+
+The first synthesis of each level, at the SS corner with LVT cells and the
+register policy that keeps every register, gave these counts. They replace
+the estimates of the plan as the planned size.
+
+================ ============ ============ ==================== ======================
+level            estimate     synthesized  registers            standard-cell area
+================ ============ ============ ==================== ======================
+``pme_lane``     24,000       21,755       6,229                3,445 um2
+``catawba_pme``  16,000       19,891       5,196                2,993 um2
+engine           112,000      106,911
+================ ============ ============ ==================== ======================
+
+The top is larger than its estimate because its output FIFO, crossbar and
+store interface are registered at 128 and 256 bits, and every control
+register carries a synchronous reset. The locked limits give a planned size of
+48,000 cells for the lane and 32,000 for the top, twice the estimates of the
+requirements. Sign-off holds the synthesized netlist to 1.5 times those
+figures, so the bar is looser than the requirements suggest.
+
+Floorplan
+---------
+
+The die is a strip of 768.96 x 153.41 um, a ratio of 5.0 to 1, with its long
+axis east-west. From west to east it holds lane 0, lane 1, the central region,
+lane 2 and lane 3. Lanes 2 and 3 are mirrored about the y axis, so every
+lane's bus edge faces the centre.
+
+=========================== ================== ===============================================
+dimension                   value              derivation
+=========================== ================== ===============================================
+lane                        160.70 x 129.60 um multiple of 1.728 x 8.64 um, sized from area
+gap between partitions      10.37 um           six site-and-track periods, at most 12 um
+north and south channel     11.90 um           (153.41 - 129.60) / 2, at most 12 um
+central region              84.67 x 153.41 um  store, ik stage, crossbar, assembler
+die                         768.96 x 153.41 um 4 x 160.70 + 4 x 10.37 + 84.67
+=========================== ================== ===============================================
+
+All lane dimensions and gaps are whole multiples of 1.728 um, the common
+period of the placement site (0.054 um) and the M1 to M7 track pitches, and
+the lane height is a multiple of 8.64 um. A lane placed or mirrored at such a
+position keeps its pins on the top's routing tracks.
+
+The lane outline follows from its area. Standard cells take 3,445 um2 after
+synthesis. Scan flops add 454 um2 (6,229 flops, 0.073 um2 each). Hold repair
+of the SRAM inputs, about five buffers on each of the 702 inputs, and timing
+repair and the clock tree add about 20%. The five macros take 4,775 um2. The
+routed lane is therefore expected at about 9,500 um2 of cells and macros,
+which is 47% of the 20,205 um2 core. The figure measured on the routed lane
+is given in the run records.
+
+Inside a lane the three field macros stand along the south edge and the two
+transpose macros along the north edge above field macros 1 and 2. All are
+mirrored so that their pins, which the kit puts on one long edge, face east
+toward the pipeline and the bus pins. A 10 um channel in front of each macro
+holds its hold buffers. The bus pins are on the east edge: ``li_`` in the
+southern half, ``ctl_``, ``cfg_``, ``scan_`` and ``rst_n`` in the middle and
+``lo_`` in the northern half. ``clk`` is at the middle of the south edge.
+
+In the central region the three store macros stand just above the south
+channel, near the spectrum pins. The spectrum pins take the central third of
+the south edge, the field pins the central third of the north edge, and APB,
+``pclk``, ``preset_n`` and scan the west edge. ``clk`` enters at the centre of
+the south edge.
+
+The outer lanes' buses run through their gap into the north and south
+channels and past the inner lane. Placement put about 270 nets into the north
+channel and 130 into the south one beside lane 1. The first global route of
+the top left three edges over by one track each.
+
+Layers and power
+----------------
+
+Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only. Every fourth M7 track of the die's grid, from x = 0.016 um at a
+0.256 um period, is reserved for chip nets between the northern and southern
+neighbours. The top blocks these tracks for the whole height of the die, and
+nothing of the engine, power included, is drawn on them.
+
+The lane grid has M1 and M2 rails under the rows and M5 and M6 straps at a
+5.4 um pitch. The M6 straps are the lane's supply pins. The top has its own
+rails and M5 and M6 straps in its regions. Between two reserved tracks only
+minimum-width M7 lines fit, so M7 carries power as 0.032 um lines on the
+middle free track of alternate periods, a VDD and a VSS line every 2.56 um,
+joined by single V6 and V7 cuts. M8 straps repeat every 10 um for each rail,
+because these thin M7 lines are the only path down to the lanes and their
+drop grows with the square of the distance between M8 straps. M9 follows the
+bump array, one strap for each rail every 40 um.
+
+The static drop of 2% per rail is shared out as 0.8% inside a lane and 1.2%
+in the top, since the drops of the two levels add. At the typical supply of
+0.7 V this is 5.6 mV and 8.4 mV. The SRAMs are taken at 6 mW for each
+256x128 macro and 3 mW for each 128x64 macro.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the south edge centre, runs its trunk east and
+west in the south channel, and balances the four lane clock pins and the
+top's own registers against the lanes' insertion delay. Every clock net from
+the root to the last buffer level is routed on M5 and above. Skew across the
+whole core domain, lanes included, is at most 100 ps, measured flat.
+
+Cells with five or more signal pins carry one placement site of padding on
+each side from the first placement on. Only fill and decap cells without
+signal pins may stand in that site. LVT is the base threshold. SLVT is used
+only where timing repair needs it and stays at or below 35% of the cells.
+
+Scan
+----
+
+Flip-flops are replaced by scan flops after the floorplan and stitched by
+location after global placement. Each lane has eight chains. The top joins
+the lanes' 32 chains and its own flops into 16 chains, with their pins on the
+west edge. ASAP7's scan flop drives only QN, so every stage inverts. Each
+``scan_out`` is gated by ``scan_en``, so it is low in functional mode. A chain
+never ends on the first stage of a synchronizer. The ``pclk`` flops form a
+chain of their own, because no lockup latch joins them to ``clk`` chains.
