@@ -356,8 +356,8 @@ engine           112,000      106,911
 ================ ============ ============ ==================== ======================
 
 The top is larger than its estimate because its output FIFO, crossbar and
-store interface are registered at 128 and 256 bits, and every control
-register carries a synchronous reset. The locked limits give a planned size of
+store interface are registered at 128 and 256 bits, and its data registers
+also carry a synchronous reset. The locked limits give a planned size of
 48,000 cells for the lane and 32,000 for the top, twice the estimates of the
 requirements. Sign-off holds the synthesized netlist to 1.5 times those
 figures, so the bar is looser than the requirements suggest.
