@@ -1,0 +1,178 @@
+# Catawba-PME build
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_CONFIGS ?= flow
+
+rtl_of = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+LANE_RTL := $(call rtl_of,designs/pme_lane.json)
+TOP_RTL := $(call rtl_of,design.json)
+
+flow_results = build/$(1)/results/asap7/$(1)/base
+LANE_RESULTS := $(call flow_results,pme_lane)
+TOP_RESULTS := $(call flow_results,catawba_pme)
+LANE_PLACED := $(LANE_RESULTS)/3_3_place_gp.odb
+TOP_PLACED := $(TOP_RESULTS)/3_3_place_gp.odb
+
+include tools/tools.mk
+
+# Flow settings for every level
+# Flops without a scan twin are barred here, on the command line, because the platform's
+# own list would replace one set in a design's config.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*
+
+# Run the stock flow on one level
+# $(1) is the level, $(2) the flow targets. The synthesized netlist and its constraints are
+# copied in as the flow's first results and marked as made, so the flow starts at the floorplan.
+# Being marked as made, they no longer trigger later steps, so a level's earlier layout is
+# removed whenever either of them or the level's config has changed.
+define run_flow
+	@cmp -s build/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v \
+	  && cmp -s build/$(1)/synth/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc \
+	  && cmp -s $(FLOW_CONFIGS)/$(1)/config.mk $(call flow_results,$(1))/config.mk \
+	  || rm -rf build/$(1)/results build/$(1)/logs build/$(1)/objects build/$(1)/reports
+	@mkdir -p $(call flow_results,$(1)) build/$(1)/logs
+	cp $(FLOW_CONFIGS)/$(1)/config.mk $(call flow_results,$(1))/config.mk
+	cp build/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v
+	cp build/$(1)/synth/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIGS)/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/build/$(1) \
+	  FLOW_VARIANT=base \
+	  NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
+	  $(FLOW_TOOLS) \
+	  -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.v \
+	  -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.sdc \
+	  $(2)
+endef
+
+.PHONY: all synth place-lane place-top route-lane route-top views signoff check-placed-lane clean
+
+all: synth
+
+# Synthesis
+synth: build/pme_lane/synth/pme_lane.v build/catawba_pme/synth/catawba_pme.v \
+  build/pme_lane/synth/pme_lane.sdc build/catawba_pme/synth/catawba_pme.sdc
+
+build/pme_lane/synth/pme_lane.sdc: constraints/pme_lane_func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/catawba_pme/synth/catawba_pme.sdc: constraints/catawba_pme_func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Placement through global placement
+place-lane: build/pme_lane/synth/pme_lane.v build/pme_lane/synth/pme_lane.sdc
+	$(call run_flow,pme_lane,3_3_place_gp)
+
+place-top: build/catawba_pme/synth/catawba_pme.v build/catawba_pme/synth/catawba_pme.sdc views-lane
+	$(call run_flow,catawba_pme,3_3_place_gp)
+
+# Check the placed lane
+# Repair may use any threshold, so the slow Liberty of all three is read.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+LANE_LIBS := $(VT_LIBS) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+check-placed-lane:
+	CHECK_DB=$(LANE_PLACED) \
+	CHECK_SDC="constraints/pme_lane_func.sdc" \
+	CHECK_LIBS="$(LANE_LIBS)" \
+	$(PNR_RUN) .ci/check_placed.tcl
+
+# Hold the placed lane to its constraints before routing
+build/pme_lane/ci/placed.def: $(LANE_PLACED)
+	@mkdir -p $(@D)
+	echo 'read_db $(LANE_PLACED); write_def $@' > $(@D)/write_def.tcl
+	$(PNR_RUN) $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1 || (tail -20 $(@D)/write_def.log; false)
+
+# Hold the placed lane to its floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: build/pme_lane/ci/placed.def
+	CHECK_DB=$< CHECK_CONFIG=$(FLOW_CONFIGS)/pme_lane/config.mk FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+.PHONY: early-lane early-top
+early-lane: build/pme_lane/ci/placed.def
+	signoff run signoff/pme_lane.toml --early $< --out build/ci/pme_lane-early
+
+early-top: build/catawba_pme/synth/catawba_pme.v
+	signoff run signoff/catawba_pme.toml --early $< --out build/ci/catawba_pme-early
+
+# Full layout
+route-lane: build/pme_lane/synth/pme_lane.v build/pme_lane/synth/pme_lane.sdc
+	$(call run_flow,pme_lane,finish)
+
+route-top: build/catawba_pme/synth/catawba_pme.v build/catawba_pme/synth/catawba_pme.sdc views-lane
+	$(call run_flow,catawba_pme,finish)
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, so that the fast view keeps its own
+# clock-to-output times. The driving cells are taken out of the flow's final constraints first,
+# because the timing model would count the clock pin's driver into every arc.
+define level_views
+	@mkdir -p build/$(1)/views
+	sed -i '/set_driving_cell/d' $(call flow_results,$(1))/6_final.sdc
+	$(call run_flow,$(1),CORNERS= CORNER=WC do-generate_abstract)
+	cp $(call flow_results,$(1))/$(1)_typ.lib build/$(1)/views/$(1)_slow.lib
+	$(call run_flow,$(1),CORNERS= CORNER=TC do-generate_abstract)
+	cp $(call flow_results,$(1))/$(1)_typ.lib build/$(1)/views/$(1)_typical.lib
+	$(call run_flow,$(1),CORNERS= CORNER=BC do-generate_abstract)
+	cp $(call flow_results,$(1))/$(1)_typ.lib build/$(1)/views/$(1)_fast.lib
+	cp $(call flow_results,$(1))/$(1).lef build/$(1)/views/$(1).lef
+	cp $(call flow_results,$(1))/6_final.gds build/$(1)/views/$(1).gds
+	cp $(call flow_results,$(1))/6_final.v build/$(1)/views/$(1).v
+	cp $(call flow_results,$(1))/6_final.spef build/$(1)/views/$(1).spef
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc build/$(1)/views/
+endef
+
+.PHONY: views-lane views-top
+views-lane: route-lane
+	$(call level_views,pme_lane)
+
+views-top: route-top
+	$(call level_views,catawba_pme)
+
+views: views-lane views-top
+
+# Sign-off of every level from a clean build
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LANE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+TOP_LEFS := $(LANE_LEFS) build/pme_lane/views/pme_lane.lef
+
+define yield_rules
+	YIELD_DEF=$(call flow_results,$(1))/6_final.def YIELD_LEFS="$(2)" YIELD_LEVEL=$(1) YIELD_STAGE=routed \
+	YIELD_REPORT=build/$(1)/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
+endef
+
+signoff:
+	rm -rf build/pme_lane/results build/pme_lane/logs build/pme_lane/objects build/pme_lane/reports
+	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
+	$(MAKE) views
+	signoff run signoff/pme_lane.toml
+	signoff run signoff/catawba_pme.toml
+	$(call yield_rules,pme_lane,$(LANE_LEFS))
+	$(call yield_rules,catawba_pme,$(TOP_LEFS))
+	$(PYTHON) scripts/scan_shift/run_scan_shift.py --netlist build/catawba_pme/views/catawba_pme.v \
+	  --netlist build/pme_lane/views/pme_lane.v --top catawba_pme --chains 16 \
+	  --work build/scan_shift --simulator "$(SCAN_SIM)"
+
+# Bump feed points of the top
+# The top's DEF must hold its M9 straps, so any DEF from the floorplan on serves.
+.PHONY: power-sources
+power-sources: build/catawba_pme/ci/floorplan.def
+	$(PYTHON) signoff/power_sources.py $< signoff/catawba_pme.toml
+
+build/catawba_pme/ci/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_def $@' > $(@D)/write_def.tcl
+	$(PNR_RUN) $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1 || (tail -20 $(@D)/write_def.log; false)
+
+clean:
+	rm -rf build/pme_lane build/catawba_pme

@@ -1,0 +1,82 @@
+# Catawba-PME top, scan shift mode
+
+set clk_period 10000
+set pclk_period 10000
+
+# Core clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take 10% each way in place of the 5% above.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Scan shift is on and test_mode holds both synchronized resets inactive, as a tester drives them.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Reference edges
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge [at_mean_arrival pclk]
+
+# Spectrum stream
+set spectrum_inputs [get_ports {spec_valid spec_data[*]}]
+set_input_delay {*}$core_edge -max 380 $spectrum_inputs
+set_input_delay {*}$core_edge -min 0 $spectrum_inputs
+set_output_delay {*}$core_edge -max 380 [get_ports spec_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports spec_ready]
+
+# Field stream
+set field_outputs [get_ports {field_valid field_data[*]}]
+set_input_delay {*}$core_edge -max 430 [get_ports field_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports field_ready]
+set_output_delay {*}$core_edge -max 430 $field_outputs
+set_output_delay {*}$core_edge -min 0 $field_outputs
+
+# APB port
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb_edge -max 5000 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+set_output_delay {*}$apb_edge -max 5000 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+# Resets
+# rst_n and preset_n are asynchronous and feed only their own two-flop synchronizers.
+# Bound each to one period of its domain and drop the hold check, which the synchronizer makes moot.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports preset_n]
+set_false_path -hold -from [get_ports preset_n]
+
+# Configuration and status crossings
+# clk and pclk are asynchronous. Every path between them is a request, acknowledge or alive flag into a
+# two-flop synchronizer, or a payload held stable until its synchronized request loads it. Bound each to
+# one core period so that a payload settles well before its request is seen, and drop the hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Scan chains
+set_input_delay {*}$core_edge -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
