@@ -1,0 +1,51 @@
+# Team tool commands
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+SIM_TOOL := poppy
+
+# Flow overrides
+# The stock flow takes the router through OPENROAD_EXE. Its own synthesis is skipped, so the
+# netlist from the synthesis rules below is copied in as the flow's first result.
+FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL)
+
+# Script runner for layout checks
+PNR_RUN := $(PNR_TOOL) -exit
+
+# Synthesis
+build/pme_lane/synth/pme_lane.v: tools/synth_pme_lane.tcl $(LANE_RTL) constraints/pme_lane_func.sdc
+	@mkdir -p $(@D)
+	@echo "synth: pme_lane"
+	$(SYNTH_TOOL) tools/synth_pme_lane.tcl $(LANE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@grep -E "FLOW-040|^cells|^registers" $(@D)/synth.log
+
+build/catawba_pme/synth/catawba_pme.v: tools/synth_catawba_pme.tcl $(TOP_RTL) constraints/catawba_pme_func.sdc
+	@mkdir -p $(@D)
+	@echo "synth: catawba_pme"
+	$(SYNTH_TOOL) tools/synth_catawba_pme.tcl $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@grep -E "FLOW-040|^cells|^registers" $(@D)/synth.log
+
+# Equivalence of the placed lane
+# The router writes its own database format, so the netlist is written from it first.
+build/pme_lane/equiv/placed.v: $(LANE_PLACED)
+	@mkdir -p $(@D)
+	echo 'read_db $(LANE_PLACED); write_verilog $@' > $(@D)/write_netlist.tcl
+	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || (tail -20 $(@D)/write_netlist.log; false)
+
+.PHONY: equiv-lane
+equiv-lane: build/pme_lane/equiv/placed.v build/pme_lane/synth/pme_lane.v
+	tools/equiv_lane.sh build/pme_lane/equiv/placed.v $(LANE_RTL)
+
+# Testbench in the simulator
+# Runs one test of the top-level testbench on the RTL, in four states, with the macro models.
+TEST ?= workload
+SEED ?= 1
+.PHONY: sim
+sim:
+	@echo "sim: +test=$(TEST) +seed=$(SEED)"
+	$(SIM_TOOL) sim --threads $(THREADS) --top catawba_pme_tb $(TOP_RTL) \
+	  tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v tb/macros/ICGx2_ASAP7_75t_L.v \
+	  tb/catawba_pme_tb.sv +test=$(TEST) +seed=$(SEED)
+
+# Scan shift simulation of the stitched netlists
+SCAN_SIM := $(SIM_TOOL) sim -f {files} --top scan_shift_tb -nospecify --threads $(THREADS)
