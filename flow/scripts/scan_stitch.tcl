@@ -264,6 +264,9 @@ foreach {root share} $stitch_plan {
   }
 }
 
+# Connect the supplies of the new gates
+global_connect
+
 foreach line $stitch_report {
   puts "scan_stitch: $line"
 }
