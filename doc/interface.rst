@@ -133,8 +133,12 @@ Resets
 taken into its own clock domain by a two-flop synchronizer, for assertion as
 well as release. ``spec_ready`` and ``field_valid`` are low within three
 ``clk`` edges after ``rst_n`` falls, and ``apb_ready`` within three ``pclk``
-edges after ``preset_n`` falls. None of them rises while its raw reset is low,
-so no port accepts a transfer while the logic behind it is in reset.
+edges after ``preset_n`` falls. In the edges before that the logic is still
+running, so a transfer can still complete there, and it is then lost with the
+rest of the step. From the third edge on, none of these outputs rises until
+the synchronized reset has been released, so no port accepts a transfer while
+the logic behind it is in reset. The synchronized reset is released two or
+three edges after the raw reset rises.
 
 Each reset must be held low for at least 50 ns with both clocks running. The
 core reset sets the bound. Before the core leaves reset, the APB side must see
@@ -178,14 +182,17 @@ A transfer that meets a reset edge ends as follows.
 ================================================= =====================================================================
 case                                              outcome
 ================================================= =====================================================================
-spectrum beat in the cycle the core reset asserts not accepted, because ``spec_ready`` is already low
-field beat in the cycle the core reset asserts    not offered, because ``field_valid`` is already low. The rest of the
-                                                  step is lost.
+spectrum beat in the cycle the core reset asserts not accepted, because ``spec_ready`` falls with the synchronized
+                                                  reset. A beat taken in the edges before it is lost with the step.
+field beat in the cycle the core reset asserts    not offered, because ``field_valid`` falls with the synchronized
+                                                  reset. The rest of the step is lost.
 APB access cycle in which the APB reset asserts   ``apb_ready`` stays low and the registers are reset at the next edge,
                                                   which undoes a write of that transfer. If the master holds the
-                                                  transfer through the reset, it ends with one wait state after the
-                                                  release and is performed then.
-APB setup in the first cycle after release        ends normally in the next cycle without wait states
+                                                  transfer through the reset, it ends after the synchronized
+                                                  release, at most four ``pclk`` cycles after ``preset_n`` rises,
+                                                  and is performed then.
+APB setup in the first cycle after release        takes wait states until the synchronized release, at most two,
+                                                  and then ends normally
 spectrum beat right after the core reset ends     not accepted until the configuration has arrived
 ================================================= =====================================================================
 
