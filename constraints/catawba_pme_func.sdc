@@ -38,6 +38,16 @@ set_load 10 [all_outputs]
 # Reference edges
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
+
+# Test inputs in the flow
+# The flow leaves these inputs free, so they are timed from the clock edge. A tester changes
+# them only between shift and capture, so no budget is taken from the period, but their buffer
+# trees are built and the scan enable's hold is repaired.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en test_mode}]
+}
+
 set apb_edge [at_mean_arrival pclk]
 
 # Spectrum stream
