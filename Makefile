@@ -12,8 +12,8 @@ TOP_RTL := $(call rtl_of,design.json)
 flow_results = build/$(1)/results/asap7/$(1)/base
 LANE_RESULTS := $(call flow_results,pme_lane)
 TOP_RESULTS := $(call flow_results,catawba_pme)
-LANE_PLACED := $(LANE_RESULTS)/3_3_place_gp.odb
-TOP_PLACED := $(TOP_RESULTS)/3_3_place_gp.odb
+LANE_PLACED := $(LANE_RESULTS)/3_place.odb
+TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 
 include tools/tools.mk
 
@@ -65,12 +65,12 @@ build/catawba_pme/synth/catawba_pme.sdc: constraints/catawba_pme_func.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Placement through global placement
+# Placement through detailed placement
 place-lane: build/pme_lane/synth/pme_lane.v build/pme_lane/synth/pme_lane.sdc
-	$(call run_flow,pme_lane,3_3_place_gp)
+	$(call run_flow,pme_lane,place)
 
 place-top: build/catawba_pme/synth/catawba_pme.v build/catawba_pme/synth/catawba_pme.sdc views-lane
-	$(call run_flow,catawba_pme,3_3_place_gp)
+	$(call run_flow,catawba_pme,place)
 
 # Check the placed lane
 # Repair may use any threshold, so the slow Liberty of all three is read.
@@ -93,8 +93,15 @@ build/pme_lane/ci/placed.def: $(LANE_PLACED)
 # Hold the placed lane to its floorplan and scan targets
 .PHONY: check-floorplan
 check-floorplan: build/pme_lane/ci/placed.def
-	CHECK_DB=$< CHECK_CONFIG=$(FLOW_CONFIGS)/pme_lane/config.mk FLOW_HOME=$(FLOW_HOME) \
+	CHECK_DB=$< CHECK_CONFIG=$(FLOW_CONFIGS)/pme_lane/config.mk CHECK_LEFS="$(LANE_LEFS)" FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Report the yield rules on the placed lane
+# The clock rule has nothing to judge before the tree is built, which the report says.
+.PHONY: yield-placed-lane
+yield-placed-lane: build/pme_lane/ci/placed.def
+	YIELD_DEF=$< YIELD_LEFS="$(LANE_LEFS)" YIELD_LEVEL=pme_lane YIELD_STAGE=placed \
+	YIELD_REPORT=build/pme_lane/ci/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
 
 .PHONY: early-lane early-top
 early-lane: build/pme_lane/ci/placed.def

@@ -473,6 +473,29 @@ proc net_driver {net} {
   return ""
 }
 
+# Follow buffers and inverter pairs back to a port
+proc source_port {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[lindex $driver 0] eq "port"} {
+      return [expr {$inverted ? "" : [lindex $driver 1]}]
+    }
+    set inst [lindex $driver 1]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 proc clock_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [net_driver $net]
@@ -529,6 +552,9 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
     lassign $driver kind inst pin
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^AND2} $master] && [source_port [[$inst findITerm B] getNet]] eq "scan_en"} {
+      # Pass the gate that holds scan_out low in functional mode
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^SDF} $master]} {
       if {$last eq ""} {
