@@ -9,7 +9,16 @@ export DESIGN_NAME = pme_lane
 export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_DIR)/constraints/pme_lane_func.sdc
 export CORNER = WC
-export ASAP7_USE_VT = LVT
+export LANE_SDC_FILE = $(SDC_FILE)
+
+# Thresholds and corners
+# LVT comes first, so flops and clock buffers stay LVT, and repair may take SLVT where setup
+# needs it. Both corners carry the SRAM views, so hold into the macros is repaired at FF.
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLVT_LIMIT_PCT = 35
 
 # SRAM macros
 SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64
@@ -42,7 +51,26 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 
-# Clock tree and routing
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# Timing repair
+# The margin covers the few picoseconds by which hold inside the lane reads worse when the
+# engine is timed flat.
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Timing is repaired in the post-tree hook, after the constraints are read again with the tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_lane_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_lane_post.tcl
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_lane_pre_grt.tcl
 export MAX_ROUTING_LAYER = M6
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/lane_vt_share.tcl
+
+# Layout
+# The SRAM views have no layout, so the merge leaves them as empty cells.
+export GDS_ALLOW_EMPTY = fake.*

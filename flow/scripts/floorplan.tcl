@@ -11,8 +11,9 @@ set ::floorplan_site 0.054
 
 # Place the one macro whose name matches a pattern
 # Names are matched without the escapes that the database keeps before brackets. Each location
-# is snapped down to the site grid, so that the cut rows beside the macro stay whole.
-proc place_by_name {pattern x y orient} {
+# is snapped down to the site grid, or to a coarser pitch where one is given, so that the cut
+# rows beside the macro stay whole.
+proc place_by_name {pattern x y orient {pitch {}}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -24,13 +25,54 @@ proc place_by_name {pattern x y orient} {
     error "floorplan: [llength $found] macros match $pattern, expected one"
   }
   set inst [lindex $found 0]
-  set x [expr {floor($x / $::floorplan_site + 1e-6) * $::floorplan_site}]
+  if {$pitch eq {}} {
+    set pitch $::floorplan_site
+  }
+  set x [expr {floor($x / $pitch + 1e-6) * $pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+  # Move the macro onto the tracks of its horizontal pins
+  # The router finds no access point on a pin between two tracks. The lane core starts 1.08 um
+  # up, half an M4 pitch off the SRAM pins, so the macro moves by the remainder, toward the
+  # inside of the core.
+  set shift [pin_track_shift $inst]
+  if {$shift != 0} {
+    set y [expr {$y + $shift}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  }
   set box [$inst getBBox]
   puts [format "floorplan: %-45s %-4s %8.3f %8.3f to %8.3f %8.3f" [$inst getName] $orient \
     [expr {double([$box xMin]) / $::floorplan_dbu}] [expr {double([$box yMin]) / $::floorplan_dbu}] \
     [expr {double([$box xMax]) / $::floorplan_dbu}] [expr {double([$box yMax]) / $::floorplan_dbu}]]
   return $inst
+}
+
+# Distance in um that puts a placed macro's horizontal pins on their tracks
+proc pin_track_shift {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {($centre - $origin) % $step}]
+    if {$offset == 0} {
+      return 0
+    }
+    set core [$block getCoreArea]
+    if {[[$inst getBBox] yMax] + $step - $offset > [$core yMax]} {
+      return [expr {-double($offset) / $::floorplan_dbu}]
+    }
+    return [expr {double($step - $offset) / $::floorplan_dbu}]
+  }
+  return 0
 }
 
 proc master_width {inst} {
@@ -51,9 +93,12 @@ switch $::env(DESIGN_NAME) {
     }
 
     # Transpose macros along the north edge, above field macros 1 and 2
+    # They stand on a 0.432 um grid, the common period of the sites and the M5 tracks, so that
+    # the router reaches the pins of both banks alike. Off that grid the vias onto bank 0's M4
+    # pins came too close to the ends of its supply bars.
     foreach bank {0 1} column {1 2} {
       set height 33.6
-      place_by_name "^u_transpose\\.g_bank\\\[$bank\\\]\\." $field_x($column) [expr {$core_y1 - $height}] MY
+      place_by_name "^u_transpose\\.g_bank\\\[$bank\\\]\\." $field_x($column) [expr {$core_y1 - $height}] MY 0.432
     }
   }
 
