@@ -69,6 +69,12 @@ def saturating_spectrum(seed):
     return parts[0] + 1j * parts[1]
 
 
+def overdriven_spectrum(seed, gain):
+    """A random case driven gain times harder, clipped to 16-bit parts."""
+    array = np.rint(random_spectrum(seed) * gain)
+    return np.clip(array.real, -32768, 32767) + 1j * np.clip(array.imag, -32768, 32767)
+
+
 def distinct_spectrum(seed):
     """Distinct parts from two permutations of a counter.
 
@@ -98,7 +104,20 @@ def case_list():
         ("saturate", saturating_spectrum(5), 0x00000000),
         ("scale_alt", random_a, ALT_SCALE),
         ("impulse", impulse_spectrum(), model.DEFAULT_SCALE),
+        ("saturate_ik", overdriven_spectrum(21, 3), 0x00001554),
+        ("saturate_column", overdriven_spectrum(22, 4), 0x00001581),
+        ("saturate_row", overdriven_spectrum(23, 4), 0x00001815),
+        ("saturate_depth", overdriven_spectrum(24, 8), 0x00000116),
     ]
+
+
+# Each single-pass case must set its own flag and no other
+SINGLE_PASS_FLAGS = {
+    "saturate_ik": model.FLAG_IK,
+    "saturate_column": model.FLAG_COLUMN,
+    "saturate_row": model.FLAG_ROW,
+    "saturate_depth": model.FLAG_DEPTH,
+}
 
 
 def case_files(spectrum, scale):
@@ -170,6 +189,8 @@ def main():
             problems.append("saturates at the default SCALE")
         if name == "saturate" and flags != 0xF:
             problems.append("does not saturate in every stage")
+        if name in SINGLE_PASS_FLAGS and flags != SINGLE_PASS_FLAGS[name]:
+            problems.append(f"sets flags 0x{flags:x}, only 0x{SINGLE_PASS_FLAGS[name]:x} is wanted")
         if name == "distinct":
             repeats = distinct_intermediates(spectrum, scale)
             print(f"{name}: repeated nonzero samples in transpose planes and field lines: {repeats}", flush=True)

@@ -5,7 +5,7 @@ module catawba_pme_tb;
 
   localparam int SPECTRUM_BEATS = 576;
   localparam int FIELD_BEATS = 768;
-  localparam int CASES = 7;
+  localparam int CASES = 11;
   localparam int MAX_STEPS = 8;
   localparam int STEP_LIMIT = 3200;
   localparam int IDLE_LIMIT = 5000;
@@ -24,6 +24,10 @@ module catawba_pme_tb;
   localparam int SATURATE = 4;
   localparam int SCALE_ALT = 5;
   localparam int IMPULSE = 6;
+  localparam int SATURATE_IK = 7;
+  localparam int SATURATE_COLUMN = 8;
+  localparam int SATURATE_ROW = 9;
+  localparam int SATURATE_DEPTH = 10;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_SCALE = 12'h004;
@@ -127,6 +131,7 @@ module catawba_pme_tb;
   bit field_valid_seen;
   logic [255:0] field_data_seen;
   bit field_hold;
+  bit stall_last_beat;
   logic [255:0] field_hold_data;
   int apb_completions;
   logic [31:0] scale_programmed;
@@ -156,6 +161,10 @@ module catawba_pme_tb;
       SATURATE: return "saturate";
       SCALE_ALT: return "scale_alt";
       IMPULSE: return "impulse";
+      SATURATE_IK: return "saturate_ik";
+      SATURATE_COLUMN: return "saturate_column";
+      SATURATE_ROW: return "saturate_row";
+      SATURATE_DEPTH: return "saturate_depth";
       default: return "unchecked";
     endcase
   endfunction
@@ -550,6 +559,12 @@ module catawba_pme_tb;
       @(negedge clk);
       if (!step_abort) begin
         field_ready = chance(ready_density);
+
+        // hold off the last beat of a step once
+        if (stall_last_beat && field_valid === 1'b1 && total % FIELD_BEATS == FIELD_BEATS - 1) begin
+          field_ready = 1'b0;
+          stall_last_beat = 1'b0;
+        end
         if (field_valid === 1'b1 && field_ready) begin
           step = total / FIELD_BEATS;
           beat = total % FIELD_BEATS;
@@ -745,6 +760,7 @@ module catawba_pme_tb;
     preset_n = 1'b0;
     #(40.0);
     monitors_on = 1'b1;
+    $asserton;
     #(2.0 * RESET_NS - 40.0);
     rst_n = 1'b1;
     preset_n = 1'b1;
@@ -949,6 +965,32 @@ module catawba_pme_tb;
     run_step(RANDOM_A, RANDOM_A, 100, 100);
     check_status(step_cycles(0));
     expect_read(ADDR_OVERFLOW, 32'h0, "OVERFLOW");
+
+    // saturate one pass at a time
+    // Each step also gets the next case's SCALE in mid-input, and its ik, column and row shifts
+    // differ, so a shift taken from the shadow outside the step start shows in the fields.
+    program_scale(scale_mem[SATURATE_IK]);
+    for (int index = SATURATE_IK; index <= SATURATE_DEPTH; index++) begin
+      logic [3:0] flag;
+      flag = 4'(1 << (index - SATURATE_IK));
+      if (overflow_mem[index] != flag)
+        fail($sformatf("the %s case sets flags %h, only %h is needed", case_name(index), overflow_mem[index], flag));
+      note($sformatf("step with the %s spectrum, expecting OVERFLOW %h alone", case_name(index), flag));
+      plan_step(index, index);
+      fork
+        stream(100, 100);
+        if (index < SATURATE_DEPTH) begin
+          wait_spectrum_beats(100);
+          expect_write(ADDR_SCALE, scale_mem[index + 1], "SCALE");
+          note($sformatf("SCALE %s written at spectrum beat 100", hex32(scale_mem[index + 1])));
+        end
+      join
+      check_status(step_cycles(0));
+      poll_read(ADDR_OVERFLOW, {28'h0, flag}, "OVERFLOW");
+      expect_write(ADDR_OVERFLOW, {28'h0, flag}, "OVERFLOW");
+      expect_read(ADDR_OVERFLOW, 32'h0, "OVERFLOW");
+      wait_configured();
+    end
   endtask
 
   task automatic test_reset_core();
@@ -1157,10 +1199,22 @@ module catawba_pme_tb;
     program_scale(scale_mem[IMPULSE]);
     run_step(IMPULSE, IMPULSE, 100, 100);
     check_status(step_cycles(0));
+
+    // Stall the last beat once, because CYCLES must also be seen odd and every full-rate step
+    // takes an even number of cycles.
+    note("last field beat stalled for one cycle");
+    stall_last_beat = 1'b1;
+    run_step(IMPULSE, IMPULSE, 100, 100);
+    if (step_cycles(0) % 2 != 1)
+      fail($sformatf("the stalled step took %0d cycles, an odd count is needed", step_cycles(0)));
+    check_status(step_cycles(0));
   endtask
 
   // main sequence
+  // Design assertions stay off until the synchronized resets have acted, because a random start
+  // state breaks them in the first clock edges.
   initial begin
+    $assertoff;
     clk = 1'b0;
     pclk = 1'b0;
     rst_n = 1'b0;
@@ -1193,6 +1247,7 @@ module catawba_pme_tb;
     field_data_seen = '0;
     field_hold = 1'b0;
     field_hold_data = '0;
+    stall_last_beat = 1'b0;
     apb_completions = 0;
     scale_programmed = SCALE_RESET;
     apb_waits_allowed = 0;
