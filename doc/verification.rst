@@ -1,0 +1,106 @@
+Verification
+============
+
+The engine is verified against the bit-exact reference model in
+``model/pme_model.py``. The model is checked once against a floating-point
+3D inverse transform (``model/check_float.py``: worst error 1.48 LSB at the
+default scaling, limit 3 LSB). It generates the directed cases in
+``tests/cases/``, which the testbench reads. The testbench was written from
+the specification and the interface description, not from the RTL.
+
+Testbench runs
+--------------
+
+The self-checking testbench ``tb/catawba_pme_tb.sv`` tests the top with its
+four lanes in place. Every run compares each field beat with the model, checks
+the stream rules and ends in a watchdog if the design stops.
+
+=================== ==========================================================================
+run                 what it checks
+=================== ==========================================================================
+workload            back-to-back steps with both streams held high, ``FIGURE step_cycles``
+stalls, seeds 1, 2  random ``spec_valid`` and ``field_ready`` at several densities
+apb                 register map, error responses, SCALE written during a step and during a
+                    configuration transfer
+saturate            every overflow flag, and one case per pass that sets only that pass's flag
+reset_core          ``rst_n`` alone in mid-input and mid-readout at the minimum length, the
+                    restart at beat 0, the resent configuration, a beat in the first ready cycle
+reset_apb           ``preset_n`` alone during a step and during a transfer, an access in the
+                    first cycle after release
+reset_both          both resets together from a state reached by random traffic
+reset_cdc           each reset asserted at every clk offset across a configuration transfer
+impulse             one nonzero sample, and a step of odd length for the low CYCLES bit
+=================== ==========================================================================
+
+The RTL also carries assertions for the review items R3 and R4 (slots at the
+crossbar output register, readout after the depth pass), for single access to
+every field and store macro, and for the FFT pipeline's input order. They are
+active in every run.
+
+Results
+-------
+
+The figures below come from ``signoff run --only bench,mutants,coverage`` on
+the commit that added the single-pass cases.
+
+=============================== ===================== =====================
+figure                          bar                   result
+=============================== ===================== =====================
+step_cycles, workload           at most 3,200         2,334
+mutants, default draw           26 of 30, 14 of 20    28 of 30, 16 of 20
+mutants, seed 2                 26 of 30, 14 of 20    28 of 30, 19 of 20
+mutants, seed 3                 26 of 30, 14 of 20    28 of 30, 16 of 20
+line and branch coverage, top   90% and 90%           100% and 100%
+line and branch coverage, lane  90% and 90%           100% and 100%
+=============================== ===================== =====================
+
+Surviving mutants
+-----------------
+
+These mutants change nothing that an input allowed by the specification can
+show. They are listed here as weaknesses of the testbench and of the design.
+
+* Reset values of ``lo_valid`` in the lane output and ``y_valid`` in the FFT
+  pipeline. Both registers are flushed within two cycles of reset, so only a
+  core reset shorter than the 50 ns minimum could show them.
+* The reset value of ``product_column`` in the ik stage, which is always
+  loaded before it is used.
+* Extra column-word writes into field macro 1 of lane 0 on planes 1 and 5.
+  The row pass of the same plane overwrites them in the next window.
+* The ``ik_slot`` term in the crossbar. An ik word never arrives outside the
+  ik slot, so this gating is redundant logic.
+* Clock-gate enables and test pins, whose only effect is on data registers
+  without reset in cycles whose valid bit is low.
+* Extra reads of a field macro, whose data is taken only in the cycle after
+  its own read.
+* An inverted write clock on a transpose macro, which writes half a cycle
+  early while its inputs are steady.
+* A configuration captured more than once, and a status sent more than once,
+  which repeat the same value.
+* The FFT sideband reloaded on every beat, which is constant over a transform.
+
+Own scripts
+-----------
+
+============================================ =========================================================
+script                                       what it covers
+============================================ =========================================================
+``tb/pme_reset_x_tb.sv`` (``xcheck``)        four-state reset: no control output unknown after reset
+``scripts/scan_shift/``                      shift through every chain of a stitched netlist
+``scripts/check_floorplan.tcl``              utilization, macros, keep-outs, pin sides, layers, chains
+``scripts/check_yield_rules.tcl``            the three yield rules of the product
+``scripts/flat_timing.tcl``                  setup and hold of both levels flat, skew over ``clk``
+``scripts/check_figures.tcl``                lane utilization, SLVT share, channel widths
+============================================ =========================================================
+
+Each script was seen to fail on a bad input. The records in ``runs/`` say
+which input and what it printed.
+
+Not tested
+----------
+
+Scan capture and ``test_mode`` in the testbench, which holds both low. An
+OVERFLOW clear in the same cycle as a new flag. Several statuses arriving
+while one is returned. RTL runs from a random start are possible but no run of
+``design.json`` asks for one. Mutants were drawn for the top configuration
+only.
