@@ -1,7 +1,7 @@
 # Catawba-PME build
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 FLOW_CONFIGS ?= flow
 
@@ -43,7 +43,7 @@ define run_flow
 	  NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS="$(DONT_USE)" \
 	  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
-	  $(FLOW_TOOLS) \
+	  $(FLOW_TOOLS) $(FLOW_TOOLS_$(1)) \
 	  -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.v \
 	  -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.sdc \
 	  $(2)

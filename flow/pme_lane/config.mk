@@ -59,12 +59,13 @@ export HOLD_SLACK_MARGIN = 10
 # Clock tree
 # Timing is repaired in the post-tree hook, after the constraints are read again with the tree.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_lane_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+# The tree builder's options, with its skew bound, are set in the tool layer.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_lane_post.tcl
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M5
+export CLOCK_PORTS = clk
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_lane_pre_grt.tcl
 export MAX_ROUTING_LAYER = M6
 
