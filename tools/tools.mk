@@ -7,7 +7,13 @@ SIM_TOOL := poppy
 # Flow overrides
 # The stock flow takes the router through OPENROAD_EXE. Its own synthesis is skipped, so the
 # netlist from the synthesis rules below is copied in as the flow's first result.
-FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL)
+FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL) CLOCK_NET_LAYERS_TCL=$(CURDIR)/tools/clock_net_layers.tcl
+
+# Tree builder options of each level
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The lane keeps its own
+# skew small, so that the whole core domain stays within 100 ps once the top's tree is added.
+FLOW_TOOLS_pme_lane := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20"
+FLOW_TOOLS_catawba_pme := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 50"
 
 # Script runner for layout checks
 PNR_RUN := $(PNR_TOOL) -exit
