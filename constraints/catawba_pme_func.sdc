@@ -91,10 +91,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Scan chains
 # The chains carry no data while scan_en is low, and the specification gives their ports a budget
-# only in shift mode. Here they are timed from the clock edge with no outside delay, so that no
-# port is unconstrained. The path from a west-edge pin into a lane's chain still crosses the die,
-# because the lane's timing view cannot show that scan_en deselects its scan inputs.
-set_input_delay {*}$core_edge -max 0 [get_ports {scan_in[*]}]
+# only in shift mode. Here they take a nominal tenth of the period, so that they stay timed. The
+# path from a west-edge pin into a lane's chain crosses the die, because the lane's timing view
+# cannot show that scan_en deselects its scan inputs.
+set scan_outside [expr {0.1 * $clk_period}]
+set_input_delay {*}$core_edge -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
