@@ -460,3 +460,21 @@ west edge. ASAP7's scan flop drives only QN, so every stage inverts. Each
 ``scan_out`` is gated by ``scan_en``, so it is low in functional mode. A chain
 never ends on the first stage of a synchronizer. The ``pclk`` flops form a
 chain of their own, because no lockup latch joins them to ``clk`` chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dc4e656``, the last commit that changed
+``rtl/``. Every layout and sign-off run in ``runs/`` was made from that RTL.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and the same review as the plan.
+
+============= ====================== ==============
+level         outline                area
+============= ====================== ==============
+``pme_lane``  160.704 x 129.600 um   20,827 um2
+die           768.960 x 153.408 um   117,965 um2
+============= ====================== ==============
+
+Both outlines are those of the routed layouts of the hand-off build. The die
+area becomes a locked goal.
