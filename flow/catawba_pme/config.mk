@@ -9,13 +9,22 @@ LANE_VIEWS ?= $(PROJECT_DIR)/build/pme_lane/views
 export DESIGN_NAME = catawba_pme
 export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_DIR)/constraints/catawba_pme_func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
 export CORNER = WC
-export ASAP7_USE_VT = LVT
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc_top.tcl
+
+# Thresholds and corners
+# LVT comes first, so flops and clock buffers stay LVT and repair takes SLVT only where setup
+# needs it. Both corners carry the store and lane views, so hold into them is repaired at FF.
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/pme_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/pme_lane_fast.lib
 
 # Lanes and SRAM macros
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LANE_VIEWS)/pme_lane.lef
-export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/pme_lane_slow.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/pme_lane_slow.lib
 
 # Floorplan
 # Four lanes of 160.704 um, four gaps of 10.368 um and a central region of 84.672 um give the
@@ -23,6 +32,7 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.l
 export DIE_AREA = 0 0 768.96 153.408
 export CORE_AREA = 0 0 768.96 153.408
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_floorplan_post.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -45,7 +55,29 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 
-# Clock tree and routing
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# Timing repair
+# The margin covers the few picoseconds by which hold at the lane ports reads worse when the
+# engine is timed flat.
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Timing is repaired in the post-tree hook, once the port delays follow the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+# The tree builder's options, with its skew bound, are set in the tool layer.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_pre_grt.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+export CLOCK_PORTS = clk pclk
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export SLVT_LIMIT_PCT = 35
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/lane_vt_share.tcl
+
+# Layout
+# The store macros have no layout, so the merge leaves them as empty cells.
+export ADDITIONAL_GDS = $(LANE_VIEWS)/pme_lane.gds
+export GDS_ALLOW_EMPTY = fake.*

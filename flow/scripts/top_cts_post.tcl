@@ -1,0 +1,153 @@
+# Top clock tree completion
+
+source [file join [file dirname [info script]] padding.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the leaf drivers of the ungated register tree
+# The tree's buffers and inverters are followed from the port, never a clock gate. The phase of
+# each net is kept, because the tree also uses inverters.
+set leaf_buffers {}
+set root_net [[$block findBTerm clk] getNet]
+set inverted [dict create [$root_net getName] 0]
+set frontier [list $root_net]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set driver NULL
+  set reaches_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        set flip [regexp {INV} [$master getName]]
+        dict set inverted [[$output getNet] getName] [expr {[dict get $inverted [$net getName]] ^ $flip}]
+        lappend frontier [$output getNet]
+      }
+    } elseif {[regexp {^SDF} [$master getName]]} {
+      set reaches_register 1
+    }
+  }
+  if {$reaches_register && $driver ne "NULL"} {
+    lappend leaf_buffers $driver
+  }
+}
+if {[llength $leaf_buffers] == 0} {
+  error "top_cts_post: the register tree has no leaf driver"
+}
+
+# Hang each store macro on the register tree, ahead of its registers
+# A buffer of the leaf kind is placed in front of the macro's clock pin. It is fed from two
+# levels above the nearest leaf buffer, so the macro is clocked about 40 ps before the registers
+# that write it. The macro inputs need about 50 ps of hold, which would otherwise take about
+# five hold buffers on each of its 270 inputs, and its paths have over 300 ps of setup slack.
+set store_levels_up 2
+set index 0
+foreach entry $::top_sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set macro [$block findInst $inst_name]
+  set pin [$macro findITerm $pin_name]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Find the nearest leaf buffer
+  set nearest NULL
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  # Walk up the tree to a net of the leaves' phase
+  # The tree also uses inverters, so the walk goes on past an inverted net.
+  set leaf_phase [dict get $inverted [[[$nearest findITerm Y] getNet] getName]]
+  set feed_net [[$nearest findITerm A] getNet]
+  set level 1
+  while {$level < $store_levels_up || [dict get $inverted [$feed_net getName]] != $leaf_phase} {
+    set upper NULL
+    foreach iterm [$feed_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$upper eq "NULL" || [$upper getNet] eq "NULL"} {
+      error "top_cts_post: no net of the leaves' phase above [$nearest getName]"
+    }
+    set feed_net [$upper getNet]
+    incr level
+  }
+
+  # Place the new buffer beside the pin, outside the macro's halo
+  set master [$nearest getMaster]
+  if {![regexp {^BUF} [$master getName]]} {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  }
+  set macro_box [$macro getBBox]
+  set gap [expr {int(3.0 * $dbu)}]
+  if {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $master "store_clock_buffer_$index"]
+  set store_net [odb::dbNet_create $block "store_clock_$index"]
+  $store_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $store_net
+  $pin connect $store_net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "top_cts_post: %s/%s from %s, %d levels above the nearest leaf, %.1f um from it" $inst_name \
+    $pin_name [$feed_net getName] $level [expr {double($nearest_distance) / $dbu}]]
+  incr index
+}
+# Delay the lane clock pins
+# The tree builder balances the lanes by their views' mean internal latency, which leaves the
+# lane registers about 20 ps ahead of the top's own, so the flat mean arrival lies before the
+# top inputs' registers and their port hold reads short. A buffer in front of each lane clock
+# pin moves the lanes back onto the top's registers.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pme_lane"} {
+    continue
+  }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set y [expr {double([$pin_box yMin]) / $dbu - 2.0}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list $x $y] -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock
+  puts "top_cts_post: [$inst getName]/clk behind a delay buffer"
+}
+global_connect
+
+# Time with the built tree
+# Port delays follow the mean clock arrival, so the constraints are read again now.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Leave the test inputs out of setup
+# The flow times scan_en and test_mode from the clock edge with no budget, which also asks
+# setup of the scan enable's tree into the gated scan outputs and of test_mode into the APB
+# outputs against the crossing bound. A tester changes both only between shift and capture, so
+# their setup paths are left out here. Hold from them stays timed and repaired.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# Report the core domain's spread with the lanes' own latency
+# The lane views give their internal clock latency as clock tree path arcs, which the
+# internal latency option adds at the lane clock pins.
+report_clock_latency -clock clk -include_internal_latency
+report_clock_skew -clock clk -include_internal_latency
+
+# Repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose

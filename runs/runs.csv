@@ -1,0 +1,22 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+pme_lane_1,pme_lane,grt,,,,,,9298,global route stopped at pin access: 1221 SRAM pins half an M4 pitch off their tracks
+pme_lane_2a,pme_lane,grt,26.2,0,10.0,3,,9767,SRAM clocks on distant ungated leaf nets: 473 ps late and 8130 hold buffers
+pme_lane_2b,pme_lane,grt,30.6,0,10.0,5,,9499,one clock buffer per SRAM fed from the level above: 4941 hold buffers
+pme_lane_3a,pme_lane,route,48.6,0,8.5,4,471,9509,M6 reserve 0.15; transpose bank 0 off the 0.432 um grid
+pme_lane_3b,pme_lane,route,50.4,0,7.4,0,0,9517,M6 reserve 0.05; transpose macros on the 0.432 um grid
+pme_lane_4,pme_lane,route,-94.7,-187.2,7.8,0,0,9888,hold margin 20 ps: 9587 hold buffers; margin kept at 10 ps
+pme_lane_5a,pme_lane,signoff,64.9,0,5.0,,0,9438,timing and layout only on the first hand-off build
+pme_lane_5,pme_lane,route,38.5,0,8.8,0,0,9520,hand-off build with the SLVT share check
+pme_lane_5,pme_lane,signoff,45.4,0,8.6,,0,9418,whole run: every judged check passed; stale pending rows removed
+catawba_pme_1a,catawba_pme,cts,-1272.0,-25276.1,2.4,,,,test inputs timed for setup from the clock edge; store macros clocked at the leaf level: 4097 hold buffers
+catawba_pme_1b,catawba_pme,cts,-1281.1,,9.6,,,,store macros fed two levels above the leaf: 3639 hold buffers
+catawba_pme_1c,catawba_pme,grt,-113.6,-315.2,9.0,4,,,setup of scan_en and test_mode left out; scan hops into lane 3 and scan_out[14] left
+catawba_pme_2a,catawba_pme,route,,,,56,0,,first build on the routed lane views: channel corners over lane 1 over capacity
+catawba_pme_2b,catawba_pme,grt,-53.2,-132.1,9.6,1,,,soft placement blockages over the channels and gaps
+catawba_pme_3,catawba_pme,route,,,,3,,,detailed routing stopped: mirrored lanes' clk pins half an M5 pitch off the tracks
+catawba_pme_4,catawba_pme,signoff,48.3,0,8.5,,0,,timing and layout only: 10 gated clock nets below M5; IR 3.47% over the M9 pins
+catawba_pme_5a,catawba_pme,route,,,,0,75,,M8 at 1.6 um with 0.4 um spacing breaks the wide-metal spacing; IR 1.67% at the bumps
+catawba_pme_5b,catawba_pme,signoff,,,,,0,92680,power and IR only: M8 every 1.12 um and cut columns; VDD drop 1.199%
+catawba_pme_6,catawba_pme,grt,66.5,0,10.2,0,,,hand-off build: lane clock pins behind a delay buffer; 2 edges over after the first route and none after repair
+catawba_pme_6,catawba_pme,route,84.4,0,7.7,0,0,92714,hand-off build: 6.7% SLVT; yield rules and floorplan check pass
+catawba_pme_6,catawba_pme,signoff,86.5,0,7.1,,0,92714,whole run: SIGNOFF FAIL on equiv rtl structure (lane scan inputs rewired; 18 unread apb_wdata bits); levels and record open
