@@ -139,6 +139,12 @@ set_propagated_clock [all_clocks]
 # outputs against the crossing bound. A tester changes both only between shift and capture, so
 # their setup paths are left out here. Hold from them stays timed and repaired.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# Guard the stream inputs' hold
+# Flat, the mean clock arrival that the port delays count from takes in the lanes' registers,
+# which lie a few picoseconds ahead of the top's input registers. The flow repairs the stream
+# inputs against an arrival 10 ps earlier, so that they also hold when the engine is timed flat.
+set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {spec_valid spec_data[*] field_ready}]
 estimate_parasitics -placement
 
 # Report the core domain's spread with the lanes' own latency
