@@ -158,17 +158,30 @@ define yield_rules
 	YIELD_REPORT=build/$(1)/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
 endef
 
+.PHONY: yield-lane yield-top checks
+yield-lane:
+	$(call yield_rules,pme_lane,$(LANE_LEFS))
+
+yield-top:
+	$(call yield_rules,catawba_pme,$(TOP_LEFS))
+
+# The project's own checks on the routed levels
+# Flat timing, the layout figures, the reset X check and the scan shift of every chain stand
+# beside the sign-off command, which judges each level alone.
+checks: yield-lane yield-top
+	$(MAKE) -f tools/figures.mk flat-timing figures
+	$(MAKE) -f tools/checks.mk xcheck scan-shift-lane scan-shift-top
+
+# Sign-off of every level from a clean build
+# Each level is signed off whole, one at a time, the lane first because the top's levels check
+# needs its verdict.
 signoff:
 	rm -rf build/pme_lane/results build/pme_lane/logs build/pme_lane/objects build/pme_lane/reports
 	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
 	$(MAKE) views
-	signoff run signoff/pme_lane.toml
-	signoff run signoff/catawba_pme.toml
-	$(call yield_rules,pme_lane,$(LANE_LEFS))
-	$(call yield_rules,catawba_pme,$(TOP_LEFS))
-	$(PYTHON) scripts/scan_shift/run_scan_shift.py --netlist build/catawba_pme/views/catawba_pme.v \
-	  --netlist build/pme_lane/views/pme_lane.v --top catawba_pme --chains 16 \
-	  --work build/scan_shift --simulator "$(SCAN_SIM)"
+	signoff run signoff/pme_lane.toml -j $(THREADS) --out build/signoff/pme_lane
+	signoff run signoff/catawba_pme.toml -j $(THREADS) --out build/signoff/catawba_pme
+	$(MAKE) checks
 
 # Bump feed points of the top
 # The top's DEF must hold its M9 straps, so any DEF from the floorplan on serves.
