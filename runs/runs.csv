@@ -20,3 +20,5 @@ catawba_pme_5b,catawba_pme,signoff,,,,,0,92680,power and IR only: M8 every 1.12 
 catawba_pme_6,catawba_pme,grt,66.5,0,10.2,0,,,hand-off build: lane clock pins behind a delay buffer; 2 edges over after the first route and none after repair
 catawba_pme_6,catawba_pme,route,84.4,0,7.7,0,0,92714,hand-off build: 6.7% SLVT; yield rules and floorplan check pass
 catawba_pme_6,catawba_pme,signoff,86.5,0,7.1,,0,92714,whole run: SIGNOFF FAIL on equiv rtl structure (lane scan inputs rewired; 18 unread apb_wdata bits); levels and record open
+final_lane,pme_lane,signoff,45.4,0,8.6,,0,9418,whole run from committed files: SIGNOFF PASS, 28 checks
+final_top_1,catawba_pme,signoff,84.0,0,7.4,,0,117965,whole run: 28 passed; levels failed because the lane GDS was merged again after the lane's run

@@ -1,4 +1,18 @@
 name,figure,value
+catawba_pme,bench_step_cycles,2334
+catawba_pme,cell_area_um2,5022.4
+catawba_pme,core_area_um2,117928
+catawba_pme,die_area_um2,117965
+catawba_pme,excepted_endpoints,222
+catawba_pme,exceptions,20
+catawba_pme,hold_slack_ns,0.007434
+catawba_pme,max_delays_ns,10.952
+catawba_pme,period_ns,0.952
+catawba_pme,power_mw,37.7576
+catawba_pme,setup_slack_ns,0.083964
+catawba_pme,synth_cells,20350
+catawba_pme,timed_endpoints,24238
+catawba_pme,wire_length_um,511934
 pme_lane,bench_step_cycles,2334
 pme_lane,cell_area_um2,4642.72
 pme_lane,core_area_um2,20204.8
