@@ -210,38 +210,38 @@ Lane interface
 Every lane port is registered at the lane boundary. Cycle 0 below is the cycle
 in which a value is on the port.
 
-================== ====== ==================================================================
-port               dir    meaning
-================== ====== ==================================================================
-clk                in     core clock
-rst_n              in     synchronous reset, low active, from the top's synchronizer
-li_valid           in     inbound word valid
-li_tag[12:0]       in     inbound tag (below)
-li_data[127:0]     in     inbound word
-lo_valid           out    outbound word valid
-lo_tag[12:0]       out    outbound tag
-lo_data[127:0]     out    outbound word
-ctl_row_valid      in     row read beat
-ctl_row_plane[2:0] in     kz of the row job (transpose plane kz mod 2)
-ctl_row_comp[1:0]  in     component of the row job
-ctl_row_y[3:0]     in     row
-ctl_row_beat[1:0]  in     input cycle b of the row
-ctl_row_rot[1:0]   in     output rotation r
-ctl_depth_valid    in     start the depth pass of one row
-ctl_depth_comp[1:0] in    component
-ctl_depth_y[3:0]   in     row
-ctl_read_valid     in     read one field word to lo_
-ctl_read_comp[1:0] in     component
-ctl_read_addr[7:0] in     field word address
-ctl_clear          in     clears the overflow flags (step start)
-ctl_overflow[2:0]  out    sticky flags: column, row, depth pass
-cfg_col_shift[3:0] in     {S2, S1} of the column pass
-cfg_row_shift[3:0] in     {S2, S1} of the row pass
-cfg_depth_shift[3:0] in   {S2, S1} of the depth pass
-scan_en            in     scan enable, also the clock gates' test enable
-scan_in[7:0]       in     scan chain inputs
-scan_out[7:0]      out    scan chain outputs
-================== ====== ==================================================================
+==================== ====== ==================================================================
+port                 dir    meaning
+==================== ====== ==================================================================
+clk                  in     core clock
+rst_n                in     synchronous reset, low active, from the top's synchronizer
+li_valid             in     inbound word valid
+li_tag[12:0]         in     inbound tag (below)
+li_data[127:0]       in     inbound word
+lo_valid             out    outbound word valid
+lo_tag[12:0]         out    outbound tag
+lo_data[127:0]       out    outbound word
+ctl_row_valid        in     row read beat
+ctl_row_plane[2:0]   in     kz of the row job (transpose plane kz mod 2)
+ctl_row_comp[1:0]    in     component of the row job
+ctl_row_y[3:0]       in     row
+ctl_row_beat[1:0]    in     input cycle b of the row
+ctl_row_rot[1:0]     in     output rotation r
+ctl_depth_valid      in     start the depth pass of one row
+ctl_depth_comp[1:0]  in     component
+ctl_depth_y[3:0]     in     row
+ctl_read_valid       in     read one field word to lo_
+ctl_read_comp[1:0]   in     component
+ctl_read_addr[7:0]   in     field word address
+ctl_clear            in     clears the overflow flags (step start)
+ctl_overflow[2:0]    out    sticky flags: column, row, depth pass
+cfg_col_shift[3:0]   in     {S2, S1} of the column pass
+cfg_row_shift[3:0]   in     {S2, S1} of the row pass
+cfg_depth_shift[3:0] in     {S2, S1} of the depth pass
+scan_en              in     scan enable, also the clock gates' test enable
+scan_in[7:0]         in     scan chain inputs
+scan_out[7:0]        out    scan chain outputs
+==================== ====== ==================================================================
 
 The tag is ``{kind[1:0], comp[1:0], plane[2:0], line[3:0], beat[1:0]}``:
 

@@ -1,5 +1,5 @@
 Top run 1: clock tree on the routed lane
-=======================================
+========================================
 
 This run brought in the top's clock and repair settings: both corners with the store and
 lane views in each, LVT and SLVT, a hold margin of 10 ps, clock wires estimated on M5, a skew

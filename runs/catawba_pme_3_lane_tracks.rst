@@ -18,10 +18,10 @@ central region. Lanes 2 and 3 moved by -0.024 um, and the gaps beside them are 1
 place of 10.368 um. Detailed routing then found access to all four clock pins, and the
 floorplan check still passes.
 
-======================================== ============== ==============
-figure                                   before         after
-======================================== ============== ==============
-lane clock pins without an access point  2              0
-x of lane 2 and lane 3 (um)              437.184 608.256 437.160 608.232
-router violations after detail           not routed     0
-======================================== ============== ==============
+======================================== ================= =================
+figure                                   before            after
+======================================== ================= =================
+lane clock pins without an access point  2                 0
+x of lane 2 and lane 3 (um)              437.184 608.256   437.160 608.232
+router violations after detail           not routed        0
+======================================== ================= =================
