@@ -230,7 +230,7 @@ ctl_row_rot[1:0]     in     output rotation r
 ctl_depth_valid      in     start the depth pass of one row
 ctl_depth_comp[1:0]  in     component
 ctl_depth_y[3:0]     in     row
-ctl_read_valid       in     read one field word to lo_
+ctl_read_valid       in     read one field word to ``lo_``
 ctl_read_comp[1:0]   in     component
 ctl_read_addr[7:0]   in     field word address
 ctl_clear            in     clears the overflow flags (step start)
