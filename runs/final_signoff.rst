@@ -41,7 +41,17 @@ The lane's GDS had been merged again by a views step between the lane's run
 and the top's. The layout was the same (identical DEF) but the GDS carries its
 write time, so its hash changed. The lane was signed off again on that GDS and
 the top run repeated with no layout step in between, which is the order that
-``make signoff`` uses.
+``make signoff`` uses. That run passed ``levels`` and failed only the record::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 252.14, recorded as 37.758 (within 0.755)
+   SIGNOFF FAIL catawba_pme (not signed off): 29 passed; failed: record
+
+Once the lane's own run matched, each lane counted with its own run's power
+(4 x 53.6 mW), which the earlier record did not hold. The power figure was
+renewed with ``--only power --record``. No whole top run has been made on
+the renewed record, so the top is not signed off.
 
 ========================= ============ =========== ==========
 figure                    limit        lane        top
@@ -50,7 +60,7 @@ setup slack, SS           0 ps         +45.4 ps    +84.0 ps
 hold slack, FF            0 ps         +8.6 ps     +7.4 ps
 clock skew (own level)    none         25.4 ps     29.2 ps
 IR drop                   0.8% / 1.2%  0.71%       0.64%
-power, workload           none         53.6 mW     37.8 mW
+power, workload           none         53.6 mW     252.1 mW
 DRC / router violations   0            0 / 0       0 / 0
 ========================= ============ =========== ==========
 

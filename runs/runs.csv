@@ -22,3 +22,4 @@ catawba_pme_6,catawba_pme,route,84.4,0,7.7,0,0,92714,hand-off build: 6.7% SLVT; 
 catawba_pme_6,catawba_pme,signoff,86.5,0,7.1,,0,92714,whole run: SIGNOFF FAIL on equiv rtl structure (lane scan inputs rewired; 18 unread apb_wdata bits); levels and record open
 final_lane,pme_lane,signoff,45.4,0,8.6,,0,9418,whole run from committed files: SIGNOFF PASS, 28 checks
 final_top_1,catawba_pme,signoff,84.0,0,7.4,,0,117965,whole run: 28 passed; levels failed because the lane GDS was merged again after the lane's run
+final_top_2,catawba_pme,signoff,84.0,0,7.4,,0,117965,whole run after the lane's second run: levels pass; record fails on power_mw recorded without the lanes

@@ -8,7 +8,7 @@ catawba_pme,exceptions,20
 catawba_pme,hold_slack_ns,0.007434
 catawba_pme,max_delays_ns,10.952
 catawba_pme,period_ns,0.952
-catawba_pme,power_mw,37.7576
+catawba_pme,power_mw,252.144
 catawba_pme,setup_slack_ns,0.083964
 catawba_pme,synth_cells,20350
 catawba_pme,timed_endpoints,24238

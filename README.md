@@ -12,14 +12,14 @@ transform lane `pme_lane`, with 23 SRAM macros.
 
 ## Targets and results
 
-The figures come from the layouts built from commit `STATUS_COMMIT` and its
+The figures come from the layouts built from commit `cfcfa11` and its
 sign-off runs (runs/final_signoff.rst). SRAM paths, power and IR drop rest on
 the kit's typical-only SRAM views and the specification's macro power, so
 they are estimates.
 
 | target | limit | lane | top |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | see below |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL on `record` only (see below) |
 | step_cycles, streams held high | at most 3,200 | 2,334 | 2,334 |
 | setup slack at SS, both modes | 0 ps or more | +45.4 ps | +84.0 ps |
 | hold slack at SS and FF | 0 ps or more | +8.6 ps | +7.4 ps |
@@ -40,12 +40,19 @@ they are estimates.
 Closed: the specification, the interface, the reference model and its cases,
 the RTL (frozen at commit `dc4e656`), the testbench, constraints by mode,
 synthesis, both levels routed to GDS with their hand-off views, the whole
-sign-off run of the lane (SIGNOFF PASS), and the project's own checks on both
+sign-off run of the lane (SIGNOFF PASS), every check of the top but
+`record`, and the project's own checks on both
 routed levels: flat timing, skew, the layout figures, the yield rules, the
 scan shift through all 16 chains and the four-state reset check.
 
-Open: see the top's verdict above and `signoff/pending`. The only pending row
-notes that the locked planned sizes are twice the requirements' estimates.
+Open: the top is not signed off. Its last whole run passed 29 checks,
+`levels` included, and failed only `record`: the top's power was first
+recorded by a run in which the lanes' own runs were not matched, so it held
+37.8 mW without the lanes, where the last run measured 252.1 mW with the four
+lanes' 53.6 mW each. The record was renewed with `--only power --record`, and
+a whole top run on it has not been made yet. The only row in
+`signoff/pending` notes that the locked planned sizes are twice the
+requirements' estimates. The design is therefore not signed off.
 
 ## Tools
 
