@@ -86,3 +86,9 @@ against = "mean"
 [[goal]]
 figure = "bench_step_cycles"
 max = 3200
+
+# Die outline: four lanes at their outline goal, gaps and channels of at most
+# 12 um, and the central region
+[[goal]]
+figure = "die_area_um2"
+max = 112900

@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Lane outline at 50% utilization of the routed lane's core
+# (cells, taps and macros of 9,516 um2 on the routed lane), with its core inset
+[[goal]]
+figure = "die_area_um2"
+max = 19750
