@@ -1,7 +1,8 @@
-# Scan chain stitching by location
+# Scan chain stitching by clock net and location
 #
 # Sourced after the first global placement. The scan flops of each clock
-# domain are ordered in a serpentine over columns of the core and cut into
+# domain are grouped by the clock net that they hang on, ordered in a
+# serpentine over columns of the core and cut into
 # chains of nearly equal length. Chain i runs from scan_in[i] to scan_out[i].
 # SCAN_CHAINS gives the number of chains. Each scan_out is gated by scan_en. A chain never ends on the first
 # stage of a synchronizer, whose output must feed only its second stage.
@@ -77,7 +78,8 @@ foreach inst [$stitch_block getInsts] {
     error "scan_stitch: no clock port found for [$inst getName]"
   }
   set box [$inst getBBox]
-  dict lappend stitch_domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  dict lappend stitch_domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $leaf]
 }
 
 # Collect the chains of hardened blocks
@@ -156,14 +158,45 @@ foreach {root share} $stitch_plan {
   set flops [dict get $stitch_domains $root]
   set columns [expr {max(1, $share * 2)}]
   set column_width [expr {double([$core dx]) / $columns}]
-  set keyed {}
+
+  # Keep the flops of one clock net together
+  # A hop between two gated branches sees their skew as hold, which the repair then pays for in
+  # buffers. The flops on each gated or free clock net are taken as one group, the groups are
+  # ordered in serpentine columns by their centres, and each group in the same way inside.
+  set group_members [dict create]
   foreach flop $flops {
-    lassign $flop inst x y
-    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
-    set key [expr {$column % 2 == 0 ? $y : -$y}]
-    lappend keyed [list $column $key $inst]
+    dict lappend group_members [lindex $flop 3] $flop
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set group_keys {}
+  foreach leaf [lsort [dict keys $group_members]] {
+    set members [dict get $group_members $leaf]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
+    lappend group_keys [list $column [expr {$column % 2 == 0 ? $y : -$y}] $leaf]
+  }
+  set ordered {}
+  set group_rank 0
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $group_keys]] {
+    set keyed {}
+    foreach flop [dict get $group_members [lindex $item 2]] {
+      lassign $flop inst x y
+      set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
+      set key [expr {$column % 2 == 0 ? $y : -$y}]
+      lappend keyed [list $column $key $inst]
+    }
+    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $flop 2]
+    }
+    incr group_rank
+  }
+  lappend stitch_report "$root: $group_rank clock nets"
   set count [llength $ordered]
   set segments [expr {[dict exists $stitch_segments $root] ? [dict get $stitch_segments $root] : {}}]
 
