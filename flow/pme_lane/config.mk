@@ -28,8 +28,8 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap
 # Floorplan
 # The outline is a multiple of 1.728 um wide and 8.64 um high, so that rows, sites and the M1
 # to M7 tracks line up again wherever the top places or mirrors the lane.
-export DIE_AREA = 0 0 160.704 129.6
-export CORE_AREA = 1.08 1.08 159.624 128.52
+export DIE_AREA = 0 0 148.608 129.6
+export CORE_AREA = 1.08 1.08 147.528 128.52
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2

@@ -92,13 +92,16 @@ switch $::env(DESIGN_NAME) {
       set x [expr {$field_x($component) + [master_width $inst] + $channel}]
     }
 
-    # Transpose macros along the north edge, above field macros 1 and 2
+    # Transpose macros along the north edge, above field macros 0 and 1
     # They stand on a 0.432 um grid, the common period of the sites and the M5 tracks, so that
     # the router reaches the pins of both banks alike. Off that grid the vias onto bank 0's M4
-    # pins came too close to the ends of its supply bars.
-    foreach bank {0 1} column {1 2} {
-      set height 33.6
-      place_by_name "^u_transpose\\.g_bank\\\[$bank\\\]\\." $field_x($column) [expr {$core_y1 - $height}] MY 0.432
+    # pins came too close to the ends of its supply bars. Each is rounded up onto the grid, so
+    # that bank 0 stays inside the core. The region above field macro 2 is left to the logic.
+    set pitch 0.432
+    foreach bank {0 1} column {0 1} {
+      set height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $::floorplan_dbu}]
+      set x [expr {ceil($field_x($column) / $pitch - 1e-6) * $pitch}]
+      place_by_name "^u_transpose\\.g_bank\\\[$bank\\\]\\." $x [expr {$core_y1 - $height}] MY $pitch
     }
   }
 
