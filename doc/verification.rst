@@ -40,14 +40,16 @@ active in every run.
 Results
 -------
 
-The figures below come from ``signoff run --only bench,mutants,coverage`` on
-the commit that added the single-pass cases.
+The figures below come from ``signoff run --only bench,mutants,coverage``.
+The default draw of the top and the lane was rerun after the data registers
+lost their resets. The seeds 2 and 3 are from the frozen RTL.
 
 =============================== ===================== =====================
 figure                          bar                   result
 =============================== ===================== =====================
 step_cycles, workload           at most 3,200         2,334
-mutants, default draw           26 of 30, 14 of 20    28 of 30, 16 of 20
+mutants, default draw           26 of 30, 14 of 20    29 of 30, 16 of 20
+mutants, lane, default draw     26 of 30, 14 of 20    29 of 30, 14 of 20
 mutants, seed 2                 26 of 30, 14 of 20    28 of 30, 19 of 20
 mutants, seed 3                 26 of 30, 14 of 20    28 of 30, 16 of 20
 line and branch coverage, top   90% and 90%           100% and 100%
@@ -63,8 +65,6 @@ show. They are listed here as weaknesses of the testbench and of the design.
 * Reset values of ``lo_valid`` in the lane output and ``y_valid`` in the FFT
   pipeline. Both registers are flushed within two cycles of reset, so only a
   core reset shorter than the 50 ns minimum could show them.
-* The reset value of ``product_column`` in the ik stage, which is always
-  loaded before it is used.
 * Extra column-word writes into field macro 1 of lane 0 on planes 1 and 5.
   The row pass of the same plane overwrites them in the next window.
 * The ``ik_slot`` term in the crossbar. An ik word never arrives outside the
@@ -75,6 +75,11 @@ show. They are listed here as weaknesses of the testbench and of the design.
   its own read.
 * An inverted write clock on a transpose macro, which writes half a cycle
   early while its inputs are steady.
+* An inverted clock on the gate of a staging word in the depth pass of
+  lane 3. It was not analysed further.
+* Load enables of the depth pass's held fields (``feed_y``, ``write_comp``)
+  and of the FFT sideband in the lane's own draw, which reload a value that
+  is still the same when it is used.
 * A configuration captured more than once, and a status sent more than once,
   which repeat the same value.
 * The FFT sideband reloaded on every beat, which is constant over a transform.
@@ -102,5 +107,5 @@ Not tested
 Scan capture and ``test_mode`` in the testbench, which holds both low. An
 OVERFLOW clear in the same cycle as a new flag. Several statuses arriving
 while one is returned. RTL runs from a random start are possible but no run of
-``design.json`` asks for one. Mutants were drawn for the top configuration
-only.
+``design.json`` asks for one. The seeds 2 and 3 were not drawn again after
+the data registers lost their resets.

@@ -113,14 +113,18 @@ module pme_apb_regs (
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      slverr_q <= 1'b0;
       rdata_q <= 32'd0;
     end else begin
       ready_q <= decide;
       if (decide) begin
-        slverr_q <= access_error;
         rdata_q <= (apb_write || access_error) ? 32'd0 : read_value;
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (decide) begin
+      slverr_q <= access_error;
     end
   end
 

@@ -16,8 +16,6 @@ module pme_core_config (
   input  logic        sts_ack
 );
 
-  localparam logic [13:0] SCALE_RESET = 14'h2AA8;
-
   logic        alive;
   logic        cfg_req_sync;
   logic        cfg_acknowledge;
@@ -74,13 +72,17 @@ module pme_core_config (
     if (!rst_n) begin
       cfg_acknowledge <= 1'b0;
       config_valid <= 1'b0;
-      shadow <= SCALE_RESET;
     end else if (cfg_capture) begin
       cfg_acknowledge <= 1'b1;
       config_valid <= 1'b1;
-      shadow <= cfg_payload;
     end else if (!cfg_req_sync) begin
       cfg_acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_capture) begin
+      shadow <= cfg_payload;
     end
   end
 

@@ -41,19 +41,17 @@ module pme_crossbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         source_valid[lane] <= 1'b0;
-        source_tag[lane] <= '0;
       end else begin
         source_valid[lane] <= lo_valid[lane];
-        source_tag[lane] <= lo_valid[lane] ? lo_tag[lane] : '0;
       end
     end
 
+    always_ff @(posedge clk) begin
+      source_tag[lane] <= lo_valid[lane] ? lo_tag[lane] : '0;
+    end
+
     always_ff @(posedge source_clk) begin
-      if (!rst_n) begin
-        data_q <= '0;
-      end else begin
-        data_q <= lo_data[lane];
-      end
+      data_q <= lo_data[lane];
     end
 
     assign source_data[lane] = data_q;
@@ -126,19 +124,17 @@ module pme_crossbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         li_valid[lane] <= 1'b0;
-        li_tag[lane] <= '0;
       end else begin
         li_valid[lane] <= next_valid[lane];
-        li_tag[lane] <= next_tag[lane];
       end
     end
 
+    always_ff @(posedge clk) begin
+      li_tag[lane] <= next_tag[lane];
+    end
+
     always_ff @(posedge target_clk) begin
-      if (!rst_n) begin
-        data_q <= '0;
-      end else begin
-        data_q <= next_data[lane];
-      end
+      data_q <= next_data[lane];
     end
 
     assign li_data[lane] = data_q;

@@ -34,15 +34,21 @@ module pme_fft_corner_turn (
   assign write_line = write_beat + write_offset;
 
   // Take the layout of a new transform at its first beat
+  // The first transform after reset writes at the rotation of the one
+  // before it, so rotation keeps its reset and offset does not need one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= 1'b1;
-      offset <= 2'd0;
       rotation <= 2'd0;
     end else if (write_first) begin
       mode <= write_mode;
-      offset <= write_offset;
       rotation <= write_rot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_first) begin
+      offset <= write_offset;
     end
   end
 
@@ -89,18 +95,21 @@ module pme_fft_corner_turn (
       read_active <= 1'b0;
       read_count <= 2'd0;
       read_group <= 2'd0;
-      read_mode <= 1'b0;
-      read_offset <= 2'd0;
     end else if (write_valid && write_beat == 2'd3) begin
       read_active <= 1'b1;
       read_count <= 2'd0;
       read_group <= rotation;
-      read_mode <= mode;
-      read_offset <= offset;
     end else if (read_active) begin
       read_active <= read_count != 2'd3;
       read_count <= read_count + 2'd1;
       read_group <= read_group + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid && write_beat == 2'd3) begin
+      read_mode <= mode;
+      read_offset <= offset;
     end
   end
 

@@ -69,31 +69,24 @@ module pme_ik_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      pending_magnitude <= '0;
-      pending_negative <= '0;
-      pending_plane <= 3'd0;
-      pending_column <= 4'd0;
-      pending_beat <= 2'd0;
       word_tag_valid <= 1'b0;
-      magnitude <= '0;
-      negative <= '0;
-      word_plane <= 3'd0;
-      word_column <= 4'd0;
-      word_beat <= 2'd0;
     end else begin
       pending_valid <= read_valid;
-      pending_magnitude <= magnitude_next;
-      pending_negative <= negative_next;
-      pending_plane <= read_plane;
-      pending_column <= read_column;
-      pending_beat <= read_beat;
       word_tag_valid <= pending_valid;
-      magnitude <= pending_magnitude;
-      negative <= pending_negative;
-      word_plane <= pending_plane;
-      word_column <= pending_column;
-      word_beat <= pending_beat;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_magnitude <= magnitude_next;
+    pending_negative <= negative_next;
+    pending_plane <= read_plane;
+    pending_column <= read_column;
+    pending_beat <= read_beat;
+    magnitude <= pending_magnitude;
+    negative <= pending_negative;
+    word_plane <= pending_plane;
+    word_column <= pending_column;
+    word_beat <= pending_beat;
   end
 
   // Check that the store word arrives with its tag
@@ -116,26 +109,23 @@ module pme_ik_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      product_re <= '0;
-      product_im <= '0;
-      product_negative <= '0;
-      product_plane <= 3'd0;
-      product_column <= 4'd0;
-      product_beat <= 2'd0;
     end else begin
       product_valid <= word_valid;
-      if (word_valid) begin
-        for (int comp = 0; comp < COMPONENTS; comp++) begin
-          for (int sample = 0; sample < SAMPLES; sample++) begin
-            product_re[comp][sample] <= 19'($signed({1'b0, magnitude[comp][sample]}) * $signed(word_data[32 * sample +: 16]));
-            product_im[comp][sample] <= 19'($signed({1'b0, magnitude[comp][sample]}) * $signed(word_data[32 * sample + 16 +: 16]));
-          end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      for (int comp = 0; comp < COMPONENTS; comp++) begin
+        for (int sample = 0; sample < SAMPLES; sample++) begin
+          product_re[comp][sample] <= 19'($signed({1'b0, magnitude[comp][sample]}) * $signed(word_data[32 * sample +: 16]));
+          product_im[comp][sample] <= 19'($signed({1'b0, magnitude[comp][sample]}) * $signed(word_data[32 * sample + 16 +: 16]));
         end
-        product_negative <= negative;
-        product_plane <= word_plane;
-        product_column <= word_column;
-        product_beat <= word_beat;
       end
+      product_negative <= negative;
+      product_plane <= word_plane;
+      product_column <= word_column;
+      product_beat <= word_beat;
     end
   end
 
@@ -181,18 +171,17 @@ module pme_ik_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
-      out_plane <= 3'd0;
-      out_column <= 4'd0;
-      out_beat <= 2'd0;
     end else begin
       out_valid <= product_valid;
-      if (product_valid) begin
-        out_data <= result;
-        out_plane <= product_plane;
-        out_column <= product_column;
-        out_beat <= product_beat;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      out_data <= result;
+      out_plane <= product_plane;
+      out_column <= product_column;
+      out_beat <= product_beat;
     end
   end
 

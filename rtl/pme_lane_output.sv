@@ -65,16 +65,18 @@ module pme_lane_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lo_valid <= 1'b0;
-      lo_tag <= '0;
     end else begin
       lo_valid <= row_valid | pending_valid;
-      if (row_valid) begin
-        lo_tag <= row_tag;
-      end else if (pending_valid) begin
-        lo_tag <= field_tag;
-      end else begin
-        lo_tag <= {KIND_IDLE, 11'd0};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      lo_tag <= row_tag;
+    end else if (pending_valid) begin
+      lo_tag <= field_tag;
+    end else begin
+      lo_tag <= {KIND_IDLE, 11'd0};
     end
   end
 

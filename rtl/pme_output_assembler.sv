@@ -63,19 +63,17 @@ module pme_output_assembler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_line <= 8'd0;
     end else begin
       hold_valid <= low_present;
-      hold_line <= low_line;
     end
   end
 
+  always_ff @(posedge clk) begin
+    hold_line <= low_line;
+  end
+
   always_ff @(posedge hold_clk) begin
-    if (!rst_n) begin
-      hold_word <= '0;
-    end else begin
-      hold_word <= low_word;
-    end
+    hold_word <= low_word;
   end
 
   // Queue the beats
@@ -127,11 +125,7 @@ module pme_output_assembler
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        beat_q <= '0;
-      end else begin
-        beat_q <= {high_word, hold_word};
-      end
+      beat_q <= {high_word, hold_word};
     end
 
     assign entry[slot] = beat_q;
@@ -139,7 +133,9 @@ module pme_output_assembler
 
   // Register the port
   // A beat goes straight to the port register when the queue is empty, so
-  // the round trip of a credit stays within the eight credits.
+  // the round trip of a credit stays within the eight credits. The register
+  // keeps its reset because field_data is a port of the engine and would
+  // otherwise be unknown until the first beat.
   pme_clock_gate u_out_gate (
     .clk(clk),
     .enable(load_out || !rst_n),

@@ -164,23 +164,20 @@ module pme_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q1 <= 1'b0;
-      read_macro_q1 <= 2'd0;
-      read_addr_q1 <= 8'd0;
-      read_plane_q1 <= 3'd0;
       read_valid <= 1'b0;
-      read_macro <= 2'd0;
-      read_addr <= 8'd0;
-      read_plane <= 3'd0;
     end else begin
       read_valid_q1 <= plan_read;
-      read_macro_q1 <= plan_read ? plan_macro : 2'd0;
-      read_addr_q1 <= plan_read ? plan_addr : 8'd0;
-      read_plane_q1 <= plan_read ? window[2:0] : 3'd0;
       read_valid <= read_valid_q1;
-      read_macro <= read_macro_q1;
-      read_addr <= read_addr_q1;
-      read_plane <= read_plane_q1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_macro_q1 <= plan_read ? plan_macro : 2'd0;
+    read_addr_q1 <= plan_read ? plan_addr : 8'd0;
+    read_plane_q1 <= plan_read ? window[2:0] : 3'd0;
+    read_macro <= read_macro_q1;
+    read_addr <= read_addr_q1;
+    read_plane <= read_plane_q1;
   end
 
   assign read_column = read_addr[5:2];
@@ -300,10 +297,14 @@ module pme_sequencer
     if (!rst_n || step_end) begin
       row_active <= 1'b0;
       row_count <= 7'd0;
-      row_plane_q <= 3'd0;
     end else if (row_run) begin
       row_active <= (row_step != 7'd127);
       row_count <= row_step + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_run) begin
       row_plane_q <= row_job_plane;
     end
   end
@@ -324,20 +325,18 @@ module pme_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 4'd0;
-      row_plane <= 3'd0;
-      row_comp <= '0;
-      row_y <= 4'd0;
-      row_beat <= 2'd0;
-      row_rot <= '0;
     end else begin
       row_valid <= row_lane_job;
-      row_plane <= row_command ? row_job_plane : 3'd0;
-      row_y <= row_command ? row_step[6:3] : 4'd0;
-      row_beat <= row_command ? row_step[1:0] : 2'd0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        row_comp[lane] <= row_lane_job[lane] ? row_lane_comp[lane] : 2'd0;
-        row_rot[lane] <= row_lane_job[lane] ? 2'(lane) : 2'd0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_plane <= row_command ? row_job_plane : 3'd0;
+    row_y <= row_command ? row_step[6:3] : 4'd0;
+    row_beat <= row_command ? row_step[1:0] : 2'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_comp[lane] <= row_lane_job[lane] ? row_lane_comp[lane] : 2'd0;
+      row_rot[lane] <= row_lane_job[lane] ? 2'(lane) : 2'd0;
     end
   end
 
@@ -356,8 +355,6 @@ module pme_sequencer
       depth_active <= 1'b0;
       depth_count <= 10'd0;
       depth_valid <= 1'b0;
-      depth_comp <= 2'd0;
-      depth_y <= 4'd0;
       depth_ready <= 4'd0;
     end else begin
       if (depth_active || depth_begin) begin
@@ -367,8 +364,6 @@ module pme_sequencer
         end
       end
       depth_valid <= (depth_active || depth_begin) && (depth_step[3:0] == 4'd0) && (depth_step <= DEPTH_LAST_COMMAND);
-      depth_comp <= depth_step[9:8];
-      depth_y <= depth_step[7:4];
 
       // Release a component 65 cycles after its last depth command
       for (int comp = 0; comp < 3; comp++) begin
@@ -377,6 +372,11 @@ module pme_sequencer
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    depth_comp <= depth_step[9:8];
+    depth_y <= depth_step[7:4];
   end
 
   // Read the field words
@@ -398,37 +398,49 @@ module pme_sequencer
       read_next <= 10'd0;
       credits <= FIFO_DEPTH;
       second_pending <= 1'b0;
-      second_beat <= 10'd0;
     end else begin
       if (issue) begin
         read_next <= read_next + 10'd1;
       end
       credits <= credits - {3'd0, issue} + {3'd0, field_pop};
       second_pending <= issue;
-      second_beat <= read_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_beat <= read_next;
+  end
+
+  // Pick the lane of each read
+  logic [3:0] first_read;
+  logic [3:0] second_read;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_read[lane] = issue && read_next[1:0] == 2'(lane);
+      second_read[lane] = second_pending && second_beat[1:0] == 2'(lane);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       field_read_valid <= 4'd0;
-      field_read_comp <= '0;
-      field_read_addr <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (issue && read_next[1:0] == 2'(lane)) begin
-          field_read_valid[lane] <= 1'b1;
-          field_read_comp[lane] <= read_next[9:8];
-          field_read_addr[lane] <= {1'b0, read_next[7:4], read_next[3:2], 1'b0};
-        end else if (second_pending && second_beat[1:0] == 2'(lane)) begin
-          field_read_valid[lane] <= 1'b1;
-          field_read_comp[lane] <= second_beat[9:8];
-          field_read_addr[lane] <= {1'b0, second_beat[7:4], second_beat[3:2], 1'b1};
-        end else begin
-          field_read_valid[lane] <= 1'b0;
-          field_read_comp[lane] <= 2'd0;
-          field_read_addr[lane] <= 8'd0;
-        end
+      field_read_valid <= first_read | second_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_read[lane]) begin
+        field_read_comp[lane] <= read_next[9:8];
+        field_read_addr[lane] <= {1'b0, read_next[7:4], read_next[3:2], 1'b0};
+      end else if (second_read[lane]) begin
+        field_read_comp[lane] <= second_beat[9:8];
+        field_read_addr[lane] <= {1'b0, second_beat[7:4], second_beat[3:2], 1'b1};
+      end else begin
+        field_read_comp[lane] <= 2'd0;
+        field_read_addr[lane] <= 8'd0;
       end
     end
   end
@@ -446,12 +458,14 @@ module pme_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_send <= 1'b0;
-      status_word <= 32'd0;
     end else begin
       status_send <= step_end;
-      if (step_end) begin
-        status_word <= {(cycles == 12'hFFF) ? cycles : cycles + 12'd1, overflow, steps + 16'd1};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_end) begin
+      status_word <= {(cycles == 12'hFFF) ? cycles : cycles + 12'd1, overflow, steps + 16'd1};
     end
   end
 

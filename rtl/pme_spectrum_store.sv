@@ -27,16 +27,16 @@ module pme_spectrum_store (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_macro <= 2'd0;
-      write_addr <= 8'd0;
-      write_data <= '0;
     end else begin
       write_valid <= beat_load;
-      if (beat_load) begin
-        write_macro <= beat_macro;
-        write_addr <= beat_addr;
-        write_data <= beat_data;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      write_macro <= beat_macro;
+      write_addr <= beat_addr;
+      write_data <= beat_data;
     end
   end
 
@@ -72,27 +72,31 @@ module pme_spectrum_store (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      pending_macro <= 2'd0;
     end else begin
       pending_valid <= read_valid;
-      pending_macro <= read_macro;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_macro <= read_macro;
   end
 
   // Register the word for the ik stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_data <= '0;
     end else begin
       word_valid <= pending_valid;
-      if (pending_valid) begin
-        case (pending_macro)
-          2'd0:    word_data <= macro_rdata[0];
-          2'd1:    word_data <= macro_rdata[1];
-          default: word_data <= macro_rdata[2];
-        endcase
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_valid) begin
+      case (pending_macro)
+        2'd0:    word_data <= macro_rdata[0];
+        2'd1:    word_data <= macro_rdata[1];
+        default: word_data <= macro_rdata[2];
+      endcase
     end
   end
 
