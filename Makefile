@@ -22,17 +22,27 @@ include tools/tools.mk
 # own list would replace one set in a design's config.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*
 
+# Content of a level's flow inputs besides its netlist and config
+# The flow's hooks and the constraints are read at run time, and the top also reads the lane's
+# views, so a change to any of them redoes the level from the floorplan.
+LANE_VIEW_FILES = $(wildcard build/pme_lane/views/pme_lane.lef build/pme_lane/views/pme_lane_*.lib build/pme_lane/views/pme_lane.gds)
+flow_inputs = sha256sum $(sort $(wildcard $(FLOW_CONFIGS)/scripts/*.tcl tools/*.tcl constraints/$(1)_*.sdc) \
+  $(if $(filter catawba_pme,$(1)),$(LANE_VIEW_FILES)))
+
 # Run the stock flow on one level
 # $(1) is the level, $(2) the flow targets. The synthesized netlist and its constraints are
 # copied in as the flow's first results and marked as made, so the flow starts at the floorplan.
 # Being marked as made, they no longer trigger later steps, so a level's earlier layout is
 # removed whenever either of them or the level's config has changed.
 define run_flow
+	@$(call flow_inputs,$(1)) > build/$(1).inputs.new
 	@cmp -s build/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v \
 	  && cmp -s build/$(1)/synth/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc \
 	  && cmp -s $(FLOW_CONFIGS)/$(1)/config.mk $(call flow_results,$(1))/config.mk \
+	  && cmp -s build/$(1).inputs.new $(call flow_results,$(1))/inputs.sha256 \
 	  || rm -rf build/$(1)/results build/$(1)/logs build/$(1)/objects build/$(1)/reports
 	@mkdir -p $(call flow_results,$(1)) build/$(1)/logs
+	mv build/$(1).inputs.new $(call flow_results,$(1))/inputs.sha256
 	cp $(FLOW_CONFIGS)/$(1)/config.mk $(call flow_results,$(1))/config.mk
 	cp build/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v
 	cp build/$(1)/synth/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc

@@ -109,9 +109,9 @@ switch $design {
     set core [$block getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set figure [format "%.1f%% on the %s lane (cells %.0f um2, macros %.0f um2, core %.0f um2), limit 50%%" \
+    set figure [format "%.1f%% on the %s lane (cells %.0f um2, macros %.0f um2, core %.0f um2), band 49%% to 51%%" \
       $utilization $stage $cell_area $macro_area $core_area]
-    judge [expr {$routed && $utilization <= 50.0}] utilization $figure
+    judge [expr {$routed && $utilization >= 49.0 && $utilization <= 51.0}] utilization $figure
     puts "FIGURE lane_utilization_pct [format %.1f $utilization]"
 
     # Report the lane's threshold mix

@@ -27,10 +27,10 @@ export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/pme_lane_slow.lib
 
 # Floorplan
-# Four lanes of 160.704 um, four gaps of 10.368 um and a central region of 84.672 um give the
+# Four lanes of 148.608 um, four gaps of 10.368 um and a central region of 96.768 um give the
 # width. A lane of 129.6 um between two channels of 11.904 um gives the height.
-export DIE_AREA = 0 0 768.96 153.408
-export CORE_AREA = 0 0 768.96 153.408
+export DIE_AREA = 0 0 732.672 153.408
+export CORE_AREA = 0 0 732.672 153.408
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_floorplan_post.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -92,6 +92,16 @@ switch $::env(DESIGN_NAME) {
       set x [expr {$field_x($component) + [master_width $inst] + $channel}]
     }
 
+    # Keep the placer off the pin face of field macro 2
+    # Its pins face the logic, and the M6 rows that cross all three macros drop to the logic
+    # there too. The global router found that strip over capacity while cells stood in it. A
+    # soft blockage leaves the tap cells and the repair's buffers free to stand there.
+    set box [$inst getBBox]
+    set strip [expr {int(4.0 * $::floorplan_dbu)}]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMax] [$box yMin] \
+      [expr {[$box xMax] + $strip}] [$box yMax]]
+    $blockage setSoft
+
     # Transpose macros along the north edge, above field macros 0 and 1
     # They stand on a 0.432 um grid, the common period of the sites and the M5 tracks, so that
     # the router reaches the pins of both banks alike. Off that grid the vias onto bank 0's M4
@@ -112,7 +122,7 @@ switch $::env(DESIGN_NAME) {
     # of the M1 to M7 tracks, so a mirrored lane keeps its pins on the top's tracks.
     set lane_gap 10.368
     set channel 11.904
-    set centre_width 84.672
+    set centre_width 96.768
     set lane_width [expr {[[[ord::get_db] findMaster pme_lane] getWidth] / double($::floorplan_dbu)}]
     set x $core_x0
     foreach lane {0 1} {

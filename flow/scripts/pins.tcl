@@ -30,13 +30,16 @@ switch $::env(DESIGN_NAME) {
   pme_lane {
     # Bus edge
     # The east edge faces the centre in lanes 0 and 1, and the west edge of a mirrored lane does
-    # in lanes 2 and 3. Inbound words keep to the southern half and outbound words to the
-    # northern half, so an outer lane's two buses leave by different channels at the top.
+    # in lanes 2 and 3. Inbound words keep to the southern quarter and outbound words to the
+    # northern quarter. An outer lane's buses then reach the central region's logic, which stands
+    # between the south and north channels, shorter by their own channel. With the words on each
+    # half, half of the inbound bus took the north channel at the top.
     set middle [expr {$die_height / 2.0}]
+    set quarter [expr {$die_height / 4.0}]
     set edge 2.0
-    pin_region {^li_} [format "right:%.3f-%.3f" $edge [expr {$middle - 6.0}]]
+    pin_region {^li_} [format "right:%.3f-%.3f" $edge $quarter]
     pin_region {^(ctl_|cfg_|rst_n$|scan_)} [format "right:%.3f-%.3f" [expr {$middle - 10.0}] [expr {$middle + 10.0}]]
-    pin_region {^lo_} [format "right:%.3f-%.3f" [expr {$middle + 6.0}] [expr {$die_height - $edge}]]
+    pin_region {^lo_} [format "right:%.3f-%.3f" [expr {$die_height - $quarter}] [expr {$die_height - $edge}]]
 
     # Clock at the middle of the south edge, under the top's trunk
     set centre [expr {$die_width / 2.0}]
@@ -55,12 +58,17 @@ switch $::env(DESIGN_NAME) {
 
     # APB, resets and scan on the west edge
     # Lane 0 covers M1 to M6 of the west edge between the channels, so these pins stay in the
-    # channels' ends.
-    set channel 11.904
+    # channels' ends. The APB bus takes the south channel and scan the north one, because the
+    # outer lanes' outbound buses and the scan chains' fewer nets then share the north channel.
+    set lane [$block findInst u_lane0]
+    if {$lane eq "NULL"} {
+      error "pins: no lane u_lane0 to take the channel height from"
+    }
+    set channel [expr {double([[$lane getBBox] yMin] - [$die yMin]) / $dbu}]
     set margin 1.0
-    pin_region {^(apb_|pclk$|preset_n$)} [format "left:%.3f-%.3f" \
+    pin_region {^(apb_|pclk$|preset_n$)} [format "left:%.3f-%.3f" $margin [expr {$channel - $margin}]]
+    pin_region {^(scan_|test_mode$|rst_n$)} [format "left:%.3f-%.3f" \
       [expr {$die_height - $channel + $margin}] [expr {$die_height - $margin}]]
-    pin_region {^(scan_|test_mode$|rst_n$)} [format "left:%.3f-%.3f" $margin [expr {$channel - $margin}]]
   }
 
   default {

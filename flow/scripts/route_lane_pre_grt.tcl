@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] padding.tcl]
 
-# Free more of M6 for global routing
-# Rows of wires cross the field macros' edges on M6 between the power straps, and the platform's
-# reserve left five edges there one track short. The detailed router has those tracks.
-set_global_routing_layer_adjustment M6 0.05
+# Give global routing all of M6
+# Over the field macros M6 is the only horizontal layer, and it has no cell pins below it to
+# reach, which the platform's reserve stands for. With 5% kept, one or two edges at the macros'
+# pin faces stayed one track over after repair. M2 to M5 keep the platform's reserve.
+set_global_routing_layer_adjustment M6 0.0
 
 # Keep the clock tree above M4
 # Every clock net from the root to the last buffer level must run on M5 and M6. Leaf nets stay free.

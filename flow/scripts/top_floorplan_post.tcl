@@ -50,9 +50,26 @@ foreach inst [$block getInsts] {
 # gaps. Logic that the placer puts there takes the tracks at the channel corners, where global
 # routing then overflows. Soft blockages keep the placer out and still let repair put its
 # buffers there.
-set channel [expr {int(11.904 * $dbu)}]
-set centre_x0 [expr {int(342.144 * $dbu)}]
-set centre_x1 [expr {int(426.816 * $dbu)}]
+set lane_boxes {}
+set store_boxes {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    pme_lane { lappend lane_boxes [$inst getBBox] }
+    fakeram_256x128 { lappend store_boxes [$inst getBBox] }
+  }
+}
+if {[llength $lane_boxes] != 4 || [llength $store_boxes] == 0} {
+  error "top_floorplan_post: expected four lanes and the store macros"
+}
+
+# Take the channels and the central region from the placed lanes and store
+set channel [tcl::mathfunc::min {*}[lmap box $lane_boxes {expr {[$box yMin] - [$die yMin]}}]]
+set lane_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lane_boxes]
+set gap [expr {[[lindex $lane_boxes 1] xMin] - [[lindex $lane_boxes 0] xMax]}]
+set centre_x0 [tcl::mathfunc::min {*}[lmap box $store_boxes {$box xMin}]]
+set centre_x1 [tcl::mathfunc::max {*}[lmap box $store_boxes {$box xMax}]]
+puts [format "top_floorplan_post: channel %.3f um, gap %.3f um, central region %.3f to %.3f um" \
+  [expr {double($channel) / $dbu}] [expr {double($gap) / $dbu}] [expr {double($centre_x0) / $dbu}] [expr {double($centre_x1) / $dbu}]]
 set blockages 0
 foreach {x0 x1} [list [$die xMin] $centre_x0 $centre_x1 [$die xMax]] {
   foreach {y0 y1} [list [$die yMin] [expr {[$die yMin] + $channel}] [expr {[$die yMax] - $channel}] [$die yMax]] {
@@ -65,7 +82,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  foreach {x0 x1} [list [expr {[$box xMin] - int(10.368 * $dbu)}] [$box xMin] [$box xMax] [expr {[$box xMax] + int(10.368 * $dbu)}]] {
+  foreach {x0 x1} [list [expr {[$box xMin] - $gap}] [$box xMin] [$box xMax] [expr {[$box xMax] + $gap}]] {
     set x0 [expr {max($x0, [$die xMin])}]
     set x1 [expr {min($x1, [$die xMax])}]
     if {$x1 > $x0} {

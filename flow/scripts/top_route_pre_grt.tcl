@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] padding.tcl]
 
+# Give global routing all of M6
+# Over the store macros M6 is the only horizontal layer, and it has no cell pins below it to
+# reach, which the platform's reserve stands for. M2 to M5 and M7 keep the platform's reserve.
+set_global_routing_layer_adjustment M6 0.0
+
 # Keep the clock trees on M5 to M7
 # Both trees are held above M4 from the root to the last buffer level. Leaf nets stay free.
 set_routing_layers -signal M2-M7 -clock M5-M7
