@@ -168,6 +168,18 @@ define yield_rules
 	YIELD_REPORT=build/$(1)/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
 endef
 
+# Placed-cell breakdown of each routed level
+define cell_breakdown
+	CELLS_DEF=$(call flow_results,$(1))/6_final.def CELLS_LEFS="$(2)" CELLS_NETLIST=build/$(1)/synth/$(1).v \
+	CELLS_LEVEL=$(1) CELLS_REPORT=build/$(1)/cells.rpt CELLS_CSV=build/$(1)/cells.csv \
+	openroad -exit -no_init -threads 4 scripts/cell_breakdown.tcl
+endef
+
+.PHONY: cells
+cells:
+	$(call cell_breakdown,pme_lane,$(LANE_LEFS))
+	$(call cell_breakdown,catawba_pme,$(TOP_LEFS))
+
 .PHONY: yield-lane yield-top checks
 yield-lane:
 	$(call yield_rules,pme_lane,$(LANE_LEFS))
@@ -178,9 +190,9 @@ yield-top:
 # The project's own checks on the routed levels
 # Flat timing, the layout figures, the reset X check and the scan shift of every chain stand
 # beside the sign-off command, which judges each level alone.
-checks: yield-lane yield-top
+checks: yield-lane yield-top cells
 	$(MAKE) -f tools/figures.mk flat-timing figures
-	$(MAKE) -f tools/checks.mk xcheck scan-shift-lane scan-shift-top
+	$(MAKE) -f tools/checks.mk xcheck scan-shift-lane scan-shift-top floorplan-routed
 
 # Sign-off of every level from a clean build
 # Each level is signed off whole, one at a time, the lane first because the top's levels check

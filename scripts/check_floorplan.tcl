@@ -56,16 +56,14 @@ set config(PLATFORM_DIR) $platform_dir
 read_config $::env(CHECK_CONFIG) config 0
 read_config $platform_dir/config.mk config 1
 
-# Read the placed design
+# Read the design
 set database $::env(CHECK_DB)
 if {[file extension $database] eq ".odb"} {
   read_db $database
 } else {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_*.lef] {
-    read_lef $lef
-  }
-  # Take the macro LEFs from CHECK_LEFS where the config builds its list with make functions
+  # Read the kit's LEFs, then the macro LEFs
+  # CHECK_LEFS stands in where the config builds its list with make functions. A LEF is read only
+  # once, because CHECK_LEFS may list the kit's LEFs as well.
   if {[info exists ::env(CHECK_LEFS)]} {
     set macro_lefs $::env(CHECK_LEFS)
   } elseif {[info exists config(ADDITIONAL_LEFS)]} {
@@ -73,10 +71,24 @@ if {[file extension $database] eq ".odb"} {
   } else {
     set macro_lefs {}
   }
-  foreach lef $macro_lefs {
-    read_lef $lef
+  set kit_lefs [concat $platform_dir/lef/asap7_tech_1x_201209.lef [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_*.lef]]
+  set read_lefs {}
+  foreach lef [concat $kit_lefs $macro_lefs] {
+    set path [file normalize $lef]
+    if {$path in $read_lefs} {
+      continue
+    }
+    if {![file exists $path]} {
+      puts "check_floorplan: FAIL: LEF $lef names no file"
+      exit 1
+    }
+    read_lef $path
+    lappend read_lefs $path
   }
-  read_def $database
+  if {[catch {read_def $database} message]} {
+    puts "check_floorplan: FAIL: $database could not be read ($message)"
+    exit 1
+  }
 }
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -111,14 +123,48 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 
+# Count signal wiring above the layer limit
+# A database without signal wires is a placed one, so the clock tree and hold buffers are still to come.
+set layer_limit [expr {$is_lane ? "M6" : "M7"}]
+set limit_level [[$tech findLayer $layer_limit] getRoutingLevel]
+set routed 0
+set high_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  $decoder begin $wire
+  while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
+      lappend high_nets [$net getName]
+      break
+    }
+  }
+}
+set stage [expr {$routed > 0 ? "routed" : "placed"}]
+
 # Check utilization
-# The lane must route at 50% at most, so a placed lane above that cannot reach the target.
+# The routed lane must land in the band. Growth is still to come on a placed lane, so only the
+# ceiling is judged there.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set figure [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
-if {$is_lane} {
-  report [verdict [expr {$utilization <= 50.0}]] utilization "$figure, limit 50%"
-} else {
+set figure [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+set band_low 49.0
+set band_high 51.0
+if {!$is_lane} {
   report PASS utilization "$figure, no limit at this level"
+} elseif {$stage eq "routed"} {
+  report [verdict [expr {$utilization >= $band_low && $utilization <= $band_high}]] utilization \
+    "$figure, routed, band $band_low% to $band_high%"
+} else {
+  report [verdict [expr {$utilization <= $band_high}]] utilization \
+    "$figure, placed, ceiling $band_high% (band $band_low% to $band_high% judged on the routed lane)"
 }
 
 # Find the side of a box within another
@@ -311,63 +357,107 @@ if {$halo_x eq "" || ![string is double -strict $halo_x] || ![string is double -
   }
 }
 
-# Check pin sides
-# The clock pin may stand 10 um either side of the south edge's centre.
+# Check pin edges
+# Every signal pin is judged by the first rule that its name matches, and a pin that matches no
+# rule fails. A rule gives the edge and the span along it that the pin's centre must lie in.
 set die_x0 [$die xMin]
+set die_y0 [$die yMin]
 set die_x1 [$die xMax]
-set third [expr {($die_x1 - $die_x0) / 3.0}]
+set die_y1 [$die yMax]
 set centre [expr {($die_x0 + $die_x1) / 2.0}]
+set middle [expr {($die_y0 + $die_y1) / 2.0}]
+set clock_reach [expr {2.0 * $dbu}]
 if {$is_lane} {
-  set pin_rules {
-    {^(li_|lo_|ctl_|cfg_)} east all
-  }
+  # Keep the control group within 10 um of the east edge's middle
+  set control_reach [expr {10.0 * $dbu}]
+  set quarter [expr {($die_y1 - $die_y0) / 4.0}]
+  set pin_rules [list \
+    {^li_} east $die_y0 [expr {$die_y0 + $quarter}] "south quarter" \
+    {^lo_} east [expr {$die_y1 - $quarter}] $die_y1 "north quarter" \
+    {^(ctl_|cfg_|rst_n$|scan_)} east [expr {$middle - $control_reach}] [expr {$middle + $control_reach}] "middle" \
+    {^clk$} south [expr {$centre - $clock_reach}] [expr {$centre + $clock_reach}] "centre"]
 } else {
-  set pin_rules {
-    {^spec_} south third
-    {^field_} north third
-    {^(apb_|scan_)|^(pclk|preset_n|test_mode)$} west all
-    {^clk$} south centre
+  # Take the channel heights from the lanes
+  set lane_y0 {}
+  set lane_y1 {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "pme_lane"} {
+      lappend lane_y0 [[$inst getBBox] yMin]
+      lappend lane_y1 [[$inst getBBox] yMax]
+    }
+  }
+  if {[llength $lane_y0] == 0} {
+    report FAIL pin-edge "no pme_lane instance to take the channel heights from"
+    set lane_y0 $die_y0
+    set lane_y1 $die_y1
+  }
+  set south_channel [expr {[tcl::mathfunc::min {*}$lane_y0] - $die_y0}]
+  set north_channel [expr {$die_y1 - [tcl::mathfunc::max {*}$lane_y1]}]
+  set third [expr {($die_x1 - $die_x0) / 3.0}]
+  set pin_rules [list \
+    {^spec_} south [expr {$die_x0 + $third}] [expr {$die_x1 - $third}] "central third" \
+    {^field_} north [expr {$die_x0 + $third}] [expr {$die_x1 - $third}] "central third" \
+    {^clk$} south [expr {$centre - $clock_reach}] [expr {$centre + $clock_reach}] "centre" \
+    {^(apb_|pclk$|preset_n$)} west $die_y0 [expr {$die_y0 + $south_channel}] "south channel" \
+    {^(scan_|test_mode$|rst_n$)} west [expr {$die_y1 - $north_channel}] $die_y1 "north channel"]
+}
+
+# Sort the pins by rule
+set judged [dict create]
+set unmatched {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set rule ""
+  foreach {pattern side low high span} $pin_rules {
+    if {[regexp $pattern $name]} {
+      set rule $pattern
+      break
+    }
+  }
+  if {$rule eq ""} {
+    lappend unmatched $name
+  } else {
+    dict lappend judged $rule $bterm
   }
 }
-foreach {pattern side span} $pin_rules {
-  set count 0
+
+# Judge each rule's pins
+foreach {pattern side low high span} $pin_rules {
+  set pins [expr {[dict exists $judged $pattern] ? [dict get $judged $pattern] : {}}]
   set wrong {}
-  foreach bterm [$block getBTerms] {
+  foreach bterm $pins {
     set name [$bterm getName]
-    if {![regexp $pattern $name] || [$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    incr count
-    set pins [$bterm getBPins]
-    if {[llength $pins] == 0} {
+    if {[llength [$bterm getBPins]] == 0} {
       lappend wrong "$name unplaced"
       continue
     }
     set box [$bterm getBBox]
-    lassign [nearest_side $box $die] found
-    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set ok [expr {$found eq $side}]
-    if {$span eq "third" && ($middle < $die_x0 + $third || $middle > $die_x1 - $third)} {
-      set ok 0
+    lassign [nearest_side $box $die] found gap
+    if {$side in {south north}} {
+      set position [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    } else {
+      set position [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
-    if {$span eq "centre" && abs($middle - $centre) > 10 * $dbu} {
-      set ok 0
-    }
-    if {!$ok} {
-      lappend wrong "$name on $found at x [microns $middle]"
+    if {$found ne $side || $gap > 0 || $position < $low || $position > $high} {
+      lappend wrong "$name on the $found edge at [microns $position] um, [microns $gap] um inside"
     }
   }
-  set where [dict get {all "" third ", central third" centre ", centre"} $span]
-  set figure "$pattern: $count pins, [llength $wrong] off the $side edge$where"
+  set figure "$pattern: [llength $pins] pins, [llength $wrong] off the $side edge's $span [microns $low] to [microns $high] um"
   if {[llength $wrong] > 0} {
     append figure " (first [lindex $wrong 0])"
   }
-  report [verdict [expr {$count > 0 && [llength $wrong] == 0}]] pin-side $figure
+  report [verdict [expr {[llength $pins] > 0 && [llength $wrong] == 0}]] pin-edge $figure
 }
+set figure "[llength $unmatched] pins match no rule"
+if {[llength $unmatched] > 0} {
+  append figure " (first [lindex $unmatched 0])"
+}
+report [verdict [expr {[llength $unmatched] == 0}]] pin-edge $figure
 
 # Check routing layers
-set layer_limit [expr {$is_lane ? "M6" : "M7"}]
-set limit_level [[$tech findLayer $layer_limit] getRoutingLevel]
 set configured ""
 if {[info exists config(MAX_ROUTING_LAYER)]} {
   set configured $config(MAX_ROUTING_LAYER)
@@ -404,29 +494,6 @@ if {$is_lane} {
   report [verdict [expr {$supply_layers eq "M6"}]] layers "supply pins on [expr {$supply_layers eq "" ? "no layer" : [join $supply_layers ", "]}], M6 required"
 }
 
-# Count signal wiring above the limit
-# The placed design has no wires yet, so this counts only once the router has run.
-set routed 0
-set high_nets {}
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  incr routed
-  $decoder begin $wire
-  while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
-      lappend high_nets [$net getName]
-      break
-    }
-  }
-}
 if {$routed == 0} {
   report PASS layers "no signal wires yet, pins and config checked"
 } else {
