@@ -22,24 +22,27 @@ xcheck:
 	@grep -q "^RESET X PASS" $(XCHECK_WORK)/xcheck.log
 
 # Scan shift simulation
-# The stitched netlist is written from the placed database, because the router keeps its own format.
+# The stitched netlist is written from the routed database, with its hold buffers, because the
+# router keeps its own format.
 SCAN_SIM := $(SIM_TOOL) sim --threads 4 --top scan_shift_tb -f {files}
 LANE_PLACED ?= build/pme_lane/results/asap7/pme_lane/base/3_3_place_gp.odb
 TOP_PLACED ?= build/catawba_pme/results/asap7/catawba_pme/base/3_3_place_gp.odb
+LANE_ROUTED ?= build/pme_lane/results/asap7/pme_lane/base/6_final.odb
+TOP_ROUTED ?= build/catawba_pme/results/asap7/catawba_pme/base/6_final.odb
 
-$(CHECKS)/%/placed.v:
+$(CHECKS)/%/routed.v:
 	@mkdir -p $(@D)
-	@test -f "$(PLACED)" || (echo "scan_shift: FAIL: no placed database $(PLACED)"; false)
-	echo 'read_db $(PLACED); write_verilog $@' > $(@D)/write_netlist.tcl
+	@test -f "$(ROUTED)" || (echo "scan_shift: FAIL: no routed database $(ROUTED)"; false)
+	echo 'read_db $(ROUTED); write_verilog $@' > $(@D)/write_netlist.tcl
 	$(PNR_TOOL) -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || (tail -20 $(@D)/write_netlist.log; false)
 
-$(CHECKS)/pme_lane/placed.v: PLACED = $(LANE_PLACED)
-$(CHECKS)/pme_lane/placed.v: $(LANE_PLACED)
-$(CHECKS)/catawba_pme/placed.v: PLACED = $(TOP_PLACED)
-$(CHECKS)/catawba_pme/placed.v: $(TOP_PLACED)
+$(CHECKS)/pme_lane/routed.v: ROUTED = $(LANE_ROUTED)
+$(CHECKS)/pme_lane/routed.v: $(LANE_ROUTED)
+$(CHECKS)/catawba_pme/routed.v: ROUTED = $(TOP_ROUTED)
+$(CHECKS)/catawba_pme/routed.v: $(TOP_ROUTED)
 
-SCAN_LANE_NETLIST ?= $(CHECKS)/pme_lane/placed.v
-SCAN_TOP_NETLIST ?= $(CHECKS)/catawba_pme/placed.v
+SCAN_LANE_NETLIST ?= $(CHECKS)/pme_lane/routed.v
+SCAN_TOP_NETLIST ?= $(CHECKS)/catawba_pme/routed.v
 
 .PHONY: scan-shift-lane scan-shift-top
 scan-shift-lane: $(SCAN_LANE_NETLIST)
@@ -57,7 +60,13 @@ LANE_CONFIG ?= flow/pme_lane/config.mk
 TOP_CONFIG ?= flow/catawba_pme/config.mk
 LANE_CHAIN_LENGTHS = $(shell sed -n 's/.*CHECK_LANE_CHAINS="\(.*\)"/\1/p' $(CHECKS)/floorplan_pme_lane.log 2>/dev/null)
 
-.PHONY: floorplan-lane floorplan-top
+.PHONY: floorplan-lane floorplan-top floorplan-routed
+floorplan-routed: $(LANE_ROUTED) $(TOP_ROUTED) floorplan-lane
+	CHECK_DB=$(LANE_ROUTED) CHECK_CONFIG=$(LANE_CONFIG) \
+	  $(PNR_TOOL) -threads 4 -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_pme_lane_routed.log
+	CHECK_DB=$(TOP_ROUTED) CHECK_CONFIG=$(TOP_CONFIG) CHECK_LANE_CHAINS="$(LANE_CHAIN_LENGTHS)" \
+	  $(PNR_TOOL) -threads 4 -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_catawba_pme_routed.log
+
 floorplan-lane: $(LANE_PLACED)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(LANE_PLACED) CHECK_CONFIG=$(LANE_CONFIG) \
