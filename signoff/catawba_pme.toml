@@ -477,26 +477,6 @@ sources.VDD = [
   ["M9", 700, 140],
   ["M9", 700, 144],
   ["M9", 700, 148],
-  ["M9", 740, 12],
-  ["M9", 740, 16],
-  ["M9", 740, 20],
-  ["M9", 740, 24],
-  ["M9", 740, 28],
-  ["M9", 740, 52],
-  ["M9", 740, 56],
-  ["M9", 740, 60],
-  ["M9", 740, 64],
-  ["M9", 740, 68],
-  ["M9", 740, 92],
-  ["M9", 740, 96],
-  ["M9", 740, 100],
-  ["M9", 740, 104],
-  ["M9", 740, 108],
-  ["M9", 740, 132],
-  ["M9", 740, 136],
-  ["M9", 740, 140],
-  ["M9", 740, 144],
-  ["M9", 740, 148],
 ]
 sources.VSS = [
   ["M9", 40, 32],
@@ -769,20 +749,5 @@ sources.VSS = [
   ["M9", 720, 120],
   ["M9", 720, 124],
   ["M9", 720, 128],
-  ["M9", 760, 32],
-  ["M9", 760, 36],
-  ["M9", 760, 40],
-  ["M9", 760, 44],
-  ["M9", 760, 48],
-  ["M9", 760, 72],
-  ["M9", 760, 76],
-  ["M9", 760, 80],
-  ["M9", 760, 84],
-  ["M9", 760, 88],
-  ["M9", 760, 112],
-  ["M9", 760, 116],
-  ["M9", 760, 120],
-  ["M9", 760, 124],
-  ["M9", 760, 128],
 ]
 # END power sources
