@@ -23,8 +23,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Scan shift is on and test_mode holds both synchronized resets inactive, as a tester drives them.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode on
+# test_mode holds both synchronized resets inactive for the whole test, as a tester drives it.
+# scan_en is left free here and timed with the scan ports below.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -76,7 +77,32 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Scan chains
-set_input_delay {*}$core_edge -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# The pclk flops form the last chain, because the stitcher takes the clock domains in name order
+# and pclk, the smaller, gets one chain. That pair is timed against pclk, so that its setup and
+# hold at the tester are checked like those of the core chains.
+set apb_chain 15
+for {set chain 0} {$chain < 16} {incr chain} {
+  set edge [expr {$chain == $apb_chain ? $apb_edge : $core_edge}]
+  set_input_delay {*}$edge -max 5000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$edge -max 5000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan enable
+# scan_en changes between the last shift edge and capture, and reaches every scan flop, clock-gate
+# test enable and scan_out gate. It is timed from both clocks with the scan ports' 5 ns outside,
+# so it must settle inside the shift period in both domains. Its paths are reported in a group
+# of their own.
+set_input_delay {*}$core_edge -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_edge -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
+group_path -name scan_enable -from [get_ports scan_en]
+
+# Scan output gates
+# The scan_out gates hold the chains low in functional mode, so the only change of scan_en that
+# reaches scan_out is its rise at the start of a load. The tester raises scan_en one shift period
+# ahead of the first scan_out strobe, so this feed-through gets two periods, which the half period
+# at each end would otherwise leave no room for. Hold keeps its own check.
+set_max_delay [expr {2 * $clk_period}] -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

@@ -17,9 +17,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
-# Scan shift is on, as a tester drives it.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -48,6 +45,15 @@ set_input_delay {*}$core_edge -max $outside $commands
 set_input_delay {*}$core_edge -min 0 $commands
 set_output_delay {*}$core_edge -max $outside [get_ports {ctl_overflow[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {ctl_overflow[*]}]
+
+# Scan enable
+# scan_en is left free in this mode, so that its change between the last shift edge and capture
+# is timed into every scan flop, clock-gate test enable and scan_out gate inside the shift period.
+# It takes the same outside share as the other lane ports, and its paths are reported in a group
+# of their own.
+set_input_delay {*}$core_edge -max $outside [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+group_path -name scan_enable -from [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$core_edge -max $outside [get_ports {scan_in[*]}]
