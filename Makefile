@@ -123,9 +123,18 @@ early-top: build/catawba_pme/synth/catawba_pme.v
 # Full layout
 route-lane: build/pme_lane/synth/pme_lane.v build/pme_lane/synth/pme_lane.sdc
 	$(call run_flow,pme_lane,finish)
+	$(call fixed_stamp,pme_lane)
 
 route-top: build/catawba_pme/synth/catawba_pme.v build/catawba_pme/synth/catawba_pme.sdc views-lane
 	$(call run_flow,catawba_pme,finish)
+	$(call fixed_stamp,catawba_pme)
+
+# Fixed time stamps in a level's GDS
+# The merge writes the time of writing, so the same layout would give a new file each time, and
+# the top's check of the lane's GDS would depend on the order of runs.
+define fixed_stamp
+	$(PYTHON) scripts/gds_timestamp.py $(call flow_results,$(1))/6_final.gds $(call flow_results,$(1))/6_1_merged.gds
+endef
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, so that the fast view keeps its own
@@ -141,18 +150,30 @@ define level_views
 	$(call run_flow,$(1),CORNERS= CORNER=BC do-generate_abstract)
 	cp $(call flow_results,$(1))/$(1)_typ.lib build/$(1)/views/$(1)_fast.lib
 	cp $(call flow_results,$(1))/$(1).lef build/$(1)/views/$(1).lef
+	$(call fixed_stamp,$(1))
 	cp $(call flow_results,$(1))/6_final.gds build/$(1)/views/$(1).gds
 	cp $(call flow_results,$(1))/6_final.v build/$(1)/views/$(1).v
 	cp $(call flow_results,$(1))/6_final.spef build/$(1)/views/$(1).spef
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc build/$(1)/views/
+	$(call handoff_sdc,$(1),func,$(2),$(3))
+	$(call handoff_sdc,$(1),shift,$(2),$(3))
+endef
+
+# Stand-alone constraints of one level and mode
+# Each is written with its mode's case analysis and numbers, then read back alone in a fresh
+# session, which must give the same worst slacks.
+HANDOFF_ENV = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(call flow_results,$(1))/6_final.v \
+  HANDOFF_SPEF=$(call flow_results,$(1))/6_final.spef HANDOFF_LIBS="$(3)" HANDOFF_OUT=build/$(1)/views/$(1)_$(2).sdc
+define handoff_sdc
+	$(HANDOFF_ENV) HANDOFF_LEFS="$(4)" openroad -no_splash -no_init -threads 4 -exit scripts/handoff_sdc.tcl
+	$(HANDOFF_ENV) HANDOFF_CHECK=1 sta -no_splash -threads 4 -exit scripts/handoff_sdc.tcl
 endef
 
 .PHONY: views-lane views-top
 views-lane: route-lane
-	$(call level_views,pme_lane)
+	$(call level_views,pme_lane,$(LANE_LIBS),$(LANE_LEFS))
 
 views-top: route-top
-	$(call level_views,catawba_pme)
+	$(call level_views,catawba_pme,$(LANE_LIBS) build/pme_lane/views/pme_lane_slow.lib,$(TOP_LEFS))
 
 views: views-lane views-top
 
