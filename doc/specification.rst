@@ -343,74 +343,123 @@ covers the two synchronizer stages, the reset edge of the logic and four
 Size
 ----
 
-The first synthesis of each level, at the SS corner with LVT cells and the
-register policy that keeps every register, gave these counts. They replace
-the estimates of the plan as the planned size.
+The requirements estimate 24,000 placed cells for a lane, 16,000 for the top
+and about 112,000 for the engine. The table gives synthesis of the RTL frozen
+at ``8a081ed`` (SS corner, LVT cells, every register kept) and the placed
+cells of the routed layouts of commit ``a1ca636``, counted by
+``scripts/cell_breakdown.tcl`` (``make cells``). Taps, fill and decap are
+not counted.
 
-================ ============ ============ ==================== ======================
-level            estimate     synthesized  registers            standard-cell area
-================ ============ ============ ==================== ======================
-``pme_lane``     24,000       21,755       6,229                3,445 um2
-``catawba_pme``  16,000       19,891       5,196                2,993 um2
-engine           112,000      106,911
-================ ============ ============ ==================== ======================
+================ ========= ============ ========== ============
+level            estimate  synthesized  registers  placed
+================ ========= ============ ========== ============
+``pme_lane``     24,000    21,463       6,229      26,528
+``catawba_pme``  16,000    18,978       5,312      32,704
+engine           112,000   104,830                 138,816
+================ ========= ============ ========== ============
 
-The top is larger than its estimate because its output FIFO, crossbar and
-store interface are registered at 128 and 256 bits, and its data registers
-also carry a synchronous reset. The locked limits give a planned size of
-48,000 cells for the lane and 32,000 for the top, twice the estimates of the
-requirements. Sign-off holds the synthesized netlist to 1.5 times those
-figures, so the bar is looser than the requirements suggest.
+The placed cells break down as follows.
+
+=============================== ============= =============
+class                           ``pme_lane``  ``catawba_pme``
+=============================== ============= =============
+netlist logic                   14,951        13,495
+scan flops (netlist registers)  6,229         5,312
+clock gates                     57            18
+scan-out gates                  8             16
+hold buffers, scan inputs       110           289
+hold buffers, SRAM inputs       2,190         231
+hold buffers, functional        724           2,016
+hold buffers, lane ports        3             0
+port buffers                    350           448
+repair repeaters                1,434         10,434
+remapped gates and ties         92            114
+clock tree                      380           331
+=============================== ============= =============
+
+The lane is 2,528 cells over its estimate, almost all of them hold buffers
+in front of the SRAM inputs, whose pins need about 50 ps of hold at every
+corner. Scan hops cost few buffers since each chain follows the flops of one
+clock net at a time: on the first layouts, which stitched by location alone,
+3,239 of the lane's 4,827 hold buffers served scan inputs, because a hop
+between two gated branches sees their skew as hold.
+
+The top is 16,704 cells over its estimate. Its netlist is already 2,978 over,
+because its output FIFO, crossbar and store interface are registered at 128
+and 256 bits. The rest is repair. After global routing, repair buffers every
+net that enters or crosses a lane so that its edges stay sharp (5,772 buffers
+in 5,322 nets on the final build), and timing-driven placement adds about
+3,300 more along the long buses between the lanes and the central region.
+These figures replace the estimates of the requirements as the planned size:
+26,500 placed cells a lane, 32,700 at the top and 138,800 for the engine. The
+locked ``cells`` limits (48,000 and 32,000) are the sign-off's ceiling on the
+synthesized netlist, which both levels meet.
 
 Floorplan
 ---------
 
-The die is a strip of 768.96 x 153.41 um, a ratio of 5.0 to 1, with its long
-axis east-west. From west to east it holds lane 0, lane 1, the central region,
-lane 2 and lane 3. Lanes 2 and 3 are mirrored about the y axis, so every
-lane's bus edge faces the centre.
+The die is a strip of 732.672 x 153.408 um, a ratio of 4.8 to 1, with its long
+axis east-west and its origin at the lower-left corner. From west to east it
+holds lane 0, lane 1, the central region, lane 2 and lane 3. Lanes 2 and 3 are
+mirrored about the y axis, so every lane's bus edge faces the centre.
 
-=========================== ================== ===============================================
-dimension                   value              derivation
-=========================== ================== ===============================================
-lane                        160.70 x 129.60 um multiple of 1.728 x 8.64 um, sized from area
-gap between partitions      10.37 um           six site-and-track periods, at most 12 um
-north and south channel     11.90 um           (153.41 - 129.60) / 2, at most 12 um
-central region              84.67 x 153.41 um  store, ik stage, crossbar, assembler
-die                         768.96 x 153.41 um 4 x 160.70 + 4 x 10.37 + 84.67
-=========================== ================== ===============================================
+=========================== ==================== =============================================
+dimension                   value                derivation
+=========================== ==================== =============================================
+lane                        148.608 x 129.600 um 50% utilization of the routed lane
+gap between partitions      10.368 um            six site-and-track periods, at most 12 um
+north and south channel     11.904 um            (153.408 - 129.600) / 2, at most 12 um
+central region              96.768 x 153.408 um  store, ik stage, crossbar, assembler
+die                         732.672 x 153.408 um 4 x 148.608 + 4 x 10.368 + 96.768
+=========================== ==================== =============================================
 
 All lane dimensions and gaps are whole multiples of 1.728 um, the common
 period of the placement site (0.054 um) and the M1 to M7 track pitches, and
 the lane height is a multiple of 8.64 um. A lane placed or mirrored at such a
 position keeps its pins on the top's routing tracks.
 
-The lane outline follows from its area. Standard cells take 3,445 um2 after
-synthesis. Scan flops add 454 um2 (6,229 flops, 0.073 um2 each). Hold repair
-of the SRAM inputs, about five buffers on each of the 702 inputs, and timing
-repair and the clock tree add about 20%. The five macros take 4,775 um2. The
-routed lane is therefore expected at about 9,500 um2 of cells and macros,
-which is 47% of the 20,205 um2 core. The figure measured on the routed lane
-is given in the run records.
+The lane outline follows from its routed content. Cells and taps take
+4,577 um2 and the five macros 4,775 um2, so a core of 18,663 um2 (146.448 x
+127.440 um inside a 1.08 um inset) gives 50.1%, inside the band of 49% to
+51%. The lane is 129.6 um high, the least multiple of 8.64 um that holds a
+field macro (84 um) and a transpose macro (33.6 um) stacked with their rows,
+so the width carries the area.
 
 Inside a lane the three field macros stand along the south edge and the two
-transpose macros along the north edge above field macros 1 and 2. All are
+transpose macros along the north edge, above field macros 0 and 1. All are
 mirrored so that their pins, which the kit puts on one long edge, face east
-toward the pipeline and the bus pins. A 10 um channel in front of each macro
-holds its hold buffers. The bus pins are on the east edge: ``li_`` in the
-southern half, ``ctl_``, ``cfg_``, ``scan_`` and ``rst_n`` in the middle and
-``lo_`` in the northern half. ``clk`` is at the middle of the south edge.
+toward the pipeline and the bus pins. A 10 um channel in front of field macros
+0 and 1 holds their hold buffers. The region above field macro 2 is left to
+the logic beside it, and a 4 um soft blockage keeps the placer off the pin
+face of field macro 2, where the M6 rows that cross all three macros drop to
+the logic. The bus pins are on the east edge: ``li_`` in the southern
+quarter, ``ctl_``, ``cfg_``, ``scan_`` and ``rst_n`` within 10 um of the
+middle and ``lo_`` in the northern quarter. ``clk`` is at the middle of the
+south edge.
 
 In the central region the three store macros stand just above the south
 channel, near the spectrum pins. The spectrum pins take the central third of
-the south edge, the field pins the central third of the north edge, and APB,
-``pclk``, ``preset_n`` and scan the west edge. ``clk`` enters at the centre of
-the south edge.
+the south edge and the field pins the central third of the north edge.
+``clk`` enters at the centre of the south edge. APB, ``pclk`` and
+``preset_n`` take the south end of the west edge, and scan, ``test_mode``
+and ``rst_n`` its north end.
 
-The outer lanes' buses run through their gap into the north and south
-channels and past the inner lane. Placement put about 270 nets into the north
-channel and 130 into the south one beside lane 1. The first global route of
-the top left three edges over by one track each.
+The outer lanes' buses run through their gap into the channels and past the
+inner lane, which only the channels let them cross. Each outer lane's inbound
+bus takes the south channel and its outbound bus the north channel, because
+the central logic stands between the two and the pins stand in the quarter of
+the edge nearest their channel. The APB bus runs in the south channel and the
+scan nets in the north one. Beside lane 1 the north channel carries 220 nets
+and the south one 205. With the buses on the halves of the edge, half of the
+inbound bus had taken the north channel, which carried 318 nets against 109.
+
+Global routing keeps the platform's reserve on M2 to M5 and M7 and none on
+M6. Over the SRAMs M6 is the only free horizontal layer, and no cell pin lies
+below it for the reserve to keep room for. Both levels have no overflow
+after every repair, and detailed routing ends with no violations. The
+tightest global-route cells are 118% (lane, at the pin face of field macro 2)
+and 114% (top, in the logic column between store macros 1 and 2) of what the
+detailed router can fill, on 2.0% and 0.1% of the area.
 
 Layers and power
 ----------------
@@ -425,11 +474,12 @@ The lane grid has M1 and M2 rails under the rows and M5 and M6 straps at a
 5.4 um pitch. The M6 straps are the lane's supply pins. The top has its own
 rails and M5 and M6 straps in its regions. Between two reserved tracks only
 minimum-width M7 lines fit, so M7 carries power as 0.032 um lines on the
-middle free track of alternate periods, a VDD and a VSS line every 2.56 um,
-joined by single V6 and V7 cuts. M8 straps repeat every 10 um for each rail,
-because these thin M7 lines are the only path down to the lanes and their
-drop grows with the square of the distance between M8 straps. M9 follows the
-bump array, one strap for each rail every 40 um.
+middle free track of every period, VDD and VSS alternating, which gives each
+rail a line every 0.512 um, joined by single V6 and V7 cuts. M8 carries a
+VDD and a VSS strap every 1.12 um, 0.48 um wide, because these thin M7 lines
+are the only path down to the lanes and their drop grows with the square of
+the distance to an M8 strap. M9 follows the bump array, one strap for each
+rail every 40 um.
 
 The static drop of 2% per rail is shared out as 0.8% inside a lane and 1.2%
 in the top, since the drops of the two levels add. At the typical supply of
@@ -453,28 +503,42 @@ only where timing repair needs it and stays at or below 35% of the cells.
 Scan
 ----
 
-Flip-flops are replaced by scan flops after the floorplan and stitched by
-location after global placement. Each lane has eight chains. The top joins
-the lanes' 32 chains and its own flops into 16 chains, with their pins on the
-west edge. ASAP7's scan flop drives only QN, so every stage inverts. Each
-``scan_out`` is gated by ``scan_en``, so it is low in functional mode. A chain
-never ends on the first stage of a synchronizer. The ``pclk`` flops form a
-chain of their own, because no lockup latch joins them to ``clk`` chains.
+Flip-flops are replaced by scan flops after the floorplan and stitched after
+global placement. The flops of each clock domain are grouped by the clock net
+that they hang on, the groups are ordered in serpentine columns by their
+centres and each group in the same way inside, and the order is cut into
+chains. Each lane has eight chains of 778 or 779 flops. The top joins the
+lanes' 32 chains and its own flops into 16 chains, with their pins on the west
+edge. Chains 0 to 14 are on ``clk`` and hold 1,958 to 2,335 flops. Chain 15
+holds only the 107 ``pclk`` flops, because no lockup latch joins them to
+``clk`` chains. ASAP7's scan flop drives only QN, so every stage inverts.
+Each ``scan_out`` is gated by ``scan_en``, so it is low in functional mode.
+A chain never ends on the first stage of a synchronizer.
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0. In ``shift``
+mode ``test_mode`` is held at 1 and ``scan_en`` is timed like a scan input,
+so that its change between the last shift edge and capture settles within
+the 10 ns shift period at every scan flop, clock-gate test enable and
+``scan_out`` gate. The tester must raise ``scan_en`` at least one shift
+period before the first ``scan_out`` strobe, which gives the path from
+``scan_en`` through the gates to ``scan_out`` two periods. Chain 15 is timed
+against ``pclk``.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dc4e656``, the last commit that changed
-``rtl/``. Every layout and sign-off run in ``runs/`` was made from that RTL.
-A later change to the RTL needs a reason from a report, a review or a failing
-test, and the same review as the plan.
+The RTL is frozen at commit ``8a081ed``. It follows the first freeze at
+``dc4e656`` with one change: 56 data registers qualified by a valid bit lost
+a synchronous reset that the reset rule above does not call for (the audit is
+in the run records). Every layout and sign-off run in ``runs/`` after that
+commit was made from this RTL. A later change to the RTL needs a reason from
+a report, a review or a failing test, and the same review as the plan.
 
 ============= ====================== ==============
 level         outline                area
 ============= ====================== ==============
-``pme_lane``  160.704 x 129.600 um   20,827 um2
-die           768.960 x 153.408 um   117,965 um2
+``pme_lane``  148.608 x 129.600 um   19,259.6 um2
+die           732.672 x 153.408 um   112,397.7 um2
 ============= ====================== ==============
 
-Both outlines are those of the routed layouts of the hand-off build. The die
-area becomes a locked goal.
+The locked goals bound the lane at 19,750 um2 and the die at 112,900 um2.
