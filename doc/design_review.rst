@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and once more later from the same documents. Each
 finding below was worked through as a concrete case. The table gives the case,
 its severity, the change to the plan and the test or run that shows the fix.
-Rows R1 to R12 come from the first review and S1 to S4 from the second.
+Rows R1 to R12 come from the first review and S1 to S4 from the second. Rows
+L1 to L6 come from a reading of the first complete layout and its documents.
 
 First review
 ------------
@@ -156,3 +157,67 @@ Second review
        the synchronizer delay.
      - Runs ``reset_core``, ``reset_apb``, ``reset_both``; setup and hold of
        the port paths at sign-off.
+
+Reading of the first layout
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Shift mode timed every scan port against ``clk``, so the ``pclk``
+       chain's ``scan_in`` and ``scan_out`` were a clock crossing under the
+       one-period bound, and their hold at the tester went unchecked.
+     - medium
+     - Chain 15, which holds the ``pclk`` flops, is timed against ``pclk``
+       in shift mode.
+     - Sign-off timing of mode ``shift`` at the top.
+   * - L2
+     - ``scan_en`` was a constant in both modes and the flow drops its setup
+       paths, so its change between shift and capture was bounded nowhere.
+     - medium
+     - Shift mode leaves ``scan_en`` free and times it like a scan input
+       from both clocks, in a path group of its own. The path through the
+       ``scan_out`` gates gets two shift periods, because the tester raises
+       ``scan_en`` one period before the first strobe (interface, scan).
+     - Sign-off timing, slew and capacitance of mode ``shift`` at both
+       levels.
+   * - L3
+     - 56 data registers qualified by a valid bit carried a synchronous
+       reset, against the specification's reset rule.
+     - low
+     - The resets were removed (RTL frozen again at ``8a081ed``). Registers
+       seen at a port or as status keep theirs.
+     - Testbench, mutants, coverage, the four-state reset check and the
+       lane's equivalence on the new RTL, and the whole sign-off.
+   * - L4
+     - The integration notes placed ``rst_n`` on the south edge, the
+       specification gave other grid pitches than the grid script, and the
+       notes promised chains of nearly equal length though the ``pclk``
+       chain holds only the APB flops.
+     - low
+     - The documents now follow the scripts. The floorplan check judges
+       the edge and span of every pin of both levels.
+     - Floorplan check on the placed and routed levels.
+   * - L5
+     - Figures in the README named a commit made after their runs, a record
+       called a rebuilt layout identical after a hook had changed, the DRC
+       row did not say that DRC ran on a sample of windows, and the lane's
+       last recorded floorplan check had failed.
+     - low
+     - Every figure names the run and commit that made it and what it left
+       out. The rebuild's identity is shown by hashes in the final record.
+     - The final sign-off record.
+   * - L6
+     - The top's open item was listed under a key of the project's own
+       (``top_signoff_run``) though it was a sign-off check's miss.
+     - low
+     - A sign-off check's miss is listed as ``NAME:CHECK``, and keys
+       without a colon are for the project's own scripts.
+     - ``signoff/pending``.
