@@ -1,76 +1,214 @@
 Catawba-PME integration
 =======================
 
-Catawba-PME is a strip of about 770 x 155 um, long axis east-west. You place it
-between the force interpolation block to the north and the forward transform
-and influence stage to the south. The spectrum enters through the south edge
-and the fields leave through the north edge, both in the central third, so the
-two stream neighbours connect straight across. The document Catawba-PME
-interface gives the behaviour at the ports and the register map.
+Catawba-PME is a strip of 732.672 x 153.408 um with its long axis east-west.
+You place it between the force interpolation block to the north and the
+forward transform and influence stage to the south. The spectrum enters
+through the south edge and the fields leave through the north edge, both in
+the central third, so the two stream neighbours connect straight across. The
+top level, ``catawba_pme``, holds four instances of the hardened transform
+lane, ``pme_lane``, and the central region between them. You receive views of
+both levels, but you place only the top, whose GDS already contains the four
+lanes. The behaviour at the ports and the register map are given in the
+document Catawba-PME interface.
+
+Outline
+-------
+
+All coordinates are in um from the lower-left corner of the die, which is the
+origin of both the GDS and the LEF. From west to east the die holds lane 0,
+lane 1, the central region, lane 2 and lane 3. Every lane stands between a
+south and a north routing channel of 11.904 um that run the full width.
+Lanes 2 and 3 are mirrored about the y axis, so the bus edge of every lane
+faces the central region.
+
+=============== ===================== ===================== ==============
+object          x                     y                     orientation
+=============== ===================== ===================== ==============
+die             0 to 732.672          0 to 153.408
+south channel   0 to 732.672          0 to 11.904
+north channel   0 to 732.672          141.504 to 153.408
+lane 0          0 to 148.608          11.904 to 141.504     N
+lane 1          158.976 to 307.584    11.904 to 141.504     N
+central region  317.952 to 414.720    0 to 153.408
+lane 2          425.064 to 573.672    11.904 to 141.504     FN (mirrored)
+lane 3          584.040 to 732.648    11.904 to 141.504     FN (mirrored)
+=============== ===================== ===================== ==============
+
+The width is four lanes of 148.608 um, four gaps of 10.368 um and a central
+region of 96.768 um. The height is a lane of 129.600 um and two channels of
+11.904 um. Every lane dimension and gap is a whole multiple of 1.728 um, the
+common period of the placement site and the M1 to M7 tracks, so a lane placed
+or mirrored at such a position keeps its pins on the top's tracks. The only
+exception is the mirrored pair. Mirroring puts the lane's M5 clock pin half an
+M5 pitch off the top's tracks, so lanes 2 and 3 are moved 0.024 um west. The
+gap west of lane 2 is therefore 10.344 um, and lane 3 ends 0.024 um short of
+the east edge of the die.
+
+The lanes are 50% utilized. Inside a lane the three field macros stand along
+the south edge and the two transpose macros along the north edge. The three
+store macros of the central region stand on the south channel, under the
+spectrum pins.
 
 Pins
 ----
 
-======================================================== ======= ==============
-pins                                                     edge    position
-======================================================== ======= ==============
-``spec_valid``, ``spec_ready``, ``spec_data``            south   central third
-``field_valid``, ``field_ready``, ``field_data``         north   central third
-``clk``                                                  south   centre
-``rst_n``                                                south   beside ``clk``
-``apb_*``, ``pclk``, ``preset_n``                        west
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    west
-======================================================== ======= ==============
+The top's signal pins are placed as follows. Every pin stays inside the
+region given in the table, and the last column gives the span that the
+routed layout actually uses.
 
-With a die of 770 um the central third runs from about 257 um to 513 um, which
-holds the 130 spectrum pins and the 258 field pins.
+======================================= ===== ===== ======= ===================== ====================
+pins                                    count edge  layer   region (um)           drawn (um)
+======================================= ===== ===== ======= ===================== ====================
+``spec_*``                              130   south M5      x 248.224 to 484.448  x 334.476 to 355.020
+``field_*``                             258   north M5      x 248.224 to 484.448  x 337.164 to 399.276
+``clk``                                 1     south M5      x 364.336 to 368.336  x 368.268
+``apb_*``, ``pclk``, ``preset_n``       83    west  M4      y 1.000 to 10.904     y 1.068 to 10.860
+``scan_*``, ``test_mode``, ``rst_n``    35    west  M4      y 142.504 to 152.408  y 142.572 to 152.364
+======================================= ===== ===== ======= ===================== ====================
+
+The stream regions are the central third of the edge less 4 um at each end.
+The west-edge pins stay within the height of the channels, because lane 0
+covers M1 to M6 of the west edge between them. ``pclk`` is at y = 4.812 and
+``rst_n`` at y = 150.732.
+
+The lane's pins are listed below for lanes 0 and 1. In lanes 2 and 3 the bus
+edge is the west edge of the lane, at the same heights.
+
+=========================================== ===== ===== ===== ================== ===================
+pins                                        count edge  layer region (um)        drawn (um)
+=========================================== ===== ===== ===== ================== ===================
+``li_*``                                    142   east  M4    y 2.0 to 32.4      y 18.828 to 32.364
+``ctl_*``, ``cfg_*``, ``scan_*``, ``rst_n`` 66    east  M4    y 54.8 to 74.8     y 54.828 to 74.796
+``lo_*``                                    142   east  M4    y 97.2 to 127.6    y 97.260 to 127.596
+``clk``                                     1     south M5    x 72.304 to 76.304 x 72.396
+=========================================== ===== ===== ===== ================== ===================
+
+The pin plan follows the channels. The outer lanes' buses can pass the inner
+lanes only in the channels, because M7 is the top's only layer over a lane and
+it runs north-south. The central region's logic stands between the two
+channels, so each outer lane's inbound bus takes the south channel and its
+outbound bus the north channel, and the pins stand in the quarter of the
+lane's edge nearest their channel. The APB bus runs in the south channel and
+the scan nets in the north one, which is why APB sits at the south end of the
+west edge and scan at its north end. Beside lane 1 the south channel carries
+about 205 nets and the north channel about 220.
 
 Reserved M7 tracks
 ------------------
 
-Every fourth track of the die's M7 grid is kept free for chip nets that cross
-the engine between its northern and southern neighbours. M7 is vertical with a
-pitch of 0.064 um and its first track 0.016 um from the west edge of the die,
-so the reserved tracks are at x = 0.016 + 0.256 k um for every k, over the full
-height of the die. The engine draws nothing on them, power included. You can
-route chip nets on these tracks without checking the engine's layout. The
-engine uses the other three tracks of each group for its own signals and for
-M7 power lines of minimum width.
+One M7 track in four across the whole die is kept free for chip nets that
+cross the engine between its northern and southern neighbours. M7 is
+vertical with a pitch of 0.064 um, and the die's first M7 track is at
+x = 0.016. The reserved tracks are at x = 0.016 + 0.256 k for k = 0 to 2861
+(2,862 tracks, the last at x = 732.432), each over the full height of the die.
+The engine draws nothing on them, power included.
 
-M8 and M9 carry the engine's power mesh, so chip nets cross the engine only on
-the reserved M7 tracks.
+To use a reserved track, you draw the chip net at the M7 minimum width
+(0.032 um) centred on the track and run it straight across the die. The
+engine's own M7 signals may stand on the neighbouring tracks at the normal
+track pitch, so a minimum-width net on the track meets the spacing rule. Do
+not place vias inside the outline, because M6 and below belong to the engine
+and M8 and M9 carry its power mesh. The net must change layer outside the die.
+
+The other three tracks of each 0.256 um period are the engine's. The middle
+free track carries an M7 power line and the other two carry signals.
+
+Note that the top's LEF covers the whole of M7 with one obstruction, as it
+does M1 to M9. A router that reads the abstract alone will not use the
+reserved tracks. You must either cut the obstruction at the reserved tracks
+or route the chip nets against the top's GDS.
 
 Power
 -----
 
-The power analysis assumes a bump array with one VDD bump and one VSS bump
-every 40 um in both directions, each taken as a set of source points on the M9
-straps under its pad. The chip's bump plan must be at least this dense over
-the engine. The static drop limit of 2% per rail is shared out as 0.8% inside a
-lane and 1.2% in the top level.
+The engine has one supply, VDD, and one ground, VSS, at a typical 0.7 V.
 
-Clocks and resets
------------------
+======== ====== ======= ===================================================================
+level    net    layer   pins
+======== ====== ======= ===================================================================
+lane     VDD    M6      24 horizontal straps, 0.288 um wide, from x 1.08 to 147.528,
+                        every 5.4 um from y = 1.964
+lane     VSS    M6      24 horizontal straps as for VDD, from y = 1.580
+top      VDD    M9      18 vertical straps, 1.96 um wide, full height, at x = 20 + 40 i
+top      VSS    M9      18 vertical straps, 1.96 um wide, full height, at x = 40 + 40 i
+======== ====== ======= ===================================================================
 
-======== ============================================ =========================================================
-signal   requirement                                  note
-======== ============================================ =========================================================
-clk      0.952 ns in functional mode, 10 ns in shift  Enters at the south edge centre. The engine balances its
-                                                      own tree to 100 ps of skew.
-pclk     10 ns                                        Asynchronous to ``clk``. No phase relation is needed.
-rst_n    asynchronous, low for at least 50 ns         Both clocks must run during the reset. Share it with
-                                                      both stream neighbours.
-preset_n asynchronous, low for at least 50 ns         Both clocks must run during the reset. Normally the reset
-                                                      of the APB master.
-======== ============================================ =========================================================
+The top's LEF also lists short pieces of its M1, M2, M6 and M8 supply wires
+where they meet the die edge. You connect the engine on M9 only.
 
-Both stream neighbours must take the same core reset as the engine. The
-streams carry no start marker, so after a core reset all three must restart
-at beat 0 of a step. A neighbour on its own reset would misframe every
-later step.
+The top's grid is drawn as follows. The M1, M2, M5 and M6 wires stop at the
+lane outlines, and the lanes are fed from the M7 lines through V6 cuts onto
+their M6 straps.
 
-The port budgets below are the time outside the engine, each way, counted from
-the mean clock arrival at the engine's registers.
+======= ========== ========== =================================================
+layer   direction  width (um) pitch per rail
+======= ========== ========== =================================================
+M1, M2  horizontal 0.018      rails on the cell rows of the top's own regions
+M5      vertical   0.120      5.4 um, top's own regions only
+M6      horizontal 0.160      5.4 um, top's own regions only
+M7      vertical   0.032      0.512 um, VDD and VSS lines alternating every 0.256 um
+M8      horizontal 0.480      1.12 um, a VDD and a VSS strap in each period
+M9      vertical   1.960      40 um, VDD at x = 20 and VSS at x = 40 of each period
+======= ========== ========== =================================================
+
+The M7 lines are single-cut wide, so V6 and V7 stand in one column of cuts
+along each line.
+
+The static drop analysis assumes a bump array of 40 um pitch for each rail,
+with pads of 16 um. The VDD bumps are at (20 + 40 i, 20 + 40 j) and the VSS
+bumps half a pitch away, at (40 + 40 i, 40 + 40 j), so each bump lies over its
+rail's M9 strap. Each bump feeds that strap at one point every 4 um under its
+pad. Your bump plan must be at least this dense over the engine.
+
+The static drop of 2% per rail is shared out as 0.8% inside a lane (5.6 mV)
+and 1.2% in the top (8.4 mV). The lane was measured in the trial sign-off
+runs build/trial/pme_lane and pme_lane2 on the present lane layout, at
+53.5 mW, with its 24 M6 pin straps of each rail held at the ideal supply.
+
+===== ============== ============== ============
+rail  lane, measured lane, limit    top, limit
+===== ============== ============== ============
+VDD   4.87 mV, 0.70% 5.6 mV, 0.8%   8.4 mV, 1.2%
+VSS   5.30 mV, 0.76% 5.6 mV, 0.8%   8.4 mV, 1.2%
+===== ============== ============== ============
+
+The top's drop has not been measured on the present 732.672 um die. The
+figures of the earlier sign-off run in build/signoff belong to another layout
+and do not apply.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge. Its tree runs east and west
+in the south channel to the lanes' clock pins at the middle of each lane's
+south edge, and every clock net from the root to the last buffer level is
+routed on M5 and above. ``pclk`` enters on the west edge. The two clocks are
+asynchronous and need no phase relation.
+
+======== =========================================== ==========================
+clock    period                                      port
+======== =========================================== ==========================
+``clk``  0.952 ns in functional mode, 10 ns in shift south edge, x = 368.268
+``pclk`` 10 ns                                       west edge, y = 4.812
+======== =========================================== ==========================
+
+The insertion delays below are read from the Liberty views of each level
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge, at an
+input transition of 0 ps). The skew of the core domain is held to 100 ps,
+measured flat across both levels.
+
+============================ ============= ============= =============
+clock pin                    SS (0.63 V)   TT (0.70 V)   FF (0.77 V)
+============================ ============= ============= =============
+``pme_lane`` ``clk``         212 to 366 ps 160 to 264 ps 129 to 205 ps
+``catawba_pme`` ``clk``      356 to 533 ps 315 to 497 ps 256 to 477 ps
+``catawba_pme`` ``pclk``     202 to 212 ps 159 to 168 ps 132 to 143 ps
+============================ ============= ============= =============
+
+The port budgets below are the time outside the engine, each way, counted
+from the mean clock arrival at the engine's registers. The constraints
+place them on the ports with that reference.
 
 =============== ============== ========
 interface       clock          outside
@@ -81,12 +219,127 @@ APB             ``pclk``       5 ns
 scan, in shift  both, 10 ns    5 ns
 =============== ============== ========
 
+Resets
+------
+
+``rst_n`` resets the core domain and ``preset_n`` the APB domain. Each must be
+held low for at least 50 ns with both clocks running.
+
+Both stream neighbours must take the same core reset as the engine. The
+streams carry no start marker, so after a core reset the engine expects beat
+0 of a new step, and both neighbours must restart at beat 0 before
+``spec_ready`` rises. A neighbour on a reset of its own keeps its position
+and misframes every later step without any error flag. The simplest way is to
+drive ``rst_n`` of all three blocks from one source.
+
 Scan
 ----
 
-The engine has 16 scan chains of nearly equal length on ``scan_in[15:0]`` and
-``scan_out[15:0]``. For a shift you hold ``test_mode`` and ``scan_en`` high
-and run both clocks at 10 ns. ``test_mode`` keeps both synchronized resets
-inactive, and ``scan_en`` also turns on every clock gate. In functional
-operation both must be low. After a shift you must apply both resets before
-you start a step.
+The engine is full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``.
+You shift at 10 ns on both clocks. The test inputs must be held as follows.
+
+========== ============= =========== ===========================================
+mode       ``test_mode`` ``scan_en`` note
+========== ============= =========== ===========================================
+functional 0             0           ``scan_out`` is held low
+shift      1             free        1 to shift, 0 for capture, timed at 10 ns
+========== ============= =========== ===========================================
+
+In shift mode ``scan_en`` is timed in a path group of its own, so its change
+between the last shift edge and capture settles within the shift period at
+every scan flop, clock-gate test enable and ``scan_out`` gate. Each
+``scan_out`` is gated by ``scan_en``, so the rise of ``scan_en`` at the start
+of a load reaches the outputs. Your tester must raise ``scan_en`` at least one
+shift period (10 ns) before the first ``scan_out`` strobe. The constraints
+give that path two shift periods on this rule.
+
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``. Chain 15 holds only
+the 107 APB flops, and its ports are timed against ``pclk``. No lockup latch
+joins the ``pclk`` flops to a ``clk`` chain, so the chains are not of nearly
+equal length. Chains 0 to 14 hold the 32 lane chains as whole pieces and the
+top's 5,205 ``clk`` flops. ASAP7 scan flops drive only QN, so every stage
+inverts, and a chain of odd length returns its input inverted.
+
+====== ======== ====== ================ ==================================
+level  chains   clock  length (flops)   inverting
+====== ======== ====== ================ ==================================
+lane   0 to 4   clk    779              yes
+lane   5 to 7   clk    778              no
+top    0 to 14  clk    1,956 to 2,335   chains 0, 1, 3, 4, 6, 7 and 11
+top    15       pclk   107              yes
+====== ======== ====== ================ ==================================
+
+The top's chain lengths are 1,959, 1,959, 1,958, 1,957, 1,959, 1,958, 1,957,
+2,335, 1,958, 1,958, 1,956, 1,957, 1,958, 1,958 and 2,334 for chains 0 to
+14. These come from the scan shift simulation of the routed netlists, which
+shifted walking ones, walking zeros and random bits through every chain with
+no mismatch. The state after a shift is arbitrary, so you must apply both
+resets before you start a step.
+
+SRAM views
+----------
+
+The kit's SRAM macros (``fakeram_256x128`` and ``fakeregfile_128x64``) have a
+typical Liberty view only and no layout. The following therefore rests on
+typical data and is an estimate:
+
+* SRAM timing at SS and FF, taken from the typical view with a derate of 10%
+  each way in place of the 5% OCV of the logic,
+* the SRAM power, taken as 6 mW for each 256x128 macro and 3 mW for each
+  128x64 macro at full rate,
+* the static drop figures, which include that power,
+* the Liberty views of both levels, whose arcs through the SRAMs come from
+  the derated typical view.
+
+The macros are empty cells in both GDS views, because the kit gives them no
+layout. DRC and LVS of the chip need the real macros merged in their place.
+
+Hand-off views
+--------------
+
+Each level is handed off as GDS, LEF, netlist, SPEF, constraints for each
+mode and Liberty at three corners. The SPEF in the views folder comes from
+the layout flow. The SPEF at the SS and FF corners come from the sign-off
+run's extraction of the same layout. The kit has one set of extraction rules,
+so the SS and FF files are the same extraction.
+
+The table below was printed by ``python3 scripts/views_manifest.py
+--signoff-run pme_lane=build/trial/pme_lane2`` from the build of commit
+``a1ca636``, whose flow inputs are unchanged at ``7b06647``. The script checks
+that each view is present and is a copy of its flow result, that each Liberty
+view is at its corner, and that the sign-off SPEF was extracted from the
+present layout, and it fails otherwise. The lane's SPEF at SS and FF come from
+the trial sign-off run pme_lane2 of the present lane layout, which passed. The
+top's come from an earlier sign-off run of another layout, so the script fails
+on them, and the table will be printed again after the release run.
+
+========== =============================================== ==================================================== ================
+view       file                                            source run                                           sha256
+========== =============================================== ==================================================== ================
+GDS        build/pme_lane/views/pme_lane.gds               layout, 6_final.gds                                  1339531a3b689934
+LEF        build/pme_lane/views/pme_lane.lef               abstract                                             530ead759bc7e349
+netlist    build/pme_lane/views/pme_lane.v                 layout, 6_final.v                                    be2f1861fafaa19f
+SPEF       build/pme_lane/views/pme_lane.spef              layout, 6_final.spef                                 4b3d2472e69561ed
+SPEF SS    build/trial/pme_lane2/parasitics/SS.spef        sign-off, build/trial/pme_lane2                      402f58e1a6454e20
+SPEF FF    build/trial/pme_lane2/parasitics/FF.spef        sign-off, build/trial/pme_lane2                      402f58e1a6454e20
+SDC func   build/pme_lane/views/pme_lane_func.sdc          handoff_sdc.tcl                                      5e95c1d52e4ada1a
+SDC shift  build/pme_lane/views/pme_lane_shift.sdc         handoff_sdc.tcl                                      c9f30732d1d1329a
+Liberty SS build/pme_lane/views/pme_lane_slow.lib          abstract at SS                                       31465bb7190e17f2
+Liberty TT build/pme_lane/views/pme_lane_typical.lib       abstract at TT                                       5c842ce58bc2fe45
+Liberty FF build/pme_lane/views/pme_lane_fast.lib          abstract at FF                                       71b1ab018c8f7b37
+GDS        build/catawba_pme/views/catawba_pme.gds         layout, 6_final.gds                                  14d861616d0a0b1b
+LEF        build/catawba_pme/views/catawba_pme.lef         abstract                                             8c28608c7ff39bef
+netlist    build/catawba_pme/views/catawba_pme.v           layout, 6_final.v                                    542e53b315df85fe
+SPEF       build/catawba_pme/views/catawba_pme.spef        layout, 6_final.spef                                 0a3658430c146e6c
+SPEF SS    build/signoff/catawba_pme/parasitics/SS.spef    sign-off, build/signoff/catawba_pme (another layout) 9ee8d2f0c82a8af5
+SPEF FF    build/signoff/catawba_pme/parasitics/FF.spef    sign-off, build/signoff/catawba_pme (another layout) 9ee8d2f0c82a8af5
+SDC func   build/catawba_pme/views/catawba_pme_func.sdc    handoff_sdc.tcl                                      e2e7551b139b76ef
+SDC shift  build/catawba_pme/views/catawba_pme_shift.sdc   handoff_sdc.tcl                                      136988fe6e8ca871
+Liberty SS build/catawba_pme/views/catawba_pme_slow.lib    abstract at SS                                       3acbd0de41d5e70b
+Liberty TT build/catawba_pme/views/catawba_pme_typical.lib abstract at TT                                       7b83453cd4d1e1e3
+Liberty FF build/catawba_pme/views/catawba_pme_fast.lib    abstract at FF                                       ad91283fd52fc534
+========== =============================================== ==================================================== ================
+
+After ``make signoff`` you refresh the table with
+``python3 scripts/views_manifest.py``, which takes the sign-off SPEF from
+``build/signoff/<level>/parasitics``.

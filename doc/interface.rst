@@ -7,32 +7,35 @@ written so that you can verify the engine from it alone.
 Ports
 -----
 
-========================= ====== ======= ==========================================================
-port                      dir    clock   meaning
-========================= ====== ======= ==========================================================
-clk                       in             core clock, 1.05 GHz
-rst_n                     in     async   core reset, low active
-pclk                      in             APB clock, 100 MHz, asynchronous to clk
-preset_n                  in     async   APB reset, low active
-spec_valid                in     clk     spectrum beat valid
-spec_ready                out    clk     spectrum beat accepted when both are high
-spec_data[127:0]          in     clk     four complex samples
-field_valid               out    clk     field beat valid
-field_ready               in     clk     field beat accepted when both are high
-field_data[255:0]         out    clk     sixteen real values of one z-line
-apb_sel                   in     pclk    APB select
-apb_enable                in     pclk    APB access phase
-apb_write                 in     pclk    write when high
-apb_addr[11:0]            in     pclk    byte address
-apb_wdata[31:0]           in     pclk    write data
-apb_rdata[31:0]           out    pclk    read data
-apb_ready                 out    pclk    transfer ends in this cycle
-apb_slverr                out    pclk    error response
-scan_en                   in             scan shift enable, also the clock gates' test enable
-test_mode                 in             holds both synchronized resets inactive
-scan_in[15:0]             in             scan chain inputs
-scan_out[15:0]            out            scan chain outputs
-========================= ====== ======= ==========================================================
+================= === ===== ===== ==========================================================================
+port              dir clock edge  meaning
+================= === ===== ===== ==========================================================================
+clk               in        south core clock, 1.05 GHz
+rst_n             in  async west  core reset, low active
+pclk              in        west  APB clock, 100 MHz, asynchronous to clk
+preset_n          in  async west  APB reset, low active
+spec_valid        in  clk   south spectrum beat valid
+spec_ready        out clk   south spectrum beat accepted when both are high
+spec_data[127:0]  in  clk   south four complex samples
+field_valid       out clk   north field beat valid
+field_ready       in  clk   north field beat accepted when both are high
+field_data[255:0] out clk   north sixteen real values of one z-line
+apb_sel           in  pclk  west  APB select
+apb_enable        in  pclk  west  APB access phase
+apb_write         in  pclk  west  write when high
+apb_addr[11:0]    in  pclk  west  byte address
+apb_wdata[31:0]   in  pclk  west  write data
+apb_rdata[31:0]   out pclk  west  read data
+apb_ready         out pclk  west  transfer ends in this cycle
+apb_slverr        out pclk  west  error response
+scan_en           in        west  scan shift enable, also the clock gates' test enable and the scan_out gate
+test_mode         in        west  holds both synchronized resets inactive
+scan_in[15:0]     in        west  scan chain inputs, [14:0] shifted by clk, [15] by pclk
+scan_out[15:0]    out       west  scan chain outputs, low while scan_en is low
+================= === ===== ===== ==========================================================================
+
+The pins of each group stand on the edge given in the table. Their layers
+and spans are given in the document Catawba-PME integration, section Pins.
 
 Streams and steps
 -----------------
@@ -199,8 +202,35 @@ spectrum beat right after the core reset ends     not accepted until the configu
 Test mode and scan
 ------------------
 
-``test_mode`` high holds both synchronized resets inactive, so that a scan
-shift cannot reset the design. ``scan_en`` selects the shift path of every
-scan flop and also turns on every clock gate. Both must be low in functional
-operation. The state after a shift is arbitrary, so you must apply both resets
+The engine has 16 scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 hold every ``clk`` flop, lanes included, and
+shift on ``clk``. Chain 15 holds only the 107 ``pclk`` flops of the APB side
+and shifts on ``pclk``, because no lockup latch joins the two clock domains.
+Both clocks run at 10 ns in shift. Every scan flop drives only its inverted
+output, so a chain of odd length returns its input inverted. The chain lengths
+are given in the document Catawba-PME integration, section Scan.
+
+=========================== ============= ============== ===============================================
+mode                        ``test_mode`` ``scan_en``    behaviour
+=========================== ============= ============== ===============================================
+functional                  0             0              every ``scan_out`` is low
+shift                       1             1              chains shift on their own clock
+capture, in shift mode      1             0              flops take their functional input, and
+                                                         ``scan_out`` is low
+=========================== ============= ============== ===============================================
+
+``test_mode`` high holds both synchronized resets inactive, so that neither a
+shift nor a capture can reset the design. ``scan_en`` selects the shift path
+of every scan flop, turns on every clock gate and opens the gate of every
+``scan_out``. In shift mode ``scan_en`` is free to change between shift and
+capture, and it settles within the 10 ns shift period at every flop, clock
+gate and ``scan_out`` gate. The rise of ``scan_en`` at the start of a load
+reaches ``scan_out`` through its gate, so the tester must raise ``scan_en`` at
+least one shift period (10 ns) before the first ``scan_out`` strobe.
+
+The scan ports have 5 ns outside the engine each way in shift, counted from
+the mean arrival of the chain's own clock, ``pclk`` for chain 15 and ``clk``
+for the others. ``scan_en`` has the same 5 ns from either clock.
+
+The state after a shift or capture is arbitrary, so you must apply both resets
 after you leave test mode and before you start a step.

@@ -509,7 +509,7 @@ that they hang on, the groups are ordered in serpentine columns by their
 centres and each group in the same way inside, and the order is cut into
 chains. Each lane has eight chains of 778 or 779 flops. The top joins the
 lanes' 32 chains and its own flops into 16 chains, with their pins on the west
-edge. Chains 0 to 14 are on ``clk`` and hold 1,958 to 2,335 flops. Chain 15
+edge. Chains 0 to 14 are on ``clk`` and hold 1,956 to 2,335 flops. Chain 15
 holds only the 107 ``pclk`` flops, because no lockup latch joins them to
 ``clk`` chains. ASAP7's scan flop drives only QN, so every stage inverts.
 Each ``scan_out`` is gated by ``scan_en``, so it is low in functional mode.
