@@ -174,6 +174,8 @@ views-lane: route-lane
 
 views-top: route-top
 	$(call level_views,catawba_pme,$(LANE_LIBS) build/pme_lane/views/pme_lane_slow.lib,$(TOP_LEFS))
+	$(PYTHON) scripts/lef_reserved_tracks.py --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	  --def $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/catawba_pme.lef build/catawba_pme/views/catawba_pme.lef
 
 views: views-lane views-top
 
@@ -211,9 +213,38 @@ yield-top:
 # The project's own checks on the routed levels
 # Flat timing, the layout figures, the reset X check and the scan shift of every chain stand
 # beside the sign-off command, which judges each level alone.
-checks: yield-lane yield-top cells
+# Every check runs even where an earlier one fails, and the failures are listed at the end.
+OWN_CHECKS := yield-lane yield-top cells check-lane-views figures-flat tool-checks
+
+.PHONY: $(OWN_CHECKS) figures-flat tool-checks
+checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+figures-flat:
 	$(MAKE) -f tools/figures.mk flat-timing figures
+
+tool-checks:
 	$(MAKE) -f tools/checks.mk xcheck scan-shift-lane scan-shift-top floorplan-routed
+
+# Lane timing models against the routed lane
+# Each corner's model is compared with the routed lane timed at that corner alone.
+FAST_LANE_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LANE_VIEW_CHECK = $(PYTHON) scripts/check_timing_model.py --netlist build/pme_lane/views/pme_lane.v \
+  --spef build/pme_lane/views/pme_lane.spef --sdc constraints/pme_lane_func.sdc
+check-lane-views:
+	@failed=""; \
+	$(LANE_VIEW_CHECK) --lib build/pme_lane/views/pme_lane_slow.lib --libs $(LANE_LIBS) \
+	  --out build/pme_lane/views/check-slow > build/pme_lane/views/check-slow.log 2>&1 || failed="$$failed slow"; \
+	$(LANE_VIEW_CHECK) --lib build/pme_lane/views/pme_lane_fast.lib --libs $(FAST_LANE_LIBS) \
+	  --out build/pme_lane/views/check-fast > build/pme_lane/views/check-fast.log 2>&1 || failed="$$failed fast"; \
+	tail -n 3 build/pme_lane/views/check-slow.log build/pme_lane/views/check-fast.log; \
+	if [ -n "$$failed" ]; then echo "lane timing models failed:$$failed"; exit 1; fi
 
 # Sign-off of every level from a clean build
 # Each level is signed off whole, one at a time, the lane first because the top's levels check
@@ -222,8 +253,8 @@ signoff:
 	rm -rf build/pme_lane/results build/pme_lane/logs build/pme_lane/objects build/pme_lane/reports
 	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
 	$(MAKE) views
-	signoff run signoff/pme_lane.toml -j $(THREADS) --out build/signoff/pme_lane
-	signoff run signoff/catawba_pme.toml -j $(THREADS) --out build/signoff/catawba_pme
+	signoff run signoff/pme_lane.toml -j $(THREADS) --record --out build/signoff/pme_lane
+	signoff run signoff/catawba_pme.toml -j $(THREADS) --record --out build/signoff/catawba_pme
 	$(MAKE) checks
 
 # Bump feed points of the top
