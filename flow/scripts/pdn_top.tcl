@@ -33,6 +33,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing [expr {$m7_period - 0.0
 add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.08 -pitch 1.12 -offset 0.3 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 18.04 -pitch 40.0 -offset 20.0 -starts_with POWER
 
+# Add two more M9 straps under each pad
+# Each lane's current enters the top at its centre, and the drop there grew with the distance
+# to the nearest pad column of the rail, up to 20 um of M8 on the 732.672 um die. A 16 um pad
+# covers straps 6 um either side of its centre, which shortens that path by 6 um.
+add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 18.04 -pitch 40.0 -offset 14.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 18.04 -pitch 40.0 -offset 26.0 -starts_with POWER
+
 # Vias between the layers
 # M7 is one cut wide, so V6 and V7 stand in a single column, with as many cuts along the line
 # as the crossing holds at a pitch that keeps the cut spacing. M8 to M9 needs a wider cut pitch
