@@ -53,15 +53,14 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # Scan enable, shift
-# Shift mode times scan_en like a scan input, 5 ns after the mean clock edge of each domain, so
-# that its change between shift and capture is bounded within the shift period.
+# Shift mode times scan_en like a scan input, 5 ns after the clock edge of each domain, so that
+# its change between shift and capture is bounded within the shift period.
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-against = "mean"
 
 # Clock and reset pins
 [[timing.port]]
