@@ -95,11 +95,19 @@ script                                       what it covers
 ``scripts/check_floorplan.tcl``              utilization, macros, keep-outs, pin sides, layers, chains
 ``scripts/check_yield_rules.tcl``            the three yield rules of the product
 ``scripts/flat_timing.tcl``                  setup and hold of both levels flat, skew over ``clk``
-``scripts/check_figures.tcl``                lane utilization, SLVT share, channel widths
+``scripts/check_figures.tcl``                lane utilization band, SLVT share, channel widths
+``scripts/cell_breakdown.tcl``               placed cells by kind, hold buffers by endpoint class
+``scripts/check_timing_model.py``            the lane's Liberty views against the routed lane's timing
+``scripts/handoff_sdc.tcl``                  each stand-alone hand-off SDC reads back to the same slacks
+``scripts/lef_reserved_tracks.py``           no M7 shape of the top on a reserved track, opened in the LEF
+``scripts/gds_timestamp.py``                 fixed GDS time stamps after a whole record walk
+``scripts/views_manifest.py``                every hand-off view present, current and at its corner
 ============================================ =========================================================
 
 Each script was seen to fail on a bad input. The records in ``runs/`` say
-which input and what it printed.
+which input and what it printed. The timing-model check also fails on the
+lane's real views: their clock-to-output arcs are optimistic by up to 80 ps,
+which is listed as an open item.
 
 Not tested
 ----------

@@ -20,8 +20,40 @@ testbench                               cases whose ``saturate_row`` flags read 
 ``scripts/check_floorplan.tcl``         18 broken copies of both levels                 each fails its own item (utilization 55.8%, macro 10 um
                                                                                         off the edge, pin on the wrong edge, wire on M7, broken
                                                                                         chain, chain ending on a synchronizer's first stage, ...)
-``scripts/check_yield_rules.tcl``       the stock flow's routed example design          2 non-leaf clock nets below M5, 50 padding sites taken,
-                                                                                        ``YIELD RULES FAIL``
+``scripts/check_floorplan.tcl``         top pin ``spec_valid`` moved to the north edge  ``FAIL pin-edge ^spec_: 130 pins, 1 off the south edge's
+                                                                                        central third``
+``scripts/check_floorplan.tcl``         routed lane die widened to 168.608 um           ``FAIL utilization 44.3%``, routed, band 49.0% to 51.0%
+``scripts/check_floorplan.tcl``         placed lane with rows removed                   ``FAIL utilization 51.7%``, placed, ceiling 51.0%
+``scripts/check_floorplan.tcl``         a pin renamed ``dbg_valid``                     ``FAIL pin-edge 1 pins match no rule``
+``scripts/check_yield_rules.tcl``       routed lane, non-leaf clock net                 ``clock net clknet_2_0_0_clk: 47.28 um below M5 for 5
+                                        ``clknet_2_0_0_clk`` moved from M5 and M6 to M4 pins``, ``YIELD RULES FAIL``, exit 1
+``scripts/check_yield_rules.tcl``       routed lane, inverter ``_23386_`` moved next to ``... (SDFHx1_ASAP7_75t_L) has _23386_ (INVx1_ASAP7_75t_L)
+                                        the scan flop ``side_held[0]``                  in its right padding site``, ``YIELD RULES FAIL``, exit 1
+``scripts/check_yield_rules.tcl``       routed lane, 2 um M7 segment added to net       ``_01610_: M7 shape 64.0 66.984 64.032 69.016 on reserved
+                                        ``_01610_`` on the reserved track x 64.016 um   track at 64.016``, ``YIELD RULES FAIL``, exit 1
+``scripts/check_yield_rules.tcl``       routed top, 2 um M7 segment added to net        ``_02810_: M7 shape 358.4 139.984 358.432 142.016 on
+                                        ``_02810_`` on the reserved track x 358.416 um  reserved track at 358.416``, ``YIELD RULES FAIL``, exit 1
+``scripts/check_yield_rules.tcl``       unmodified routed lane and top                  ``0 over the pin allowance``, ``0 padding sites taken``,
+                                                                                        ``0 on reserved tracks``, ``YIELD RULES PASS`` at both
+                                                                                        levels
+``scripts/cell_breakdown.tcl``          DEF with one instance renamed ``spare_cell_1``  ``1 instances unclassified``, ``CELL BREAKDOWN FAIL``
+``scripts/cell_breakdown.tcl``          missing netlist                                 ``cannot read ...``
+``scripts/cell_breakdown.tcl``          the other level's netlist                       8,788 cells unclassified
+``scripts/gds_timestamp.py``            a DEF given as the GDS                          ``does not begin with a GDSII HEADER record``
+``scripts/gds_timestamp.py``            GDS cut at 1 MB                                 ``runs past the end of the file``
+``scripts/gds_timestamp.py``            GDS with 4 bytes after ENDLIB                   fails
+``scripts/check_timing_model.py``       ``li_data[5]`` setup table scaled by 1.5        flagged at -33.4 ps
+``scripts/check_timing_model.py``       timer log cut short                             ``the timer stopped before the last port``
+``scripts/check_timing_model.py``       Liberty table without values                    fails
+``scripts/handoff_sdc.tcl``             missing netlist                                 ``FAIL cannot read ...missing.v``
+``scripts/handoff_sdc.tcl``             SDC with an incomplete command                  ``FAIL Error 341 ... incomplete command``
+``scripts/lef_reserved_tracks.py``      DEF with one wire moved onto the reserved       ``lies in the channel of track x 388.88``
+                                        track x 388.88 um
+``scripts/lef_reserved_tracks.py``      LEF without an M7 obstruction                   ``no M7 obstruction``
+``scripts/lef_reserved_tracks.py``      its own output given as the input LEF           ``the M7 obstruction covers no reserved track``
+``scripts/views_manifest.py``           shift SDC missing                               ``SDC shift: ... is missing``
+``scripts/views_manifest.py``           fast Liberty linked as the slow one             ``is at 0.77 V and 0.0 C``
+``scripts/views_manifest.py``           unfinished sign-off run                         ``has no report.json``
 ``scripts/flat_timing.tcl``             the top's parasitics given as the lane's        ``describes catawba_pme, not pme_lane``, exit 1
 ``scripts/flat_timing.tcl``             clock tightened to 900 ps                       setup -40.2 ps, ``FAIL``
 ``scripts/check_figures.tcl``           top DEF with lane 1 moved                       channel of 13.824 um, ``FAIL``
@@ -30,6 +62,11 @@ CI placed-design check                  missing output delays, a port that does 
                                         exist, a cut VDD pin, overlapping macros
 ======================================= =============================================== ==========================================================
 
-The yield-rule report has not yet been run on a layout with a shape on a
-reserved M7 track. The floorplan check's wire-on-M7 copy covers the same
-geometry.
+The yield-rule inputs were made from the current routed lane and top by
+editing copies of their final DEF. Moving the inverter leaves its wires where
+they were, which the report does not look at. The report takes about a minute
+on the lane and about 13 minutes on the top, most of it in the M7 rule, which
+compares each of the top's 483,386 M7 shapes with its 2,862 reserved tracks.
+
+The timing-model check also fails on the current lane views. That failure is
+real and is kept as the open item ``lane_timing_model``.
