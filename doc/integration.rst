@@ -303,42 +303,42 @@ the layout flow. The SPEF at the SS and FF corners come from the sign-off
 run's extraction of the same layout. The kit has one set of extraction rules,
 so the SS and FF files are the same extraction.
 
-The table below was printed by ``python3 scripts/views_manifest.py
---signoff-run pme_lane=build/trial/pme_lane2`` from the build of commit
-``a1ca636``, whose flow inputs are unchanged at ``7b06647``. The script checks
-that each view is present and is a copy of its flow result, that each Liberty
-view is at its corner, and that the sign-off SPEF was extracted from the
-present layout, and it fails otherwise. The lane's SPEF at SS and FF come from
-the trial sign-off run pme_lane2 of the present lane layout, which passed. The
-top's come from an earlier sign-off run of another layout, so the script fails
-on them, and the table will be printed again after the release run.
+The table below was printed by ``python3 scripts/views_manifest.py`` after
+the final ``make signoff`` of commit ``cb7917f`` on a clean checkout, whose
+sign-off runs both passed. The script checks that each view is present and is
+a copy of its flow result, that each Liberty view is at its corner, and that
+the sign-off SPEF was extracted from the present layout, and it fails
+otherwise. The top's LEF is the router's abstract with a channel opened
+around each reserved M7 track. The lane's Liberty views are optimistic on
+clock-to-output arcs by up to 80 ps (open item ``lane_timing_model``), so do
+not time the lane from them.
 
-========== =============================================== ==================================================== ================
-view       file                                            source run                                           sha256
-========== =============================================== ==================================================== ================
-GDS        build/pme_lane/views/pme_lane.gds               layout, 6_final.gds                                  1339531a3b689934
-LEF        build/pme_lane/views/pme_lane.lef               abstract                                             530ead759bc7e349
-netlist    build/pme_lane/views/pme_lane.v                 layout, 6_final.v                                    be2f1861fafaa19f
-SPEF       build/pme_lane/views/pme_lane.spef              layout, 6_final.spef                                 4b3d2472e69561ed
-SPEF SS    build/trial/pme_lane2/parasitics/SS.spef        sign-off, build/trial/pme_lane2                      402f58e1a6454e20
-SPEF FF    build/trial/pme_lane2/parasitics/FF.spef        sign-off, build/trial/pme_lane2                      402f58e1a6454e20
-SDC func   build/pme_lane/views/pme_lane_func.sdc          handoff_sdc.tcl                                      5e95c1d52e4ada1a
-SDC shift  build/pme_lane/views/pme_lane_shift.sdc         handoff_sdc.tcl                                      c9f30732d1d1329a
-Liberty SS build/pme_lane/views/pme_lane_slow.lib          abstract at SS                                       31465bb7190e17f2
-Liberty TT build/pme_lane/views/pme_lane_typical.lib       abstract at TT                                       5c842ce58bc2fe45
-Liberty FF build/pme_lane/views/pme_lane_fast.lib          abstract at FF                                       71b1ab018c8f7b37
-GDS        build/catawba_pme/views/catawba_pme.gds         layout, 6_final.gds                                  14d861616d0a0b1b
-LEF        build/catawba_pme/views/catawba_pme.lef         abstract                                             8c28608c7ff39bef
-netlist    build/catawba_pme/views/catawba_pme.v           layout, 6_final.v                                    542e53b315df85fe
-SPEF       build/catawba_pme/views/catawba_pme.spef        layout, 6_final.spef                                 0a3658430c146e6c
-SPEF SS    build/signoff/catawba_pme/parasitics/SS.spef    sign-off, build/signoff/catawba_pme (another layout) 9ee8d2f0c82a8af5
-SPEF FF    build/signoff/catawba_pme/parasitics/FF.spef    sign-off, build/signoff/catawba_pme (another layout) 9ee8d2f0c82a8af5
-SDC func   build/catawba_pme/views/catawba_pme_func.sdc    handoff_sdc.tcl                                      e2e7551b139b76ef
-SDC shift  build/catawba_pme/views/catawba_pme_shift.sdc   handoff_sdc.tcl                                      136988fe6e8ca871
-Liberty SS build/catawba_pme/views/catawba_pme_slow.lib    abstract at SS                                       3acbd0de41d5e70b
-Liberty TT build/catawba_pme/views/catawba_pme_typical.lib abstract at TT                                       7b83453cd4d1e1e3
-Liberty FF build/catawba_pme/views/catawba_pme_fast.lib    abstract at FF                                       ad91283fd52fc534
-========== =============================================== ==================================================== ================
+========== =============================================== =================================== ================
+view       file                                            source run                          sha256
+========== =============================================== =================================== ================
+GDS        build/pme_lane/views/pme_lane.gds               layout, 6_final.gds                 1339531a3b689934
+LEF        build/pme_lane/views/pme_lane.lef               abstract                            530ead759bc7e349
+netlist    build/pme_lane/views/pme_lane.v                 layout, 6_final.v                   be2f1861fafaa19f
+SPEF       build/pme_lane/views/pme_lane.spef              layout, 6_final.spef                4b3d2472e69561ed
+SPEF SS    build/signoff/pme_lane/parasitics/SS.spef       sign-off, build/signoff/pme_lane    b719ea278f499764
+SPEF FF    build/signoff/pme_lane/parasitics/FF.spef       sign-off, build/signoff/pme_lane    b719ea278f499764
+SDC func   build/pme_lane/views/pme_lane_func.sdc          handoff_sdc.tcl                     5e95c1d52e4ada1a
+SDC shift  build/pme_lane/views/pme_lane_shift.sdc         handoff_sdc.tcl                     c9f30732d1d1329a
+Liberty SS build/pme_lane/views/pme_lane_slow.lib          abstract at SS                      31465bb7190e17f2
+Liberty TT build/pme_lane/views/pme_lane_typical.lib       abstract at TT                      5c842ce58bc2fe45
+Liberty FF build/pme_lane/views/pme_lane_fast.lib          abstract at FF                      71b1ab018c8f7b37
+GDS        build/catawba_pme/views/catawba_pme.gds         layout, 6_final.gds                 a3ecccfdfc82bcfe
+LEF        build/catawba_pme/views/catawba_pme.lef         abstract, reserved M7 tracks opened fd8c452e69d98999
+netlist    build/catawba_pme/views/catawba_pme.v           layout, 6_final.v                   4fd1002de73eb48e
+SPEF       build/catawba_pme/views/catawba_pme.spef        layout, 6_final.spef                2104f128a119b28d
+SPEF SS    build/signoff/catawba_pme/parasitics/SS.spef    sign-off, build/signoff/catawba_pme 16f8332c1203c205
+SPEF FF    build/signoff/catawba_pme/parasitics/FF.spef    sign-off, build/signoff/catawba_pme 16f8332c1203c205
+SDC func   build/catawba_pme/views/catawba_pme_func.sdc    handoff_sdc.tcl                     62e1a3bb552541d7
+SDC shift  build/catawba_pme/views/catawba_pme_shift.sdc   handoff_sdc.tcl                     cd995ae17ef89c7e
+Liberty SS build/catawba_pme/views/catawba_pme_slow.lib    abstract at SS                      40b9c7e3245104f0
+Liberty TT build/catawba_pme/views/catawba_pme_typical.lib abstract at TT                      7d58cc70fcc05ee9
+Liberty FF build/catawba_pme/views/catawba_pme_fast.lib    abstract at FF                      07054b903a0016be
+========== =============================================== =================================== ================
 
 After ``make signoff`` you refresh the table with
 ``python3 scripts/views_manifest.py``, which takes the sign-off SPEF from

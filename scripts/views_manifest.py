@@ -127,7 +127,11 @@ def level_rows(manifest, level, run):
 
     # Layout, abstract and netlist
     manifest.add("GDS", views / f"{level}.gds", "layout, 6_final.gds", copy_of=results / "6_final.gds")
-    manifest.add("LEF", views / f"{level}.lef", "abstract", copy_of=results / f"{level}.lef")
+    # Take the top's LEF as rewritten, because its reserved M7 tracks are opened after the abstract
+    if level == "catawba_pme":
+        manifest.add("LEF", views / f"{level}.lef", "abstract, reserved M7 tracks opened")
+    else:
+        manifest.add("LEF", views / f"{level}.lef", "abstract", copy_of=results / f"{level}.lef")
     manifest.add("netlist", views / f"{level}.v", "layout, 6_final.v", copy_of=results / "6_final.v")
 
     # Parasitics
