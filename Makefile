@@ -257,6 +257,15 @@ signoff:
 	signoff run signoff/catawba_pme.toml -j $(THREADS) --record --out build/signoff/catawba_pme
 	$(MAKE) checks
 
+# Pictures of the routed levels
+.PHONY: pictures
+pictures:
+	PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_PNG=build/pme_lane/pme_lane_routed.png FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/lane_picture.tcl
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_LANE_LEF=build/pme_lane/views/pme_lane.lef \
+	  PICTURE_PNG=build/catawba_pme/catawba_pme_routed.png FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/top_picture.tcl
+
 # Bump feed points of the top
 # The top's DEF must hold its M9 straps, so any DEF from the floorplan on serves.
 .PHONY: power-sources

@@ -23,3 +23,18 @@ catawba_pme_6,catawba_pme,signoff,86.5,0,7.1,,0,92714,whole run: SIGNOFF FAIL on
 final_lane,pme_lane,signoff,45.4,0,8.6,,0,9418,whole run from committed files: SIGNOFF PASS, 28 checks
 final_top_1,catawba_pme,signoff,84.0,0,7.4,,0,117965,whole run: 28 passed; levels failed because the lane GDS was merged again after the lane's run
 final_top_2,catawba_pme,signoff,84.0,0,7.4,,0,117965,whole run after the lane's second run: levels pass; record fails on power_mw recorded without the lanes
+pme_lane_6a,pme_lane,route,28.5,0,,0,0,,chains stitched by clock net on the old outline: 2782 hold buffers (was 4827)
+pme_lane_6v0,pme_lane,grt,17.1,0,,0,,19260,148.608 um outline with the transpose macros above field macros 1 and 2
+pme_lane_6v1,pme_lane,grt,43.6,0,,0,,19260,transpose macros above field macros 0 and 1: kept
+pme_lane_6v2,pme_lane,grt,36.3,0,,1,,19260,both transpose macros above field macro 0
+pme_lane_6b,pme_lane,route,48.0,0,,0,0,19260,plan v1 routed: 50.0% utilization
+pme_lane_6e1,pme_lane,grt,45.5,0,,1,,19260,RTL of 8a081ed; soft blockage at field macro 2's pin face: one edge over after repair
+pme_lane_6f2,pme_lane,grt,45.6,0,,0,,19260,soft blockage and no M6 reserve: kept
+pme_lane_6,pme_lane,route,47.9,0,,0,0,19260,hand-off build of a1ca636: 50.1% utilization
+pme_lane_6,pme_lane,signoff,53.4,0,9.6,,0,19260,whole run with --record on the hand-off build: SIGNOFF PASS
+catawba_pme_7t1,catawba_pme,route,46.7,0,,1,0,110542,lanes at 148.608 um: north channel 318 nets against 109 south
+catawba_pme_7t3,catawba_pme,route,12.5,0,,,0,110542,buses on the edge quarters and APB south: channels 220 and 205 nets; central region over capacity
+catawba_pme_7t5,catawba_pme,route,64.0,0,,1,0,110542,RTL of 8a081ed and lane without M6 reserve: one edge over in the central region
+catawba_pme_7t6,catawba_pme,route,71.1,0,,0,0,112398,central region 96.768 um and no M6 reserve: kept
+catawba_pme_7,catawba_pme,signoff,,,,,0,112398,whole run on t6: failed ir (VSS 1.206%) and sdc (scan_en driver in shift); 27 passed
+catawba_pme_7ir,catawba_pme,signoff,,,,,,112398,ir and sdc only after three M9 straps under each pad: VSS 0.96%; both pass
