@@ -346,7 +346,7 @@ Size
 The requirements estimate 24,000 placed cells for a lane, 16,000 for the top
 and about 112,000 for the engine. The table gives synthesis of the RTL frozen
 at ``8a081ed`` (SS corner, LVT cells, every register kept) and the placed
-cells of the routed layouts of commit ``a1ca636``, counted by
+cells of the routed layouts of the final build of commit ``cb7917f``, counted by
 ``scripts/cell_breakdown.tcl`` (``make cells``). Taps, fill and decap are
 not counted.
 
@@ -354,8 +354,8 @@ not counted.
 level            estimate  synthesized  registers  placed
 ================ ========= ============ ========== ============
 ``pme_lane``     24,000    21,463       6,229      26,528
-``catawba_pme``  16,000    18,978       5,312      32,704
-engine           112,000   104,830                 138,816
+``catawba_pme``  16,000    18,978       5,312      32,780
+engine           112,000   104,830                 138,892
 ================ ========= ============ ========== ============
 
 The placed cells break down as follows.
@@ -367,13 +367,13 @@ netlist logic                   14,951        13,495
 scan flops (netlist registers)  6,229         5,312
 clock gates                     57            18
 scan-out gates                  8             16
-hold buffers, scan inputs       110           289
-hold buffers, SRAM inputs       2,190         231
-hold buffers, functional        724           2,016
+hold buffers, scan inputs       110           295
+hold buffers, SRAM inputs       2,190         240
+hold buffers, functional        724           2,059
 hold buffers, lane ports        3             0
 port buffers                    350           448
-repair repeaters                1,434         10,434
-remapped gates and ties         92            114
+repair repeaters                1,434         10,451
+remapped gates and ties         92            113
 clock tree                      380           331
 =============================== ============= =============
 
@@ -384,14 +384,14 @@ clock net at a time: on the first layouts, which stitched by location alone,
 3,239 of the lane's 4,827 hold buffers served scan inputs, because a hop
 between two gated branches sees their skew as hold.
 
-The top is 16,704 cells over its estimate. Its netlist is already 2,978 over,
+The top is 16,780 cells over its estimate. Its netlist is already 2,978 over,
 because its output FIFO, crossbar and store interface are registered at 128
 and 256 bits. The rest is repair. After global routing, repair buffers every
 net that enters or crosses a lane so that its edges stay sharp (5,772 buffers
-in 5,322 nets on the final build), and timing-driven placement adds about
+in 5,322 nets on the build before the final one), and timing-driven placement adds about
 3,300 more along the long buses between the lanes and the central region.
 These figures replace the estimates of the requirements as the planned size:
-26,500 placed cells a lane, 32,700 at the top and 138,800 for the engine. The
+26,500 placed cells a lane, 32,800 at the top and 138,900 for the engine. The
 locked ``cells`` limits (48,000 and 32,000) are the sign-off's ceiling on the
 synthesized netlist, which both levels meet.
 
