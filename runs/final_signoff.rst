@@ -1,84 +1,92 @@
 Final sign-off of both levels
 =============================
 
-Both levels were rebuilt from the committed files and signed off whole, one
-run at a time. The rebuilt layouts were compared with those of the earlier
-hand-off builds: the lane's and the top's DEF were identical byte for byte at
-eight threads.
+Commit ``cb7917f`` was cloned into an empty folder with an empty ``build/``
+and built with ``make signoff THREADS=8``: synthesis, both levels to GDS and
+their views, ``signoff run signoff/pme_lane.toml -j 8 --record``, then the
+same for ``catawba_pme``, then ``make checks``. Both levels were signed off::
 
-Lane
-----
+   SIGNOFF PASS pme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS catawba_pme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``signoff run signoff/pme_lane.toml -j 8 --record`` passed all 27 checks that
-it judged and failed only ``record``, because the pending list still held its
-row. With the row removed, the next whole run ended::
+``record`` is not judged in a run that writes the record, and the figures it
+wrote are in ``runs/signoff.csv``. DRC ran on a sample of windows, as the
+command draws them::
 
-   PASS  record       15 of 15 items passed, 0 s
-   SIGNOFF PASS pme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   note: the deck ran on 39 of the die's 195 windows; --seed draws others        (lane)
+   note: the deck ran on 237 of the die's 1184 windows; --seed draws others      (top)
 
-Figures: setup +45.4 ps at SS, hold +8.6 ps at FF, clock skew 25.4 ps,
-IR drop 0.71% (limit 0.8%), 21,651 synthesized cells, 47.1% utilization.
+================================ ============= ============== ===============
+figure                           limit         ``pme_lane``   ``catawba_pme``
+================================ ============= ============== ===============
+setup slack, func, SS            0 ps          +53.4 ps       +77.7 ps
+setup slack, shift, SS           0 ps          +634.6 ps      +2,639.8 ps
+hold slack, worst corner         0 ps          +9.6 ps        +7.6 ps
+clock skew, own level                          22.9 ps        25.5 ps
+clock latency                                  251 ps         456 ps
+IR drop                          0.8% / 1.2%   0.76%          0.96%
+die area                         goal          19,259.6 um2   112,397.7 um2
+utilization                      49% to 51%    50.1%          n/a
+placed cells                                   26,528         32,780
+synthesized cells                48,000 / 32k  21,458         18,971
+power, workload                                53.5 mW        251.3 mW
+DRC / router violations          0             0 / 0          0 / 0
+mutants, all / control           85% / 70%     96.7% / 70%    96.7% / 80%
+================================ ============= ============== ===============
 
-Top
----
+Reproducible GDS
+----------------
 
-The first whole top run failed ``structure`` (18 APB write-data bits that no
-register reads) and ``equiv`` and ``rtl`` (32 lane scan inputs rewired by the
-stitch). The configuration now allows the unread bits with the register map's
-reason and holds the lanes' scan inputs at 0 for the comparison, as the RTL
-ties them. Flat hold at FF missed by 0.9 ps on seven stream inputs, which the
-flow now repairs against a clock reference 10 ps earlier.
+Both GDS files now carry fixed time stamps. The hand-off build made in the
+working tree (commits ``a1ca636`` to ``7430a23``, the same flow inputs) and
+the clean build above gave the same files::
 
-The second whole run, with ``--record``, passed 28 checks::
+   1339531a3b689934...  pme_lane/6_final.gds      (both builds)
+   a3ecccfdfc82bcfe...  catawba_pme/6_final.gds   (both builds)
 
-   PASS  drc          3 of 3 items passed, 1620 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail pme_lane: no run of its own has judged this GDS; see 'signoff help levels'
-   PASS  goals        1 of 1 items passed, 0 s
-   SIGNOFF FAIL catawba_pme (not signed off): 28 passed; failed: levels
+Own checks
+----------
 
-The lane's GDS had been merged again by a views step between the lane's run
-and the top's. The layout was the same (identical DEF) but the GDS carries its
-write time, so its hash changed. The lane was signed off again on that GDS and
-the top run repeated with no layout step in between, which is the order that
-``make signoff`` uses. That run passed ``levels`` and failed only the record::
+``make checks`` ran after the two sign-off runs on the same build.
 
-   PASS  levels       1 of 1 items passed, 0 s
-   FAIL  record       15 of 16 items passed, 0 s
-           fail power_mw: 252.14, recorded as 37.758 (within 0.755)
-   SIGNOFF FAIL catawba_pme (not signed off): 29 passed; failed: record
+=============================== ======= ===================================================
+check                           result  figure
+=============================== ======= ===================================================
+yield rules, lane and top       PASS    0 clock nets below M5, 0 padding sites taken,
+                                        0 M7 shapes on the 2,862 reserved tracks
+placed-cell breakdown           PASS    lane 26,528, top 32,780, all classified
+lane timing models              FAIL    clock-to-output arcs optimistic by up to 80 ps
+flat setup                      PASS    +33.1 ps at SS (func), +2,640 ps (shift)
+flat hold                       FAIL    -15.7 ps at FF on 157 stream inputs
+flat clock skew                 FAIL    168.7 ps at SS, 93.0 ps at FF (limit 100 ps)
+layout figures                  not run skipped after the flat-timing failure
+four-state reset check          PASS    no control output unknown after reset
+scan shift, routed netlists     PASS    8 lane chains, 16 top chains, longest 2,335
+floorplan check                 PASS    placed lane, routed lane and routed top
+=============================== ======= ===================================================
 
-Once the lane's own run matched, each lane counted with its own run's power
-(4 x 53.6 mW), which the earlier record did not hold. The power figure was
-renewed with ``--only power --record``. No whole top run has been made on
-the renewed record, so the top is not signed off.
+The flat figures::
 
-========================= ============ =========== ==========
-figure                    limit        lane        top
-========================= ============ =========== ==========
-setup slack, SS           0 ps         +45.4 ps    +84.0 ps
-hold slack, FF            0 ps         +8.6 ps     +7.4 ps
-clock skew (own level)    none         25.4 ps     29.2 ps
-IR drop                   0.8% / 1.2%  0.71%       0.64%
-power, workload           none         53.6 mW     252.1 mW
-DRC / router violations   0            0 / 0       0 / 0
-========================= ============ =========== ==========
+   flat_timing: hold  func fast  worst -15.7 ps  WNS -15.7 ps  TNS -951.6 ps  157 failing endpoints
+          -15.72  spec_data[120] -> u_store.write_data[120]$_DFFE_PP_/D
+   flat_timing: skew  func slow  168.7 ps over 30152 clock pins (31 of SRAMs), limit 100 ps
+       earliest 373.4 ps at u_lane1/u_fft.u_corner_turn.read_mode$_DFFE_PP_/CLK
+       latest   542.1 ps at u_lane0/u_transpose.g_bank[0].u_regfile.u_macro/wclk
 
-Own checks on the routed levels
--------------------------------
+The skew comes from transpose bank 0, which the new outline put in the
+lane's far west corner. Its clock buffer hangs on the net that feeds the
+nearest ungated leaf buffer, which is far from it, and each level's own
+sign-off, which judges registers, does not see the macro's late clock. The
+hold miss is on the stream inputs, which the top's flow repairs against a
+reference 10 ps early. Flat timing reads the port reference with the lanes'
+registers in it, later than the top alone does. Both stand in
+``signoff/pending`` and were not mended before landing.
 
-======================= ======= ============================================================
-check                   result  figure
-======================= ======= ============================================================
-flat timing, 4 runs     PASS    setup +45.3 ps (func SS), hold +7.4 ps (FF), skew 65.2 ps
-layout figures          PASS    lane 47.1%, SLVT 2.6% of 151,991 cells, channels <= 11.904 um
-yield rules, lane       PASS    192 non-leaf clock nets, 0 padding sites taken, 0 M7 shapes
-yield rules, top        PASS    97 non-leaf clock nets, 0 padding sites taken, 0 of 510,434
-                                M7 shapes on the 3,004 reserved tracks
-scan shift              PASS    8 lane chains of 778 to 779 flops, 16 top chains, longest 2,335
-reset X check           PASS    no control output unknown after reset
-======================= ======= ============================================================
+Not done
+--------
 
-Not checked: DRC ran on a sample of the windows (a fifth at the top), and
-570 of the lane's 19,541 compare points in the rtl check rest on 20,000
-random cycles rather than a proof.
+The release runs (``--release``) were not made: the open items
+``flat_skew``, ``flat_hold`` and ``lane_timing_model`` in ``signoff/pending``
+would fail them. The lane's
+Liberty views are optimistic by up to 80 ps on clock-to-output arcs, so a
+chip integrator must not time the lane from them.

@@ -12,47 +12,78 @@ transform lane `pme_lane`, with 23 SRAM macros.
 
 ## Targets and results
 
-The figures come from the layouts built from commit `cfcfa11` and its
-sign-off runs (runs/final_signoff.rst). SRAM paths, power and IR drop rest on
-the kit's typical-only SRAM views and the specification's macro power, so
-they are estimates.
+The figures come from one `make signoff` of commit `cb7917f` on a clean
+checkout with an empty `build/`, run on 2026-12-23: both sign-off runs
+(`signoff run ... --record`, the lane first) and the project's own checks.
+The record is [runs/final_signoff.rst](runs/final_signoff.rst). SRAM paths,
+power and IR drop rest on the kit's typical-only SRAM views and the
+requirements' macro power, so they are estimates. DRC ran on a sample of
+windows (39 of 195 in the lane, 237 of 1,184 at the top), as the sign-off
+command draws them.
 
 | target | limit | lane | top |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL on `record` only (see below) |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks |
 | step_cycles, streams held high | at most 3,200 | 2,334 | 2,334 |
-| setup slack at SS, both modes | 0 ps or more | +45.4 ps | +84.0 ps |
-| hold slack at SS and FF | 0 ps or more | +8.6 ps | +7.4 ps |
-| flat setup / hold, engine | 0 ps or more | +45.3 ps / +7.4 ps | (flat) |
-| clock skew, whole core domain, flat | at most 100 ps | 65.2 ps at SS | (flat) |
-| static IR drop | 0.8% lane, 1.2% top | 0.71% | 0.64% |
-| lane utilization, routed | 50% | 47.1% | |
-| SLVT share, engine | at most 35% | 1.2% | 2.6% over all levels |
-| channels between partitions | at most 12 um | | 11.90 um widest |
-| yield rules (clock layers, padding, M7 tracks) | no violation | none | none |
+| setup slack at SS, func | 0 ps or more | +53.4 ps | +77.7 ps |
+| setup slack at SS, shift | 0 ps or more | +634.6 ps | +2,639.8 ps |
+| hold slack, worst corner | 0 ps or more | +9.6 ps | +7.6 ps |
+| clock skew, own level (flat: at most 100 ps) | | 22.9 ps | 25.5 ps (flat 168.7 ps, open) |
+| static IR drop | 0.8% lane, 1.2% top | 0.76% | 0.96% |
+| die area (locked goal) | 19,750 / 112,900 um2 | 19,259.6 um2 | 112,397.7 um2 |
+| lane utilization, routed | 49% to 51% | 50.1% | |
+| placed cells (requirements' estimate) | 24,000 / 16,000 / 112,000 | 26,528 | 32,780 (engine 138,892) |
+| synthesized cells (sign-off ceiling) | 48,000 / 32,000 | 21,458 | 18,971 |
 | DRC markers beyond a stock block's, router violations | none | 0, 0 | 0, 0 |
-| synthesized cells (planned 24,000 and 16,000) | 1.5 x locked size | 21,651 | 20,350 |
-| mutants caught, all / control | 85% / 70% | 93% / 70% | 93% / 80% |
+| mutants caught, all / control | 85% / 70% | 96.7% / 70% | 96.7% / 80% |
 | line and branch coverage | 90% / 90% | 100% / 100% | 100% / 100% |
+| power, workload | | 53.5 mW | 251.3 mW with the lanes |
+
+Own checks of the same run (`make checks`):
+
+| check | result | figure |
+|---|---|---|
+| yield rules, lane and top | PASS | 0 clock nets below M5, 0 padding sites taken, 0 M7 shapes on 2,862 reserved tracks |
+| placed-cell breakdown | PASS | lane 26,528, top 32,780; every instance classified |
+| lane timing models against the routed lane | FAIL | clock-to-output arcs up to 80 ps optimistic at SS |
+| flat timing, setup | PASS | +33.1 ps at SS (func) |
+| flat timing, hold | FAIL | -15.7 ps at FF on 157 stream inputs |
+| flat clock skew | FAIL | 168.7 ps at SS (limit 100 ps) |
+| layout figures (utilization, SLVT, channels) | not run | skipped after the flat-timing failure; the lane read 50.1% by the same script on the same layout |
+| four-state reset check | PASS | no control output unknown after reset |
+| scan shift, routed netlists | PASS | 8 lane chains, 16 top chains, longest 2,335 flops |
+| floorplan check, placed and routed | PASS | every pin on its edge, lane utilization in its band |
+
 
 ## What is closed and what is open
 
-Closed: the specification, the interface, the reference model and its cases,
-the RTL (frozen at commit `dc4e656`), the testbench, constraints by mode,
-synthesis, both levels routed to GDS with their hand-off views, the whole
-sign-off run of the lane (SIGNOFF PASS), every check of the top but
-`record`, and the project's own checks on both
-routed levels: flat timing, skew, the layout figures, the yield rules, the
-scan shift through all 16 chains and the four-state reset check.
+Closed: the specification, interface, integration notes and design review;
+the RTL, frozen at `8a081ed`; the testbench, mutants and coverage; constraints
+by mode, with `scan_en` bounded in shift mode and the `pclk` chain timed
+against `pclk`; both levels at their outline goals (lane 148.608 x 129.6 um
+at 50.1%, die 732.672 x 153.408 um) with no global-route overflow; both
+levels pass the sign-off command in one `make signoff` from a clean checkout;
+GDS that a rebuild reproduces byte for byte; hand-off views with stand-alone
+SDC and a LEF that leaves the reserved M7 tracks open.
 
-Open: the top is not signed off. Its last whole run passed 29 checks,
-`levels` included, and failed only `record`: the top's power was first
-recorded by a run in which the lanes' own runs were not matched, so it held
-37.8 mW without the lanes, where the last run measured 252.1 mW with the four
-lanes' 53.6 mW each. The record was renewed with `--only power --record`, and
-a whole top run on it has not been made yet. The only row in
-`signoff/pending` notes that the locked planned sizes are twice the
-requirements' estimates. The design is therefore not signed off.
+Open, each a row of `signoff/pending`, so the engine is not closed and
+release 1.0 is not made:
+
+- `flat_skew`: flat clock skew over the core domain is 168.7 ps at SS against
+  100 ps. Transpose bank 0 of lane 0 stands in the lane's far west corner
+  since the new outline, and its clock buffer hangs on a feed net far from it.
+- `flat_hold`: flat hold misses by 15.7 ps at FF on 157 stream inputs
+  (`spec_data` into the spectrum store's write register). The top's flow
+  repairs them against a reference 10 ps early, which flat timing, with the
+  lanes' registers in the port reference, shows is not enough.
+- `lane_timing_model`: the lane's Liberty views agree with the routed lane on
+  every input arc within 0.3 ps, but their clock-to-output arcs are optimistic
+  by up to 80 ps at SS on `lo_` and 27 ps on `ctl_overflow`. Do not time the
+  lane from them.
+- The release runs (`--release`) were not made, since these items are open.
+- The placed cells exceed the requirements' estimate (138,892 against
+  112,000). The specification's size section breaks the count down and gives
+  the new planned size.
 
 ## Tools
 
@@ -72,13 +103,16 @@ one runs are described in [tools/README.rst](tools/README.rst).
 | `make place-lane`, `make place-top` | runs the flow through detailed placement |
 | `make views` | routes both levels and writes GDS, LEF, Liberty, netlist, SPEF and SDC into `build/<level>/views/` |
 | `make signoff` | rebuilds every level from a clean checkout, signs off the lane and then the top, and runs the project's own checks |
-| `make checks` | the own checks alone, on the routed levels |
+| `make checks` | the own checks on the routed levels: yield rules, cell breakdown, lane timing models, flat timing and figures, four-state reset, scan shift, floorplan |
+| `make cells` | the placed-cell breakdown of both routed levels |
+| `make pictures` | the routed pictures of both levels |
+| `make power-sources` | the top's bump feed points, written into `signoff/catawba_pme.toml` |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 `build/` is a link to a folder outside the checkout and is never committed.
-Run the two sign-off runs in the order that `make signoff` uses, with no
-layout step between them: the top's levels check needs the lane's run on
-the same GDS, and every merge writes a new GDS.
+The lane is signed off before the top, whose `levels` check needs the lane's
+own run. Both GDS files are written with fixed time stamps, so a rebuild of
+the same commit at the same thread count gives the same files.
 
 ## Documents
 
