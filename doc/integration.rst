@@ -195,8 +195,10 @@ clock    period                                      port
 
 The insertion delays below are read from the Liberty views of each level
 (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge, at an
-input transition of 0 ps). The skew of the core domain is held to 100 ps,
-measured flat across both levels.
+input transition of 0 ps). The skew of the core domain must stay within
+100 ps, measured flat across both levels. The final build reads 168.7 ps at
+SS, because transpose bank 0 of lane 0 is clocked late (open item
+``flat_skew``), so this limit is not met yet.
 
 ============================ ============= ============= =============
 clock pin                    SS (0.63 V)   TT (0.70 V)   FF (0.77 V)
