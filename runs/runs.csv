@@ -38,3 +38,5 @@ catawba_pme_7t5,catawba_pme,route,64.0,0,,1,0,110542,RTL of 8a081ed and lane wit
 catawba_pme_7t6,catawba_pme,route,71.1,0,,0,0,112398,central region 96.768 um and no M6 reserve: kept
 catawba_pme_7,catawba_pme,signoff,,,,,0,112398,whole run on t6: failed ir (VSS 1.206%) and sdc (scan_en driver in shift); 27 passed
 catawba_pme_7ir,catawba_pme,signoff,,,,,,112398,ir and sdc only after three M9 straps under each pad: VSS 0.96%; both pass
+final_lane,pme_lane,signoff,53.4,0,9.6,,0,19260,clean make signoff of cb7917f: SIGNOFF PASS 28 checks; GDS identical to the working build
+final_top,catawba_pme,signoff,77.7,0,7.6,,0,112398,clean make signoff of cb7917f: SIGNOFF PASS 29 checks; own flat timing fails on skew 168.7 ps and stream-input hold -15.7 ps
