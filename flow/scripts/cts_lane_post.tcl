@@ -35,9 +35,26 @@ if {[llength $leaf_nets] == 0} {
 }
 
 # Hang each SRAM on the register tree
-# A buffer of the leaf buffers' kind is placed beside each macro's clock pins and fed from the net
-# that feeds the nearest ungated leaf buffer. The macro is then clocked at the same level as the
-# registers, without a long leaf wire across the lane.
+# Each macro gets a BUFx12f of its own in front of its clock pins, so that the long wire carries
+# only a buffer's input and the strong buffer drives the macro's clock pins (25 fF each) in about
+# 30 ps. The macros' buffers are fed by one BUFx12f of their own, placed amid them and fed from
+# the net one level above the one that feeds the nearest ungated leaf buffer. Two buffers below
+# that net, the macros are clocked about where the registers of those leaves are, and the leaves'
+# own feed net takes no extra branch.
+# Four arrangements came before (runs/pme_lane_8_sram_clocks.rst): a buffer of the leaf
+# buffer's own kind at the macro, fed from the leaf's feed net, clocked the far transpose bank
+# 130 ps after the registers, since a small buffer drove its two pins with a 310 ps slew, and
+# the core domain's flat skew rose to 169 ps; a BUFx12f at each macro fed from the leaf net
+# still put three macros 50 ps after the latest register; a BUFx12f at each macro fed straight
+# from the leaf's feed net loaded that net with five long branches, which made its own registers
+# 20 ps later; and the root fed from the leaf's feed net left the macros 35 to 50 ps after the
+# latest register, which took 96.5 ps of the core domain's 100 ps flat. The macro inputs' 50 ps
+# of input hold is left to hold repair: at FF they held with 40 to 80 ps to spare with the
+# macros clocked after the registers.
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+if {$sram_clock_master eq "NULL"} {
+  error "cts_lane_post: no BUFx12f_ASAP7_75t_L master"
+}
 set dbu [$block getDefUnits]
 set leaf_buffers {}
 foreach net $leaf_nets {
@@ -53,9 +70,9 @@ foreach entry $::lane_sram_clock_pins {
   dict lappend sram_pins $inst_name $pin_name
 }
 set index 0
+set sram_feeds [dict create]
 dict for {inst_name pin_names} $sram_pins {
   set macro [$block findInst $inst_name]
-  set macro_box [$macro getBBox]
   set pin_box [[$macro findITerm [lindex $pin_names 0]] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -72,18 +89,29 @@ dict for {inst_name pin_names} $sram_pins {
     }
   }
   set feed_net [[$nearest findITerm A] getNet]
+  set upper NULL
+  foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set upper [$iterm getInst]
+    }
+  }
+  if {$upper eq "NULL" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+    error "cts_lane_post: the net above [$nearest getName] is not driven by a tree buffer"
+  }
+  set feed_net [[$upper findITerm A] getNet]
 
   # Place the new buffer in the channel in front of the pins
+  set macro_box [$macro getBBox]
   set gap [expr {int(3.0 * $dbu)}]
   if {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x} {
     set x [expr {[$macro_box xMax] + $gap}]
   } else {
-    set x [expr {[$macro_box xMin] - $gap - [[$nearest getMaster] getWidth]}]
+    set x [expr {[$macro_box xMin] - $gap - [$sram_clock_master getWidth]}]
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$index"]
   set sram_net [odb::dbNet_create $block "sram_clock_$index"]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
+  dict lappend sram_feeds [$feed_net getName] $buffer
   [$buffer findITerm Y] connect $sram_net
   foreach pin_name $pin_names {
     [$macro findITerm $pin_name] connect $sram_net
@@ -92,6 +120,30 @@ dict for {inst_name pin_names} $sram_pins {
   $buffer setPlacementStatus PLACED
   puts [format "cts_lane_post: %s %s from %s, %.1f um from the nearest leaf buffer" $inst_name \
     [join $pin_names ,] [$feed_net getName] [expr {double($nearest_distance) / $dbu}]]
+  incr index
+}
+
+# One root buffer amid the macros' buffers for each feed net
+set index 0
+dict for {feed_name buffers} $sram_feeds {
+  set sum_x 0
+  set sum_y 0
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set root [odb::dbInst_create $block $sram_clock_master "sram_clock_root_$index"]
+  set root_net [odb::dbNet_create $block "sram_clock_root_$index"]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect [$block findNet $feed_name]
+  [$root findITerm Y] connect $root_net
+  foreach buffer $buffers {
+    [$buffer findITerm A] connect $root_net
+  }
+  $root setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+  $root setPlacementStatus PLACED
+  puts "cts_lane_post: sram_clock_root_$index from $feed_name feeds [llength $buffers] macro clock buffers"
   incr index
 }
 global_connect
