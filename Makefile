@@ -236,7 +236,8 @@ tool-checks:
 FAST_LANE_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 LANE_VIEW_CHECK = $(PYTHON) scripts/check_timing_model.py --netlist build/pme_lane/views/pme_lane.v \
-  --spef build/pme_lane/views/pme_lane.spef --sdc constraints/pme_lane_func.sdc
+  --spef build/pme_lane/views/pme_lane.spef --sdc constraints/pme_lane_func.sdc --shift-sdc constraints/pme_lane_shift.sdc \
+  --top-sdc constraints/catawba_pme_func.sdc
 check-lane-views:
 	@failed=""; \
 	$(LANE_VIEW_CHECK) --lib build/pme_lane/views/pme_lane_slow.lib --libs $(LANE_LIBS) \
