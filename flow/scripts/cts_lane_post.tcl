@@ -134,7 +134,7 @@ dict for {feed_name buffers} $sram_feeds {
     set sum_y [expr {$sum_y + $y}]
   }
   set root [odb::dbInst_create $block $sram_clock_master "sram_clock_root_$index"]
-  set root_net [odb::dbNet_create $block "sram_clock_root_$index"]
+  set root_net [odb::dbNet_create $block "sram_clock_trunk_$index"]
   $root_net setSigType CLOCK
   [$root findITerm A] connect [$block findNet $feed_name]
   [$root findITerm Y] connect $root_net
