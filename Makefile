@@ -249,13 +249,13 @@ check-lane-views:
 
 # Sign-off of every level from a clean build
 # Each level is signed off whole, one at a time, the lane first because the top's levels check
-# needs its verdict.
+# needs its verdict. The release bars apply, so an open item fails the run.
 signoff:
 	rm -rf build/pme_lane/results build/pme_lane/logs build/pme_lane/objects build/pme_lane/reports
 	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
 	$(MAKE) views
-	signoff run signoff/pme_lane.toml -j $(THREADS) --record --out build/signoff/pme_lane
-	signoff run signoff/catawba_pme.toml -j $(THREADS) --record --out build/signoff/catawba_pme
+	signoff run signoff/pme_lane.toml -j $(THREADS) --release --record --out build/signoff/pme_lane
+	signoff run signoff/catawba_pme.toml -j $(THREADS) --release --record --out build/signoff/catawba_pme
 	$(MAKE) checks
 
 # Pictures of the routed levels

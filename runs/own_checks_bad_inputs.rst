@@ -45,6 +45,9 @@ testbench                               cases whose ``saturate_row`` flags read 
 ``scripts/check_timing_model.py``       ``li_data[5]`` setup table scaled by 1.5        flagged at -33.4 ps
 ``scripts/check_timing_model.py``       timer log cut short                             ``the timer stopped before the last port``
 ``scripts/check_timing_model.py``       Liberty table without values                    fails
+``scripts/check_timing_model.py``       top constraints without the late cell derate    ``no global late cell derate``
+``scripts/check_timing_model.py``       ``lo_data[0]`` clock arc tables scaled by 1.1    flagged at +38.8 ps (shortest arc)
+``scripts/check_timing_model.py``       shift-mode timer log cut short                  ``the timer stopped before the last port``
 ``scripts/handoff_sdc.tcl``             missing netlist                                 ``FAIL cannot read ...missing.v``
 ``scripts/handoff_sdc.tcl``             SDC with an incomplete command                  ``FAIL Error 341 ... incomplete command``
 ``scripts/lef_reserved_tracks.py``      DEF with one wire moved onto the reserved       ``lies in the channel of track x 388.88``
@@ -68,5 +71,6 @@ they were, which the report does not look at. The report takes about a minute
 on the lane and about 13 minutes on the top, most of it in the M7 rule, which
 compares each of the top's 483,386 M7 shapes with its 2,862 reserved tracks.
 
-The timing-model check also fails on the current lane views. That failure is
-real and is kept as the open item ``lane_timing_model``.
+The last three timing-model rows were made on the SS view of the lane's run s5
+("Lane run 8: SRAM clocks and output buffers at their pins"), which passes
+unchanged, with the timer logs of that run reused.

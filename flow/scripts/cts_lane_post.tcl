@@ -41,16 +41,16 @@ if {[llength $leaf_nets] == 0} {
 # the net one level above the one that feeds the nearest ungated leaf buffer. Two buffers below
 # that net, the macros are clocked about where the registers of those leaves are, and the leaves'
 # own feed net takes no extra branch.
-# Four arrangements came before (runs/pme_lane_8_sram_clocks.rst): a buffer of the leaf
-# buffer's own kind at the macro, fed from the leaf's feed net, clocked the far transpose bank
-# 130 ps after the registers, since a small buffer drove its two pins with a 310 ps slew, and
-# the core domain's flat skew rose to 169 ps; a BUFx12f at each macro fed from the leaf net
-# still put three macros 50 ps after the latest register; a BUFx12f at each macro fed straight
-# from the leaf's feed net loaded that net with five long branches, which made its own registers
-# 20 ps later; and the root fed from the leaf's feed net left the macros 35 to 50 ps after the
-# latest register, which took 96.5 ps of the core domain's 100 ps flat. The macro inputs' 50 ps
-# of input hold is left to hold repair: at FF they held with 40 to 80 ps to spare with the
-# macros clocked after the registers.
+# Four arrangements came before (run record "Lane run 8: SRAM clocks and output buffers at their
+# pins"): a buffer of the leaf buffer's own kind at the macro, fed from the leaf's feed net,
+# clocked the far transpose bank 130 ps after the registers, since a small buffer drove its two
+# pins with a 310 ps slew, and the core domain's flat skew rose to 169 ps; a BUFx12f at each macro
+# fed from the leaf net still put three macros 50 ps after the latest register; a BUFx12f at each
+# macro fed straight from the leaf's feed net loaded that net with five long branches, which made
+# its own registers 20 ps later; and the root fed from the leaf's feed net left the macros 35 to
+# 50 ps after the latest register, which took 96.5 ps of the core domain's 100 ps flat. The macro
+# inputs' 50 ps of input hold is left to hold repair: at FF they held with 40 to 80 ps to spare
+# with the macros clocked after the registers.
 set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 if {$sram_clock_master eq "NULL"} {
   error "cts_lane_post: no BUFx12f_ASAP7_75t_L master"
