@@ -249,14 +249,23 @@ check-lane-views:
 
 # Sign-off of every level from a clean build
 # Each level is signed off whole, one at a time, the lane first because the top's levels check
-# needs its verdict. The release bars apply, so an open item fails the run.
+# needs its verdict. The release bars apply: an open item fails the run, and each run compares
+# its figures with runs/signoff.csv, which only a run of its own may write (make record).
 signoff:
 	rm -rf build/pme_lane/results build/pme_lane/logs build/pme_lane/objects build/pme_lane/reports
 	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
 	$(MAKE) views
-	signoff run signoff/pme_lane.toml -j $(THREADS) --release --record --out build/signoff/pme_lane
-	signoff run signoff/catawba_pme.toml -j $(THREADS) --release --record --out build/signoff/catawba_pme
+	signoff run signoff/pme_lane.toml -j $(THREADS) --release --out build/signoff/pme_lane
+	signoff run signoff/catawba_pme.toml -j $(THREADS) --release --out build/signoff/catawba_pme
 	$(MAKE) checks
+
+# Renew the recorded figures
+# After a change that moves them, a whole run of each level on the present build writes them,
+# the lane first, and runs/signoff.csv is committed before the release run.
+.PHONY: record
+record:
+	signoff run signoff/pme_lane.toml -j $(THREADS) --record --out build/signoff/pme_lane
+	signoff run signoff/catawba_pme.toml -j $(THREADS) --record --out build/signoff/catawba_pme
 
 # Pictures of the routed levels
 .PHONY: pictures

@@ -20,7 +20,7 @@ catawba_pme_5b,catawba_pme,signoff,,,,,0,92680,power and IR only: M8 every 1.12 
 catawba_pme_6,catawba_pme,grt,66.5,0,10.2,0,,,hand-off build: lane clock pins behind a delay buffer; 2 edges over after the first route and none after repair
 catawba_pme_6,catawba_pme,route,84.4,0,7.7,0,0,92714,hand-off build: 6.7% SLVT; yield rules and floorplan check pass
 catawba_pme_6,catawba_pme,signoff,86.5,0,7.1,,0,92714,whole run: SIGNOFF FAIL on equiv rtl structure (lane scan inputs rewired; 18 unread apb_wdata bits); levels and record open
-final_lane,pme_lane,signoff,45.4,0,8.6,,0,9418,whole run from committed files: SIGNOFF PASS, 28 checks
+final_lane,pme_lane,signoff,45.4,0,8.6,,0,9418,"whole run from committed files: SIGNOFF PASS, 28 checks"
 final_top_1,catawba_pme,signoff,84.0,0,7.4,,0,117965,whole run: 28 passed; levels failed because the lane GDS was merged again after the lane's run
 final_top_2,catawba_pme,signoff,84.0,0,7.4,,0,117965,whole run after the lane's second run: levels pass; record fails on power_mw recorded without the lanes
 pme_lane_6a,pme_lane,route,28.5,0,,0,0,,chains stitched by clock net on the old outline: 2782 hold buffers (was 4827)
@@ -40,3 +40,13 @@ catawba_pme_7,catawba_pme,signoff,,,,,0,112398,whole run on t6: failed ir (VSS 1
 catawba_pme_7ir,catawba_pme,signoff,,,,,,112398,ir and sdc only after three M9 straps under each pad: VSS 0.96%; both pass
 final_lane,pme_lane,signoff,53.4,0,9.6,,0,19260,clean make signoff of cb7917f: SIGNOFF PASS 28 checks; GDS identical to the working build
 final_top,catawba_pme,signoff,77.7,0,7.6,,0,112398,clean make signoff of cb7917f: SIGNOFF PASS 29 checks; own flat timing fails on skew 168.7 ps and stream-input hold -15.7 ps
+pme_lane_8s1,pme_lane,route,,,,,0,,SRAM BUFx12f beside the leaf buffer from the leaf net; output buffers on their pins: model off by the 5% derate only
+pme_lane_8s2,pme_lane,route,39.6,0,,,0,,SRAM BUFx12f at the macro from the leaf net: three macros 50 ps after the latest register
+pme_lane_8s3,pme_lane,route,41.0,0,,,0,,SRAM BUFx12f at the macro from the leaf's feed net: that net's registers 20 ps later
+pme_lane_8s4,pme_lane,route,40.5,0,,,0,,SRAM root BUFx12f amid the macros from the leaf's feed net: flat skew 96.5 ps with the top built on it
+pme_lane_8s5,pme_lane,route,40.4,0,9.6,,0,19260,SRAM root fed one level higher: macros within 6 ps of the latest register; kept
+catawba_pme_8s5,catawba_pme,route,46.6,0,9.4,,0,112398,top on the s5 lane views with output buffers on their pins: flat skew 67.6 ps SS and hold +9.4 ps FF on flow parasitics
+pme_lane_8,pme_lane,signoff,43.9,0,9.0,,0,19260,trial with the release bars on the working build of 058327a: SIGNOFF PASS 29 checks
+catawba_pme_8,catawba_pme,signoff,42.8,0,9.3,,0,112398,trial with the release bars on 058327a: 29 passed; record failed (figures moved); flat skew 77.2 ps on sign-off parasitics
+pme_lane_8r,pme_lane,signoff,43.9,0,9.0,,,19260,record renewed by --only placement routing slack constrained exceptions on the working build of d369f48
+catawba_pme_8r,catawba_pme,signoff,42.8,0,9.3,,,112398,record renewed by --only placement routing slack constrained exceptions on the working build of d369f48
