@@ -6,7 +6,8 @@ requirements and the plan, and once more later from the same documents. Each
 finding below was worked through as a concrete case. The table gives the case,
 its severity, the change to the plan and the test or run that shows the fix.
 Rows R1 to R12 come from the first review and S1 to S4 from the second. Rows
-L1 to L6 come from a reading of the first complete layout and its documents.
+L1 to L6 come from a reading of the first complete layout and its documents,
+and L7 to L9 from the project's own checks on the layout at the 50% outline.
 
 First review
 ------------
@@ -221,3 +222,33 @@ Reading of the first layout
      - A sign-off check's miss is listed as ``NAME:CHECK``, and keys
        without a colon are for the project's own scripts.
      - ``signoff/pending``.
+   * - L7
+     - The core domain's flat skew read 168.7 ps at SS against 100 ps. The
+       lane clocked its far transpose bank through a small buffer on a
+       distant feed net, 130 ps after its registers, and the top's tree,
+       which balances the lanes by their views, then put the lanes'
+       registers ahead of its own.
+     - high
+     - Each lane macro has a BUFx12f at its clock pins, fed from one
+       BUFx12f amid the macros on the net above the nearest leaf's feed, so
+       the macros are clocked with the registers.
+     - Flat timing's skew figure on the final layouts (``make checks``).
+   * - L8
+     - Flat hold missed by 15.7 ps at FF on 157 stream inputs: the port
+       delays count from the mean clock arrival, which flat timing takes
+       over the lanes' registers too, and those lay ahead of the top's.
+     - high
+     - Fixed with L7: the lanes' registers now lie with the top's, and the
+       top's flow keeps its 10 ps guard on the stream inputs.
+     - Flat timing's hold figure at FF in both modes.
+   * - L9
+     - The lane's Liberty views gave clock-to-output arcs up to 80 ps
+       shorter than the routed lane. The output buffers stood up to 140 um
+       from their pins, and the view leaves out the wire before the pin.
+     - high
+     - Each output buffer is moved onto its pin after global placement at
+       both levels. The model check applies the top's cell derate to the
+       view's delay arcs, as the top's timer does, and times the lane in
+       both modes.
+     - The lane timing model check at SS and FF (tolerance 10 ps) and its
+       bad inputs.

@@ -495,6 +495,24 @@ top's own registers against the lanes' insertion delay. Every clock net from
 the root to the last buffer level is routed on M5 and above. Skew across the
 whole core domain, lanes included, is at most 100 ps, measured flat.
 
+The SRAM clock pins are taken off the tree before it is built and joined to
+it afterwards, because the tree builder would give the macros a tree of their
+own. In a lane, the five macros hang on one BUFx12f placed amid them, fed
+from the net one level above the one that feeds the nearest ungated leaf
+buffer, and each macro has a BUFx12f of its own in front of its clock pins.
+The macros are then clocked with the lane's registers, and their 50 ps of
+input hold is left to hold repair. At the top, each store macro has a buffer
+fed two levels above its nearest leaf, which clocks it ahead of the
+registers that write it and covers part of its input hold. Each lane's clock
+pin stands behind a delay buffer that moves the lanes' registers onto the
+top's own, so that the flat mean arrival, from which the port budgets count,
+lies with the top's input registers.
+
+Every output port of both levels is driven by a buffer that stands on its
+pin, placed there after global placement. The long wire from the logic then
+lies inside the level, where repair buffers it and the level's timing view
+includes it.
+
 Cells with five or more signal pins carry one placement site of padding on
 each side from the first placement on. Only fill and decap cells without
 signal pins may stand in that site. LVT is the base threshold. SLVT is used

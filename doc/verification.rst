@@ -104,10 +104,14 @@ script                                       what it covers
 ``scripts/views_manifest.py``                every hand-off view present, current and at its corner
 ============================================ =========================================================
 
-Each script was seen to fail on a bad input. The records in ``runs/`` say
-which input and what it printed. The timing-model check also fails on the
-lane's real views: their clock-to-output arcs are optimistic by up to 80 ps,
-which is listed as an open item.
+Each script was seen to fail on a bad input. The record "Own checks on bad
+inputs" in ``runs/`` says which input and what it printed. The timing-model
+check compares each view with the routed lane timed alone at that view's
+corner, in functional and in shift mode, and derates the view's
+clock-to-output arcs by the top's global cell derate, since the top's timer
+does so. It does not compare the combinational arcs from ``scan_en`` to the
+``scan_out`` gates, the clock tree path arcs, or the view's behaviour at other
+loads and slews than the routed lane's own.
 
 Not tested
 ----------
