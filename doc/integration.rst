@@ -72,6 +72,10 @@ The west-edge pins stay within the height of the channels, because lane 0
 covers M1 to M6 of the west edge between them. ``pclk`` is at y = 4.812 and
 ``rst_n`` at y = 150.732.
 
+Every output of both levels is driven by a buffer that stands on its pin, so
+the wire that you attach is driven directly and the Liberty views' output
+arcs hold the whole path inside the block.
+
 The lane's pins are listed below for lanes 0 and 1. In lanes 2 and 3 the bus
 edge is the west edge of the lane, at the same heights.
 
@@ -162,20 +166,19 @@ rail's M9 strap. Each bump feeds that strap at one point every 4 um under its
 pad. Your bump plan must be at least this dense over the engine.
 
 The static drop of 2% per rail is shared out as 0.8% inside a lane (5.6 mV)
-and 1.2% in the top (8.4 mV). The lane was measured in the trial sign-off
-runs build/trial/pme_lane and pme_lane2 on the present lane layout, at
-53.5 mW, with its 24 M6 pin straps of each rail held at the ideal supply.
+and 1.2% in the top (8.4 mV). The figures below come from the sign-off runs
+of the release (see "Release 1.0" in the README): the lane at 53.5 mW with
+its 24 M6 pin straps of each rail held at the ideal supply, and the top at
+251.1 mW with the lanes inside, fed at the bump points above. The top's
+figure is the drop over the top's own grid to the worst lane pin; a lane's
+own drop comes on top of it.
 
-===== ============== ============== ============
-rail  lane, measured lane, limit    top, limit
-===== ============== ============== ============
-VDD   4.87 mV, 0.70% 5.6 mV, 0.8%   8.4 mV, 1.2%
-VSS   5.30 mV, 0.76% 5.6 mV, 0.8%   8.4 mV, 1.2%
-===== ============== ============== ============
-
-The top's drop has not been measured on the present 732.672 um die. The
-figures of the earlier sign-off run in build/signoff belong to another layout
-and do not apply.
+===== ============== ============== ============== ============
+rail  lane, measured lane, limit    top, measured  top, limit
+===== ============== ============== ============== ============
+VDD   4.87 mV, 0.70% 5.6 mV, 0.8%   5.97 mV, 0.85% 8.4 mV, 1.2%
+VSS   5.30 mV, 0.76% 5.6 mV, 0.8%   6.73 mV, 0.96% 8.4 mV, 1.2%
+===== ============== ============== ============== ============
 
 Clocks
 ------
@@ -196,16 +199,16 @@ clock    period                                      port
 The insertion delays below are read from the Liberty views of each level
 (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge, at an
 input transition of 0 ps). The skew of the core domain must stay within
-100 ps, measured flat across both levels. The final build reads 168.7 ps at
-SS, because transpose bank 0 of lane 0 is clocked late (open item
-``flat_skew``), so this limit is not met yet.
+100 ps, measured flat across both levels over every register and SRAM clock
+pin. The release build reads 77.2 ps at SS and 52.0 ps at FF
+(flat timing in ``make checks``).
 
 ============================ ============= ============= =============
 clock pin                    SS (0.63 V)   TT (0.70 V)   FF (0.77 V)
 ============================ ============= ============= =============
-``pme_lane`` ``clk``         212 to 366 ps 160 to 264 ps 129 to 205 ps
-``catawba_pme`` ``clk``      356 to 533 ps 315 to 497 ps 256 to 477 ps
-``catawba_pme`` ``pclk``     202 to 212 ps 159 to 168 ps 132 to 143 ps
+``pme_lane`` ``clk``         182 to 241 ps 138 to 181 ps 112 to 147 ps
+``catawba_pme`` ``clk``      313 to 400 ps 237 to 364 ps 190 to 345 ps
+``catawba_pme`` ``pclk``     190 to 201 ps 146 to 156 ps 121 to 131 ps
 ============================ ============= ============= =============
 
 The port budgets below are the time outside the engine, each way, counted
@@ -305,41 +308,43 @@ the layout flow. The SPEF at the SS and FF corners come from the sign-off
 run's extraction of the same layout. The kit has one set of extraction rules,
 so the SS and FF files are the same extraction.
 
-The table below was printed by ``python3 scripts/views_manifest.py`` after
-the final ``make signoff`` of commit ``cb7917f`` on a clean checkout, whose
-sign-off runs both passed. The script checks that each view is present and is
-a copy of its flow result, that each Liberty view is at its corner, and that
-the sign-off SPEF was extracted from the present layout, and it fails
-otherwise. The top's LEF is the router's abstract with a channel opened
-around each reserved M7 track. The lane's Liberty views are optimistic on
-clock-to-output arcs by up to 80 ps (open item ``lane_timing_model``), so do
-not time the lane from them.
+The table below was printed by ``python3 scripts/views_manifest.py`` after the
+``make signoff`` of release 1.0 (commit ``31b4936``) on a clean checkout,
+whose sign-off runs both passed with the release bars. The script checks that
+each view is present and is a copy of its flow result, that each Liberty view
+is at its corner, and that the sign-off SPEF was extracted from the present
+layout, and it fails otherwise. The top's LEF is the router's abstract with a
+channel opened around each reserved M7 track. The lane's Liberty views match
+the routed lane timed alone on every port arc within 1.2 ps at SS and FF
+(``make check-lane-views``, tolerance 10 ps). Their clock-to-output arcs are
+written without on-chip variation, so your timer's cell derate applies to them
+as to any cell's, as it does in the top's own constraints.
 
 ========== =============================================== =================================== ================
 view       file                                            source run                          sha256
 ========== =============================================== =================================== ================
-GDS        build/pme_lane/views/pme_lane.gds               layout, 6_final.gds                 1339531a3b689934
+GDS        build/pme_lane/views/pme_lane.gds               layout, 6_final.gds                 92b88c6b1b7f27fc
 LEF        build/pme_lane/views/pme_lane.lef               abstract                            530ead759bc7e349
-netlist    build/pme_lane/views/pme_lane.v                 layout, 6_final.v                   be2f1861fafaa19f
-SPEF       build/pme_lane/views/pme_lane.spef              layout, 6_final.spef                4b3d2472e69561ed
-SPEF SS    build/signoff/pme_lane/parasitics/SS.spef       sign-off, build/signoff/pme_lane    b719ea278f499764
-SPEF FF    build/signoff/pme_lane/parasitics/FF.spef       sign-off, build/signoff/pme_lane    b719ea278f499764
-SDC func   build/pme_lane/views/pme_lane_func.sdc          handoff_sdc.tcl                     5e95c1d52e4ada1a
-SDC shift  build/pme_lane/views/pme_lane_shift.sdc         handoff_sdc.tcl                     c9f30732d1d1329a
-Liberty SS build/pme_lane/views/pme_lane_slow.lib          abstract at SS                      31465bb7190e17f2
-Liberty TT build/pme_lane/views/pme_lane_typical.lib       abstract at TT                      5c842ce58bc2fe45
-Liberty FF build/pme_lane/views/pme_lane_fast.lib          abstract at FF                      71b1ab018c8f7b37
-GDS        build/catawba_pme/views/catawba_pme.gds         layout, 6_final.gds                 a3ecccfdfc82bcfe
-LEF        build/catawba_pme/views/catawba_pme.lef         abstract, reserved M7 tracks opened fd8c452e69d98999
-netlist    build/catawba_pme/views/catawba_pme.v           layout, 6_final.v                   4fd1002de73eb48e
-SPEF       build/catawba_pme/views/catawba_pme.spef        layout, 6_final.spef                2104f128a119b28d
-SPEF SS    build/signoff/catawba_pme/parasitics/SS.spef    sign-off, build/signoff/catawba_pme 16f8332c1203c205
-SPEF FF    build/signoff/catawba_pme/parasitics/FF.spef    sign-off, build/signoff/catawba_pme 16f8332c1203c205
-SDC func   build/catawba_pme/views/catawba_pme_func.sdc    handoff_sdc.tcl                     62e1a3bb552541d7
-SDC shift  build/catawba_pme/views/catawba_pme_shift.sdc   handoff_sdc.tcl                     cd995ae17ef89c7e
-Liberty SS build/catawba_pme/views/catawba_pme_slow.lib    abstract at SS                      40b9c7e3245104f0
-Liberty TT build/catawba_pme/views/catawba_pme_typical.lib abstract at TT                      7d58cc70fcc05ee9
-Liberty FF build/catawba_pme/views/catawba_pme_fast.lib    abstract at FF                      07054b903a0016be
+netlist    build/pme_lane/views/pme_lane.v                 layout, 6_final.v                   16070cfe23df50db
+SPEF       build/pme_lane/views/pme_lane.spef              layout, 6_final.spef                cf0fd05071af8903
+SPEF SS    build/signoff/pme_lane/parasitics/SS.spef       sign-off, build/signoff/pme_lane    0d26803362462323
+SPEF FF    build/signoff/pme_lane/parasitics/FF.spef       sign-off, build/signoff/pme_lane    0d26803362462323
+SDC func   build/pme_lane/views/pme_lane_func.sdc          handoff_sdc.tcl                     d64d1bcdc243125a
+SDC shift  build/pme_lane/views/pme_lane_shift.sdc         handoff_sdc.tcl                     2145fb4eccbe6103
+Liberty SS build/pme_lane/views/pme_lane_slow.lib          abstract at SS                      95c9f66847d681e1
+Liberty TT build/pme_lane/views/pme_lane_typical.lib       abstract at TT                      0dcc255a95214306
+Liberty FF build/pme_lane/views/pme_lane_fast.lib          abstract at FF                      80bf4e122fc4ae8d
+GDS        build/catawba_pme/views/catawba_pme.gds         layout, 6_final.gds                 3cf48608a1ae4f9f
+LEF        build/catawba_pme/views/catawba_pme.lef         abstract, reserved M7 tracks opened 0db185cea820726b
+netlist    build/catawba_pme/views/catawba_pme.v           layout, 6_final.v                   c85777e6e890a004
+SPEF       build/catawba_pme/views/catawba_pme.spef        layout, 6_final.spef                d82d6f76aaa0cb16
+SPEF SS    build/signoff/catawba_pme/parasitics/SS.spef    sign-off, build/signoff/catawba_pme b078d8837d91836e
+SPEF FF    build/signoff/catawba_pme/parasitics/FF.spef    sign-off, build/signoff/catawba_pme b078d8837d91836e
+SDC func   build/catawba_pme/views/catawba_pme_func.sdc    handoff_sdc.tcl                     a7ea2ef6298b1e4c
+SDC shift  build/catawba_pme/views/catawba_pme_shift.sdc   handoff_sdc.tcl                     078b217876fa782d
+Liberty SS build/catawba_pme/views/catawba_pme_slow.lib    abstract at SS                      abcb9844bb29d113
+Liberty TT build/catawba_pme/views/catawba_pme_typical.lib abstract at TT                      2f83c5b1c721a067
+Liberty FF build/catawba_pme/views/catawba_pme_fast.lib    abstract at FF                      c8467efd1d6965ac
 ========== =============================================== =================================== ================
 
 After ``make signoff`` you refresh the table with

@@ -346,16 +346,16 @@ Size
 The requirements estimate 24,000 placed cells for a lane, 16,000 for the top
 and about 112,000 for the engine. The table gives synthesis of the RTL frozen
 at ``8a081ed`` (SS corner, LVT cells, every register kept) and the placed
-cells of the routed layouts of the final build of commit ``cb7917f``, counted by
-``scripts/cell_breakdown.tcl`` (``make cells``). Taps, fill and decap are
-not counted.
+cells of the routed layouts of release 1.0 (commit ``31b4936``),
+counted by ``scripts/cell_breakdown.tcl`` (``make cells``). Taps, fill and
+decap are not counted.
 
 ================ ========= ============ ========== ============
 level            estimate  synthesized  registers  placed
 ================ ========= ============ ========== ============
-``pme_lane``     24,000    21,463       6,229      26,528
-``catawba_pme``  16,000    18,978       5,312      32,780
-engine           112,000   104,830                 138,892
+``pme_lane``     24,000    21,463       6,229      25,982
+``catawba_pme``  16,000    18,978       5,312      30,820
+engine           112,000   104,830                 134,748
 ================ ========= ============ ========== ============
 
 The placed cells break down as follows.
@@ -363,37 +363,39 @@ The placed cells break down as follows.
 =============================== ============= =============
 class                           ``pme_lane``  ``catawba_pme``
 =============================== ============= =============
-netlist logic                   14,951        13,495
+netlist logic                   15,081        13,623
 scan flops (netlist registers)  6,229         5,312
 clock gates                     57            18
 scan-out gates                  8             16
-hold buffers, scan inputs       110           295
-hold buffers, SRAM inputs       2,190         240
-hold buffers, functional        724           2,059
+hold buffers, scan inputs       97            382
+hold buffers, SRAM inputs       1,431         418
+hold buffers, functional        730           486
 hold buffers, lane ports        3             0
-port buffers                    350           448
-repair repeaters                1,434         10,451
-remapped gates and ties         92            113
-clock tree                      380           331
+port buffers                    350           457
+repair repeaters                1,496         9,661
+tie cells                       0             17
+clock tree                      500           430
 =============================== ============= =============
 
-The lane is 2,528 cells over its estimate, almost all of them hold buffers
-in front of the SRAM inputs, whose pins need about 50 ps of hold at every
-corner. Scan hops cost few buffers since each chain follows the flops of one
-clock net at a time: on the first layouts, which stitched by location alone,
-3,239 of the lane's 4,827 hold buffers served scan inputs, because a hop
-between two gated branches sees their skew as hold.
+The lane is 1,982 cells over its estimate, nearly all of them hold buffers
+(2,261), most in front of the SRAM inputs, whose pins need about 50 ps of
+hold at every corner. Scan hops cost few buffers since each chain follows the
+flops of one clock net at a time: on the first layouts, which stitched by
+location alone, 3,239 of the lane's 4,827 hold buffers served scan inputs,
+because a hop between two gated branches sees their skew as hold. The
+build before the release, whose SRAMs hung on small buffers far from them,
+needed 2,190 hold buffers at the SRAM inputs alone.
 
-The top is 16,780 cells over its estimate. Its netlist is already 2,978 over,
+The top is 14,820 cells over its estimate. Its netlist is already 2,978 over,
 because its output FIFO, crossbar and store interface are registered at 128
-and 256 bits. The rest is repair. After global routing, repair buffers every
-net that enters or crosses a lane so that its edges stay sharp (5,772 buffers
-in 5,322 nets on the build before the final one), and timing-driven placement adds about
-3,300 more along the long buses between the lanes and the central region.
-These figures replace the estimates of the requirements as the planned size:
-26,500 placed cells a lane, 32,800 at the top and 138,900 for the engine. The
-locked ``cells`` limits (48,000 and 32,000) are the sign-off's ceiling on the
-synthesized netlist, which both levels meet.
+and 256 bits. The rest is repair: after global routing, repair buffers every
+net that enters or crosses a lane so that its edges stay sharp, and
+timing-driven placement adds more along the long buses between the lanes and
+the central region (9,661 repeaters together). These figures replace the
+estimates of the requirements as the planned size: 26,000 placed cells a
+lane, 31,000 at the top and 135,000 for the engine. The locked ``cells``
+limits (48,000 and 32,000) are the sign-off's ceiling on the synthesized
+netlist, which both levels meet.
 
 Floorplan
 ---------
@@ -418,10 +420,11 @@ period of the placement site (0.054 um) and the M1 to M7 track pitches, and
 the lane height is a multiple of 8.64 um. A lane placed or mirrored at such a
 position keeps its pins on the top's routing tracks.
 
-The lane outline follows from its routed content. Cells and taps take
-4,577 um2 and the five macros 4,775 um2, so a core of 18,663 um2 (146.448 x
-127.440 um inside a 1.08 um inset) gives 50.1%, inside the band of 49% to
-51%. The lane is 129.6 um high, the least multiple of 8.64 um that holds a
+The lane outline follows from its routed content. In the release layout
+cells and taps take 4,516 um2 and the five macros 4,775 um2, so a core of
+18,663 um2 (146.448 x 127.440 um inside a 1.08 um inset) gives 49.8%, inside
+the band of 49% to 51% (the outline was sized at 50.1% on the build before
+the release). The lane is 129.6 um high, the least multiple of 8.64 um that holds a
 field macro (84 um) and a transpose macro (33.6 um) stacked with their rows,
 so the width carries the area.
 

@@ -1,5 +1,9 @@
-Final sign-off of both levels
-=============================
+Sign-off of commit cb7917f
+==========================
+
+This is the record of the clean build before release 1.0. Its three open
+items were closed afterwards (record "Lane run 8: SRAM clocks and output
+buffers at their pins"), and the release run has a record of its own.
 
 Commit ``cb7917f`` was cloned into an empty folder with an empty ``build/``
 and built with ``make signoff THREADS=8``: synthesis, both levels to GDS and

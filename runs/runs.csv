@@ -50,3 +50,5 @@ pme_lane_8,pme_lane,signoff,43.9,0,9.0,,0,19260,trial with the release bars on t
 catawba_pme_8,catawba_pme,signoff,42.8,0,9.3,,0,112398,trial with the release bars on 058327a: 29 passed; record failed (figures moved); flat skew 77.2 ps on sign-off parasitics
 pme_lane_8r,pme_lane,signoff,43.9,0,9.0,,,19260,record renewed by --only placement routing slack constrained exceptions on the working build of d369f48
 catawba_pme_8r,catawba_pme,signoff,42.8,0,9.3,,,112398,record renewed by --only placement routing slack constrained exceptions on the working build of d369f48
+release_lane,pme_lane,signoff,43.9,0,9.0,,0,19260,release 1.0: clean make signoff of 31b4936 with the release bars: SIGNOFF PASS 29 checks
+release_top,catawba_pme,signoff,42.8,0,9.3,,0,112398,release 1.0: clean make signoff of 31b4936 with the release bars: SIGNOFF PASS 30 checks; own checks pass (flat skew 77.2 ps)
