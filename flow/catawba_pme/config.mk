@@ -27,10 +27,10 @@ export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/pme_lane_slow.lib
 
 # Floorplan
-# Four lanes of 148.608 um, four gaps of 10.368 um and a central region of 96.768 um give the
+# Four lanes of 143.424 um, four gaps of 10.368 um and a central region of 96.768 um give the
 # width. A lane of 129.6 um between two channels of 11.904 um gives the height.
-export DIE_AREA = 0 0 732.672 153.408
-export CORE_AREA = 0 0 732.672 153.408
+export DIE_AREA = 0 0 711.936 153.408
+export CORE_AREA = 0 0 711.936 153.408
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_floorplan_post.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -49,8 +49,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement keeps none of its trial repairs, which left about 3,000 repeaters on
+# an estimate taken before the nets were placed.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# The outer lanes' nets are held to the upper layers before the first placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_place_pre.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # Each output's buffer is moved onto its pin, so that the level's timing view holds the wire
 # from the logic to the pin.

@@ -27,9 +27,10 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap
 
 # Floorplan
 # The outline is a multiple of 1.728 um wide and 8.64 um high, so that rows, sites and the M1
-# to M7 tracks line up again wherever the top places or mirrors the lane.
-export DIE_AREA = 0 0 148.608 129.6
-export CORE_AREA = 1.08 1.08 147.528 128.52
+# to M7 tracks line up again wherever the top places or mirrors the lane. Release 1.1 took three
+# periods off the width, because the recovered cells left the routed lane at 48.7% in 148.608 um.
+export DIE_AREA = 0 0 143.424 129.6
+export CORE_AREA = 1.08 1.08 142.344 128.52
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -45,6 +46,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement keeps none of its trial repairs. Kept, they left about 1,400 repeaters
+# a lane from an estimate before any net was placed, where the repair after placement needs about
+# 700 to meet slew and load, and timing after global routing stayed at +32 ps.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl

@@ -38,19 +38,16 @@ if {[llength $leaf_nets] == 0} {
 # Each macro gets a BUFx12f of its own in front of its clock pins, so that the long wire carries
 # only a buffer's input and the strong buffer drives the macro's clock pins (25 fF each) in about
 # 30 ps. The macros' buffers are fed by one BUFx12f of their own, placed amid them and fed from
-# the net one level above the one that feeds the nearest ungated leaf buffer. Two buffers below
-# that net, the macros are clocked about where the registers of those leaves are, and the leaves'
-# own feed net takes no extra branch.
-# Four arrangements came before (run record "Lane run 8: SRAM clocks and output buffers at their
-# pins"): a buffer of the leaf buffer's own kind at the macro, fed from the leaf's feed net,
-# clocked the far transpose bank 130 ps after the registers, since a small buffer drove its two
-# pins with a 310 ps slew, and the core domain's flat skew rose to 169 ps; a BUFx12f at each macro
-# fed from the leaf net still put three macros 50 ps after the latest register; a BUFx12f at each
-# macro fed straight from the leaf's feed net loaded that net with five long branches, which made
-# its own registers 20 ps later; and the root fed from the leaf's feed net left the macros 35 to
-# 50 ps after the latest register, which took 96.5 ps of the core domain's 100 ps flat. The macro
-# inputs' 50 ps of input hold is left to hold repair: at FF they held with 40 to 80 ps to spare
-# with the macros clocked after the registers.
+# the net three levels above the one that feeds the nearest ungated leaf buffer. The macros are
+# then clocked about 10 ps ahead of the registers at FF, which gives their inputs part of the
+# 50 ps of input hold that the macros need (run record "Lane run 9: placed-cell recovery"). Fed
+# one level above, as in release 1.0, they were clocked 15 to 25 ps after the registers, and hold
+# repair put 1,431 buffers on their inputs.
+# The four arrangements before that are in the run record "Lane run 8: SRAM clocks and output
+# buffers at their pins". A small buffer at each macro clocked the far transpose bank 130 ps
+# late, and feeding the macros' buffers straight from a leaf's feed net made that net's own
+# registers 20 ps later.
+set sram_levels_up 3
 set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 if {$sram_clock_master eq "NULL"} {
   error "cts_lane_post: no BUFx12f_ASAP7_75t_L master"
@@ -88,17 +85,20 @@ dict for {inst_name pin_names} $sram_pins {
       set nearest_distance $distance
     }
   }
+  # Walk up the tree from the leaf's feed net
   set feed_net [[$nearest findITerm A] getNet]
-  set upper NULL
-  foreach iterm [$feed_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set upper [$iterm getInst]
+  for {set level 0} {$level < $sram_levels_up} {incr level} {
+    set upper NULL
+    foreach iterm [$feed_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
     }
+    if {$upper eq "NULL" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+      error "cts_lane_post: no tree buffer $level levels above [$nearest getName]"
+    }
+    set feed_net [[$upper findITerm A] getNet]
   }
-  if {$upper eq "NULL" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
-    error "cts_lane_post: the net above [$nearest getName] is not driven by a tree buffer"
-  }
-  set feed_net [[$upper findITerm A] getNet]
 
   # Place the new buffer in the channel in front of the pins
   set macro_box [$macro getBBox]
@@ -158,6 +158,6 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Repair and legalize
-repair_timing_helper
+source [file join [file dirname [info script]] hold_cells.tcl]
 detailed_placement
 check_placement -verbose

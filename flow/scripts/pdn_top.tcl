@@ -35,7 +35,7 @@ add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 18.04 -pitch 40.0 -offse
 
 # Add two more M9 straps under each pad
 # Each lane's current enters the top at its centre, and the drop there grew with the distance
-# to the nearest pad column of the rail, up to 20 um of M8 on the 732.672 um die. A 16 um pad
+# to the nearest pad column of the rail, up to 20 um of M8 on the 732.672 um die of release 1.0. A 16 um pad
 # covers straps 6 um either side of its centre, which shortens that path by 6 um.
 add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 18.04 -pitch 40.0 -offset 14.0 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 18.04 -pitch 40.0 -offset 26.0 -starts_with POWER

@@ -154,6 +154,6 @@ report_clock_latency -clock clk -include_internal_latency
 report_clock_skew -clock clk -include_internal_latency
 
 # Repair and legalize
-repair_timing_helper
+source [file join [file dirname [info script]] hold_cells.tcl]
 detailed_placement
 check_placement -verbose

@@ -11,7 +11,7 @@ read_lef $::env(PICTURE_LANE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Draw it under 1,600 pixels wide
-# The die is 732.672 um wide and the image adds a margin, so one pixel is 0.5 um. The picture is
+# The die is 711.936 um wide and the image adds a margin, so one pixel is 0.5 um. The picture is
 # cut to 64 colours to keep it small enough for the README. M8 and M9 carry power alone and
 # would cover the whole die, so they and the other supply wires are left out.
 set full_colour [file rootname $::env(PICTURE_PNG)]_full.png

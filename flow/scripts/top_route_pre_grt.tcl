@@ -11,3 +11,8 @@ set_global_routing_layer_adjustment M6 0.0
 # Both trees are held above M4 from the root to the last buffer level. Leaf nets stay free.
 set_routing_layers -signal M2-M7 -clock M5-M7
 source [file join [file dirname [info script]] clock_tree_nets.tcl]
+
+# Offer the delay cells to hold repair
+# The repair after global routing mends setup and hold in one call, and its slew repair has
+# little left to do by then, so the kit's delay cells are freed for the rest of the stage.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
