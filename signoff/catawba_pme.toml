@@ -1974,50 +1974,5 @@ sources.VSS = [
   ["M9", 686, 120],
   ["M9", 686, 124],
   ["M9", 686, 128],
-  ["M9", 714, 32],
-  ["M9", 714, 36],
-  ["M9", 714, 40],
-  ["M9", 714, 44],
-  ["M9", 714, 48],
-  ["M9", 714, 72],
-  ["M9", 714, 76],
-  ["M9", 714, 80],
-  ["M9", 714, 84],
-  ["M9", 714, 88],
-  ["M9", 714, 112],
-  ["M9", 714, 116],
-  ["M9", 714, 120],
-  ["M9", 714, 124],
-  ["M9", 714, 128],
-  ["M9", 720, 32],
-  ["M9", 720, 36],
-  ["M9", 720, 40],
-  ["M9", 720, 44],
-  ["M9", 720, 48],
-  ["M9", 720, 72],
-  ["M9", 720, 76],
-  ["M9", 720, 80],
-  ["M9", 720, 84],
-  ["M9", 720, 88],
-  ["M9", 720, 112],
-  ["M9", 720, 116],
-  ["M9", 720, 120],
-  ["M9", 720, 124],
-  ["M9", 720, 128],
-  ["M9", 726, 32],
-  ["M9", 726, 36],
-  ["M9", 726, 40],
-  ["M9", 726, 44],
-  ["M9", 726, 48],
-  ["M9", 726, 72],
-  ["M9", 726, 76],
-  ["M9", 726, 80],
-  ["M9", 726, 84],
-  ["M9", 726, 88],
-  ["M9", 726, 112],
-  ["M9", 726, 116],
-  ["M9", 726, 120],
-  ["M9", 726, 124],
-  ["M9", 726, 128],
 ]
 # END power sources
