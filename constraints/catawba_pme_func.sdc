@@ -91,11 +91,21 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Scan chains
 # The chains carry no data while scan_en is low, and the specification gives their ports a budget
-# only in shift mode. Here they take a nominal tenth of the period, so that they stay timed. The
-# path from a west-edge pin into a lane's chain crosses the die, because the lane's timing view
-# cannot show that scan_en deselects its scan inputs.
-set scan_outside [expr {0.1 * $clk_period}]
-set_input_delay {*}$core_edge -max $scan_outside [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_outside [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# only in shift mode. Here they take a nominal tenth of their clock's period, so that they stay
+# timed. The path from a west-edge pin into a lane's chain crosses the die, because the lane's
+# timing view cannot show that scan_en deselects its scan inputs. Chain 15 holds the pclk flops,
+# so its pair is timed against pclk, as in shift mode.
+set apb_chain 15
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain == $apb_chain} {
+    set edge $apb_edge
+    set scan_outside [expr {0.1 * $pclk_period}]
+  } else {
+    set edge $core_edge
+    set scan_outside [expr {0.1 * $clk_period}]
+  }
+  set_input_delay {*}$edge -max $scan_outside [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$edge -max $scan_outside [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
