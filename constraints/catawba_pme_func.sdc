@@ -44,8 +44,17 @@ set core_edge [at_mean_arrival clk]
 # them only between shift and capture, so no budget is taken from the period, but their buffer
 # trees are built and the scan enable's hold is repaired.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en test_mode}]
+  set test_inputs [get_ports {scan_en test_mode}]
+  foreach clock {clk pclk} {
+    set_input_delay {*}[at_mean_arrival $clock] -max 0 -add_delay $test_inputs
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $test_inputs
+  }
+
+  # Each domain takes the test inputs from its own clock's edge, so the arrival from the other
+  # clock is cut. The periods of clk and pclk share no edge within reach, so that arrival would
+  # be timed against a few picoseconds.
+  set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
 }
 
 set apb_edge [at_mean_arrival pclk]
