@@ -90,13 +90,35 @@ set_max_delay -ignore_clock_latency $pclk_period -from [get_ports preset_n]
 set_false_path -hold -from [get_ports preset_n]
 
 # Configuration and status crossings
-# clk and pclk are asynchronous. Every path between them is a request, acknowledge or alive flag into a
-# two-flop synchronizer, or a payload held stable until its synchronized request loads it. Bound each to
-# one core period so that a payload settles well before its request is seen, and drop the hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# clk and pclk are asynchronous, and the handshake of the APB register file and the core
+# configuration is the only logic between them. Each pair below names one part of it, from the
+# launching registers to the receiving data pins, and bounds those paths alone to one core
+# period, so that a payload settles well before its request is seen. Their hold checks are
+# dropped, because the synchronizers, or the request that the payload waits for, make them moot.
+
+# Request, alive flag and acknowledge into the core's synchronizers
+set apb_flags [get_cells {u_apb_regs.cfg_request* u_apb_regs.alive* u_apb_regs.sts_acknowledge*}]
+set core_first_stages [get_pins u_core_config.u_sync_*.stage1*/D]
+set_max_delay -ignore_clock_latency $clk_period -from $apb_flags -to $core_first_stages
+set_false_path -hold -from $apb_flags -to $core_first_stages
+
+# Configuration payload into the core's shadow register
+set apb_payload [get_cells u_apb_regs.cfg_data*]
+set core_shadow [get_pins u_core_config.shadow*/D]
+set_max_delay -ignore_clock_latency $clk_period -from $apb_payload -to $core_shadow
+set_false_path -hold -from $apb_payload -to $core_shadow
+
+# Request, alive flag and acknowledge into the APB synchronizers
+set core_flags [get_cells {u_core_config.sts_request* u_core_config.alive* u_core_config.cfg_acknowledge*}]
+set apb_first_stages [get_pins u_apb_regs.u_sync_*.stage1*/D]
+set_max_delay -ignore_clock_latency $clk_period -from $core_flags -to $apb_first_stages
+set_false_path -hold -from $core_flags -to $apb_first_stages
+
+# Status payload into the step, cycle and overflow registers
+set core_payload [get_cells u_core_config.sts_data*]
+set apb_status [get_pins {u_apb_regs.steps*/D u_apb_regs.cycles*/D u_apb_regs.overflow*/D}]
+set_max_delay -ignore_clock_latency $clk_period -from $core_payload -to $apb_status
+set_false_path -hold -from $core_payload -to $apb_status
 
 # Scan chains
 # The chains carry no data while scan_en is low, and the specification gives their ports a budget
