@@ -8,6 +8,7 @@ its severity, the change to the plan and the test or run that shows the fix.
 Rows R1 to R12 come from the first review and S1 to S4 from the second. Rows
 L1 to L6 come from a reading of the first complete layout and its documents,
 and L7 to L9 from the project's own checks on the layout at the 50% outline.
+Row 4.1 comes from the review of release 1.0 and keeps that review's number.
 
 First review
 ------------
@@ -252,3 +253,36 @@ Reading of the first layout
        both modes.
      - The lane timing model check at SS and FF (tolerance 10 ps) and its
        bad inputs.
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 4.1
+     - The crossing exceptions named whole clocks. In shift mode ``scan_en``
+       is timed from both clock edges, so they also took its paths into every
+       flop of the other domain. Each command covered 5,289 endpoints into
+       ``clk`` and 143 into ``pclk``, against 17 and 36 in functional mode,
+       where ``scan_in[15]`` was the 36th. Their reason, a handshake path into
+       a synchronizer or a shadow register, was true of 52 of them. The audit
+       counted 10,994 excepted endpoints, and the hold of ``scan_en`` into
+       the other domain was checked nowhere.
+     - medium
+     - Each crossing pair runs from the launching registers to the receiving
+       data pins, found by cell name: the flags into the first synchronizer
+       stages (3 each way), the configuration payload into the shadow
+       register (14) and the status payload into the status registers (32).
+       Chain 15 is timed against ``pclk`` in functional mode too, and the
+       flow times its free test inputs from each domain's own clock. The
+       audit counts 232 excepted endpoints.
+     - Sign-off slack, exceptions, constrained, sdc and clocks of both modes
+       on the release 1.0 layout (Top run 9: crossing exceptions); the
+       early run's exception counts on the synthesized netlist.

@@ -340,6 +340,87 @@ Each reset must stay low for at least 50 ns with both clocks running. That
 covers the two synchronizer stages, the reset edge of the logic and four
 ``pclk`` cycles in which the other side drops its half of each handshake.
 
+Timing exceptions
+-----------------
+
+The only logic between ``clk`` and ``pclk`` is the configuration and status
+handshake. Every path exception at the top names the port or registers that
+launch its paths, and each one of the handshake also names the data pins that
+receive them. The resets and each part of the handshake take a pair, a
+``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold`` on the
+same paths, so both commands of a pair cover the same endpoints. A reset is
+bounded to one period of its own domain and the handshake to one core period
+(0.952 ns in ``func``, 10 ns in ``shift``). The table gives the endpoints that
+each command covers on the routed top of release 1.0 (commit ``31b4936``), as
+the sign-off exception audit counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 40 6 6
+
+   * - exception
+     - from
+     - to (data pins)
+     - func
+     - shift
+   * - core reset
+     - ``rst_n``
+     - ``u_core_reset.u_sync.stage1``
+     - 1
+     - 1
+   * - APB reset
+     - ``preset_n``
+     - ``u_apb_reset.u_sync.stage1``
+     - 1
+     - 1
+   * - flags to the core
+     - ``u_apb_regs.cfg_request``, ``alive`` and ``sts_acknowledge``
+     - first stages of ``u_core_config.u_sync_cfg_req``,
+       ``u_sync_apb_alive`` and ``u_sync_sts_ack``
+     - 3
+     - 3
+   * - configuration payload
+     - ``u_apb_regs.cfg_data[13:0]``
+     - ``u_core_config.shadow[13:0]``
+     - 14
+     - 14
+   * - flags to the APB side
+     - ``u_core_config.sts_request``, ``alive`` and ``cfg_acknowledge``
+     - first stages of ``u_apb_regs.u_sync_sts_req``,
+       ``u_sync_core_alive`` and ``u_sync_cfg_ack``
+     - 3
+     - 3
+   * - status payload
+     - ``u_core_config.sts_data[31:0]``
+     - ``u_apb_regs.steps[15:0]``, ``cycles[11:0]`` and ``overflow[3:0]``
+     - 32
+     - 32
+   * - ``scan_out`` gates
+     - ``scan_en``
+     - ``scan_out[15:0]`` (ports)
+     - none
+     - 16
+
+The ``scan_out`` row is a single ``set_max_delay`` of two shift periods, with
+the hold check kept (see Scan). The audit counts 28 exceptions, the three
+case analyses on the test inputs among them, and 232 excepted endpoints, 108
+in ``func`` and 124 in ``shift``. The lane's constraints have no path
+exception, only the case analysis on ``scan_en`` in ``func``.
+
+In ``shift`` mode ``scan_en`` has an input delay on both clocks, and its paths
+into the other domain (5,272 endpoints of the ``clk`` domain, the lanes' pins
+and ``scan_out[14:0]`` among them, and 108 of the ``pclk`` domain) are timed
+like any other input path. Both clocks
+have the same 10 ns waveform in this mode, so the timer compares each arrival
+with the other clock's edge as if the two were in phase, which checks more
+than either domain needs. No exception covers these paths.
+
+The flow reads the ``func`` constraints without sign-off's case analysis on
+``scan_en`` and ``test_mode``. There both inputs take a zero delay from each
+clock, and two false paths, from each clock through them into the other
+domain, let each domain time them from its own edge. Sign-off does not read
+these two lines, so the figures above do not count them.
+
 Size
 ----
 
@@ -543,7 +624,7 @@ the 10 ns shift period at every scan flop, clock-gate test enable and
 ``scan_out`` gate. The tester must raise ``scan_en`` at least one shift
 period before the first ``scan_out`` strobe, which gives the path from
 ``scan_en`` through the gates to ``scan_out`` two periods. Chain 15 is timed
-against ``pclk``.
+against ``pclk`` in both modes.
 
 RTL freeze
 ----------
