@@ -52,3 +52,4 @@ pme_lane_8r,pme_lane,signoff,43.9,0,9.0,,,19260,record renewed by --only placeme
 catawba_pme_8r,catawba_pme,signoff,42.8,0,9.3,,,112398,record renewed by --only placement routing slack constrained exceptions on the working build of d369f48
 release_lane,pme_lane,signoff,43.9,0,9.0,,0,19260,release 1.0: clean make signoff of 31b4936 with the release bars: SIGNOFF PASS 29 checks
 release_top,catawba_pme,signoff,42.8,0,9.3,,0,112398,release 1.0: clean make signoff of 31b4936 with the release bars: SIGNOFF PASS 30 checks; own checks pass (flat skew 77.2 ps)
+catawba_pme_9,catawba_pme,signoff,42.8,0,9.3,,,112398,crossing exceptions on the handshake registers: --only slack exceptions constrained sdc clocks --record on the release 1.0 layout; 232 excepted endpoints in 28 exceptions (was 10994 in 20); shift setup +3153.7 ps at SS

@@ -3,8 +3,8 @@ catawba_pme,bench_step_cycles,2334
 catawba_pme,cell_area_um2,4421.73
 catawba_pme,core_area_um2,112363
 catawba_pme,die_area_um2,112398
-catawba_pme,excepted_endpoints,10994
-catawba_pme,exceptions,20
+catawba_pme,excepted_endpoints,232
+catawba_pme,exceptions,28
 catawba_pme,hold_slack_ns,0.009284
 catawba_pme,max_delays_ns,30.952
 catawba_pme,period_ns,0.952
