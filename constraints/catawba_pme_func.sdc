@@ -97,24 +97,28 @@ set_false_path -hold -from [get_ports preset_n]
 # dropped, because the synchronizers, or the request that the payload waits for, make them moot.
 
 # Request, alive flag and acknowledge into the core's synchronizers
+# Each is a single register bit that only the first stage of its synchronizer samples.
 set apb_flags [get_cells {u_apb_regs.cfg_request* u_apb_regs.alive* u_apb_regs.sts_acknowledge*}]
 set core_first_stages [get_pins u_core_config.u_sync_*.stage1*/D]
 set_max_delay -ignore_clock_latency $clk_period -from $apb_flags -to $core_first_stages
 set_false_path -hold -from $apb_flags -to $core_first_stages
 
 # Configuration payload into the core's shadow register
+# The payload is held while its request is high, and only the synchronized request loads it.
 set apb_payload [get_cells u_apb_regs.cfg_data*]
 set core_shadow [get_pins u_core_config.shadow*/D]
 set_max_delay -ignore_clock_latency $clk_period -from $apb_payload -to $core_shadow
 set_false_path -hold -from $apb_payload -to $core_shadow
 
 # Request, alive flag and acknowledge into the APB synchronizers
+# Each is a single register bit that only the first stage of its synchronizer samples.
 set core_flags [get_cells {u_core_config.sts_request* u_core_config.alive* u_core_config.cfg_acknowledge*}]
 set apb_first_stages [get_pins u_apb_regs.u_sync_*.stage1*/D]
 set_max_delay -ignore_clock_latency $clk_period -from $core_flags -to $apb_first_stages
 set_false_path -hold -from $core_flags -to $apb_first_stages
 
 # Status payload into the step, cycle and overflow registers
+# The payload is held while its request is high, and only the synchronized request loads it.
 set core_payload [get_cells u_core_config.sts_data*]
 set apb_status [get_pins {u_apb_regs.steps*/D u_apb_regs.cycles*/D u_apb_regs.overflow*/D}]
 set_max_delay -ignore_clock_latency $clk_period -from $core_payload -to $apb_status
