@@ -44,8 +44,17 @@ set core_edge [at_mean_arrival clk]
 # them only between shift and capture, so no budget is taken from the period, but their buffer
 # trees are built and the scan enable's hold is repaired.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en test_mode}]
+  set test_inputs [get_ports {scan_en test_mode}]
+  foreach clock {clk pclk} {
+    set_input_delay {*}[at_mean_arrival $clock] -max 0 -add_delay $test_inputs
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $test_inputs
+  }
+
+  # Each domain takes the test inputs from its own clock's edge, so the arrival from the other
+  # clock is cut. The periods of clk and pclk share no edge within reach, so that arrival would
+  # be timed against a few picoseconds.
+  set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
 }
 
 set apb_edge [at_mean_arrival pclk]
@@ -81,21 +90,57 @@ set_max_delay -ignore_clock_latency $pclk_period -from [get_ports preset_n]
 set_false_path -hold -from [get_ports preset_n]
 
 # Configuration and status crossings
-# clk and pclk are asynchronous. Every path between them is a request, acknowledge or alive flag into a
-# two-flop synchronizer, or a payload held stable until its synchronized request loads it. Bound each to
-# one core period so that a payload settles well before its request is seen, and drop the hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# clk and pclk are asynchronous, and the handshake of the APB register file and the core
+# configuration is the only logic between them. Each pair below names one part of it, from the
+# launching registers to the receiving data pins, and bounds those paths alone to one core
+# period, so that a payload settles well before its request is seen. Their hold checks are
+# dropped, because the synchronizers, or the request that the payload waits for, make them moot.
+
+# Request, alive flag and acknowledge into the core's synchronizers
+# Each is a single register bit that only the first stage of its synchronizer samples.
+set apb_flags [get_cells {u_apb_regs.cfg_request* u_apb_regs.alive* u_apb_regs.sts_acknowledge*}]
+set core_first_stages [get_pins u_core_config.u_sync_*.stage1*/D]
+set_max_delay -ignore_clock_latency $clk_period -from $apb_flags -to $core_first_stages
+set_false_path -hold -from $apb_flags -to $core_first_stages
+
+# Configuration payload into the core's shadow register
+# The payload is held while its request is high, and only the synchronized request loads it.
+set apb_payload [get_cells u_apb_regs.cfg_data*]
+set core_shadow [get_pins u_core_config.shadow*/D]
+set_max_delay -ignore_clock_latency $clk_period -from $apb_payload -to $core_shadow
+set_false_path -hold -from $apb_payload -to $core_shadow
+
+# Request, alive flag and acknowledge into the APB synchronizers
+# Each is a single register bit that only the first stage of its synchronizer samples.
+set core_flags [get_cells {u_core_config.sts_request* u_core_config.alive* u_core_config.cfg_acknowledge*}]
+set apb_first_stages [get_pins u_apb_regs.u_sync_*.stage1*/D]
+set_max_delay -ignore_clock_latency $clk_period -from $core_flags -to $apb_first_stages
+set_false_path -hold -from $core_flags -to $apb_first_stages
+
+# Status payload into the step, cycle and overflow registers
+# The payload is held while its request is high, and only the synchronized request loads it.
+set core_payload [get_cells u_core_config.sts_data*]
+set apb_status [get_pins {u_apb_regs.steps*/D u_apb_regs.cycles*/D u_apb_regs.overflow*/D}]
+set_max_delay -ignore_clock_latency $clk_period -from $core_payload -to $apb_status
+set_false_path -hold -from $core_payload -to $apb_status
 
 # Scan chains
 # The chains carry no data while scan_en is low, and the specification gives their ports a budget
-# only in shift mode. Here they take a nominal tenth of the period, so that they stay timed. The
-# path from a west-edge pin into a lane's chain crosses the die, because the lane's timing view
-# cannot show that scan_en deselects its scan inputs.
-set scan_outside [expr {0.1 * $clk_period}]
-set_input_delay {*}$core_edge -max $scan_outside [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_outside [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# only in shift mode. Here they take a nominal tenth of their clock's period, so that they stay
+# timed. The path from a west-edge pin into a lane's chain crosses the die, because the lane's
+# timing view cannot show that scan_en deselects its scan inputs. Chain 15 holds the pclk flops,
+# so its pair is timed against pclk, as in shift mode.
+set apb_chain 15
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain == $apb_chain} {
+    set edge $apb_edge
+    set scan_outside [expr {0.1 * $pclk_period}]
+  } else {
+    set edge $core_edge
+    set scan_outside [expr {0.1 * $clk_period}]
+  }
+  set_input_delay {*}$edge -max $scan_outside [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$edge -max $scan_outside [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
