@@ -66,6 +66,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # The margin covers the few picoseconds by which hold at the lane ports reads worse when the
 # engine is timed flat.
 export HOLD_SLACK_MARGIN = 10
+# Setup repair takes out no buffers. After global routing it removed the buffer of spec_valid,
+# and every port that switches must keep a buffer of its own.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Clock tree
 # Timing is repaired in the post-tree hook, once the port delays follow the built tree.

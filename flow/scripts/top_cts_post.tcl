@@ -109,22 +109,6 @@ foreach entry $::top_sram_clock_pins {
     $pin_name [$feed_net getName] $level [expr {double($nearest_distance) / $dbu}]]
   incr index
 }
-# Delay the lane clock pins
-# The tree builder balances the lanes by their views' mean internal latency, which leaves the
-# lane registers about 20 ps ahead of the top's own, so the flat mean arrival lies before the
-# top inputs' registers and their port hold reads short. A buffer in front of each lane clock
-# pin moves the lanes back onto the top's registers.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "pme_lane"} {
-    continue
-  }
-  set pin_box [[$inst findITerm clk] getBBox]
-  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
-  set y [expr {double([$pin_box yMin]) / $dbu - 2.0}]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
-    -location [list $x $y] -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock
-  puts "top_cts_post: [$inst getName]/clk behind a delay buffer"
-}
 global_connect
 
 # Time with the built tree
@@ -140,11 +124,13 @@ set_propagated_clock [all_clocks]
 # their setup paths are left out here. Hold from them stays timed and repaired.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# Guard the stream inputs' hold
+# Guard the stream ports' hold
 # Flat, the mean clock arrival that the port delays count from takes in the lanes' registers,
-# which lie a few picoseconds ahead of the top's input registers. The flow repairs the stream
-# inputs against an arrival 10 ps earlier, so that they also hold when the engine is timed flat.
+# which lie a few picoseconds behind the top's port registers once routed. The flow repairs the
+# stream ports against an arrival 10 ps off in the direction that hurts hold, so that they also
+# hold when the engine is timed flat: earlier for the inputs and later for the outputs.
 set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {spec_valid spec_data[*] field_ready}]
+set_output_delay {*}[at_mean_arrival clk] -min -10 [get_ports {spec_ready field_valid field_data[*]}]
 estimate_parasitics -placement
 
 # Report the core domain's spread with the lanes' own latency
@@ -153,7 +139,13 @@ estimate_parasitics -placement
 report_clock_latency -clock clk -include_internal_latency
 report_clock_skew -clock clk -include_internal_latency
 
-# Repair and legalize
+# Repair on a trial global route
+# The placement estimate prices every wire at the platform's average layer, about twice the
+# resistance of the M4 to M7 routes that the long nets along the channels take. Hold repaired on
+# it read short again after global routing, where 1,526 more buffers went in. Setup and hold are
+# therefore repaired on the parasitics of a global route, which the routing stage makes again.
+global_route
+estimate_parasitics -global_routing
 source [file join [file dirname [info script]] hold_cells.tcl]
 detailed_placement
 check_placement -verbose
