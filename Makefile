@@ -117,7 +117,14 @@ yield-placed-lane: build/pme_lane/ci/placed.def
 early-lane: build/pme_lane/ci/placed.def
 	signoff run signoff/pme_lane.toml --early $< --out build/ci/pme_lane-early
 
-early-top: build/catawba_pme/synth/catawba_pme.v
+# The top is judged on its placed DEF, because its scan chains, whose scan_en to scan_out bound the
+# shift constraints name, exist only once they are stitched after global placement.
+build/catawba_pme/ci/placed.def: $(TOP_PLACED)
+	@mkdir -p $(@D)
+	echo 'read_db $(TOP_PLACED); write_def $@' > $(@D)/write_def.tcl
+	$(PNR_RUN) $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1 || (tail -20 $(@D)/write_def.log; false)
+
+early-top: build/catawba_pme/ci/placed.def
 	signoff run signoff/catawba_pme.toml --early $< --out build/ci/catawba_pme-early
 
 # Full layout
