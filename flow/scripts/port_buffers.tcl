@@ -10,6 +10,7 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
+set strengthened 0
 set skipped {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
@@ -50,11 +51,33 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr moved
+
+  # Strengthen a weak driver of a long wire to the buffer
+  # Release 1.1's placement keeps no trial repairs, and an INVx1 was left driving up to 140 um of
+  # wire to the buffer at the pin. The lane's timing model then read those clock-to-output arcs up
+  # to 16 ps early. An x4 driver, kept from later resizing, brought them within 1.4 ps.
+  set input_net [[$buffer findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDefUnits])}]
+    if {$length > 30.0 && [regexp {^(INV|BUF)x(1|2|3)_(ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> kind size flavour]} {
+      set strong [[ord::get_db] findMaster ${kind}x4_$flavour]
+      if {$strong ne "NULL"} {
+        $driver swapMaster $strong
+        set_dont_touch [get_cells [$driver getName]]
+        incr strengthened
+      }
+    }
+  }
 }
 if {$moved == 0} {
   error "port_buffers: no output port has a buffer of its own to move"
 }
-puts "port_buffers: $moved output buffers moved to their pins"
+puts "port_buffers: $moved output buffers moved to their pins, $strengthened drivers of long wires strengthened"
 if {[llength $skipped] > 0} {
   puts "port_buffers: [llength $skipped] outputs without a buffer of their own: [lrange $skipped 0 9]"
 }
