@@ -8,7 +8,8 @@ its severity, the change to the plan and the test or run that shows the fix.
 Rows R1 to R12 come from the first review and S1 to S4 from the second. Rows
 L1 to L6 come from a reading of the first complete layout and its documents,
 and L7 to L9 from the project's own checks on the layout at the 50% outline.
-Row 4.1 comes from the review of release 1.0 and keeps that review's number.
+Rows 4.1 to 4.3 come from the review of release 1.0 and keep that review's
+numbers. Row P1 records the placed-cell excess that release 1.0 left open.
 
 First review
 ------------
@@ -286,3 +287,52 @@ Review of release 1.0
      - Sign-off slack, exceptions, constrained, sdc and clocks of both modes
        on the release 1.0 layout (Top run 9: crossing exceptions); the
        early run's exception counts on the synthesized netlist.
+   * - 4.2
+     - The lane's RTL-to-netlist comparison (check ``rtl``) notes that 571
+       of 19,541 compare points rest on 20,000 random cycles and are not
+       proved. Neither the verification notes nor the README said so.
+     - low
+     - The verification notes give both levels' notes of this kind from the
+       record runs of release 1.1 (the lane's 569 of 19,541 compare points,
+       none at the top), and the README's closed list gives the limit.
+     - Check ``rtl`` of both levels' record runs; the verification notes'
+       section on equivalence.
+   * - 4.3
+     - DRC covered about a fifth of the die at each level, 39 of the lane's
+       195 windows and 237 of the top's 1,184 in release 1.0.
+     - low
+     - Three further seeds per level draw other windows, and the windows
+       that all draws cover together are counted on the die's window grid.
+     - Check ``drc`` with the further seeds, covered in the Release 1.1
+       record.
+
+Placed cells
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The engine held 134,748 placed cells in release 1.0, against the
+       requirements' estimate of about 112,000. The top carried 9,661 repair
+       repeaters, 5,331 of them from the router's noise cures after global
+       routing. Each lane carried 1,396 repeaters that timing-driven
+       placement kept from its trial repairs, and 2,261 hold buffers, 1,431
+       of them on SRAM inputs.
+     - medium
+     - Noise cures off, no trial repairs kept by placement, the kit's delay
+       cells for hold repair, the lane's SRAMs clocked about 10 ps ahead of
+       its registers, the outer lanes' nets on M4 to M7 and the top's repair
+       after the tree on a trial global route. The engine holds 116,458
+       placed cells, within the release target of 120,000 and still 4,458
+       over the estimate. The specification's size section lists what
+       stands between.
+     - Placed-cell breakdown of both routed levels (``make cells``); records
+       "Lane run 9: placed-cell recovery" and "Top run 10: placed-cell
+       recovery".

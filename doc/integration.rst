@@ -1,7 +1,7 @@
 Catawba-PME integration
 =======================
 
-Catawba-PME is a strip of 732.672 x 153.408 um with its long axis east-west.
+Catawba-PME is a strip of 711.936 x 153.408 um with its long axis east-west.
 You place it between the force interpolation block to the north and the
 forward transform and influence stage to the south. The spectrum enters
 through the south edge and the fields leave through the north edge, both in
@@ -25,17 +25,17 @@ faces the central region.
 =============== ===================== ===================== ==============
 object          x                     y                     orientation
 =============== ===================== ===================== ==============
-die             0 to 732.672          0 to 153.408
-south channel   0 to 732.672          0 to 11.904
-north channel   0 to 732.672          141.504 to 153.408
-lane 0          0 to 148.608          11.904 to 141.504     N
-lane 1          158.976 to 307.584    11.904 to 141.504     N
-central region  317.952 to 414.720    0 to 153.408
-lane 2          425.064 to 573.672    11.904 to 141.504     FN (mirrored)
-lane 3          584.040 to 732.648    11.904 to 141.504     FN (mirrored)
+die             0 to 711.936          0 to 153.408
+south channel   0 to 711.936          0 to 11.904
+north channel   0 to 711.936          141.504 to 153.408
+lane 0          0 to 143.424          11.904 to 141.504     N
+lane 1          153.792 to 297.216    11.904 to 141.504     N
+central region  307.584 to 404.352    0 to 153.408
+lane 2          414.696 to 558.120    11.904 to 141.504     FN (mirrored)
+lane 3          568.488 to 711.912    11.904 to 141.504     FN (mirrored)
 =============== ===================== ===================== ==============
 
-The width is four lanes of 148.608 um, four gaps of 10.368 um and a central
+The width is four lanes of 143.424 um, four gaps of 10.368 um and a central
 region of 96.768 um. The height is a lane of 129.600 um and two channels of
 11.904 um. Every lane dimension and gap is a whole multiple of 1.728 um, the
 common period of the placement site and the M1 to M7 tracks, so a lane placed
@@ -45,7 +45,7 @@ M5 pitch off the top's tracks, so lanes 2 and 3 are moved 0.024 um west. The
 gap west of lane 2 is therefore 10.344 um, and lane 3 ends 0.024 um short of
 the east edge of the die.
 
-The lanes are 50% utilized. Inside a lane the three field macros stand along
+The lanes are 50.4% utilized. Inside a lane the three field macros stand along
 the south edge and the two transpose macros along the north edge. The three
 store macros of the central region stand on the south channel, under the
 spectrum pins.
@@ -60,9 +60,9 @@ routed layout actually uses.
 ======================================= ===== ===== ======= ===================== ====================
 pins                                    count edge  layer   region (um)           drawn (um)
 ======================================= ===== ===== ======= ===================== ====================
-``spec_*``                              130   south M5      x 248.224 to 484.448  x 334.476 to 355.020
-``field_*``                             258   north M5      x 248.224 to 484.448  x 337.164 to 399.276
-``clk``                                 1     south M5      x 364.336 to 368.336  x 368.268
+``spec_*``                              130   south M5      x 241.312 to 470.624  x 324.684 to 358.284
+``field_*``                             258   north M5      x 241.312 to 470.624  x 342.252 to 389.772
+``clk``                                 1     south M5      x 353.968 to 357.968  x 357.900
 ``apb_*``, ``pclk``, ``preset_n``       83    west  M4      y 1.000 to 10.904     y 1.068 to 10.860
 ``scan_*``, ``test_mode``, ``rst_n``    35    west  M4      y 142.504 to 152.408  y 142.572 to 152.364
 ======================================= ===== ===== ======= ===================== ====================
@@ -70,7 +70,7 @@ pins                                    count edge  layer   region (um)         
 The stream regions are the central third of the edge less 4 um at each end.
 The west-edge pins stay within the height of the channels, because lane 0
 covers M1 to M6 of the west edge between them. ``pclk`` is at y = 4.812 and
-``rst_n`` at y = 150.732.
+``rst_n`` at y = 152.268.
 
 Every output of both levels is driven by a buffer that stands on its pin, so
 the wire that you attach is driven directly and the Liberty views' output
@@ -85,7 +85,7 @@ pins                                        count edge  layer region (um)       
 ``li_*``                                    142   east  M4    y 2.0 to 32.4      y 18.828 to 32.364
 ``ctl_*``, ``cfg_*``, ``scan_*``, ``rst_n`` 66    east  M4    y 54.8 to 74.8     y 54.828 to 74.796
 ``lo_*``                                    142   east  M4    y 97.2 to 127.6    y 97.260 to 127.596
-``clk``                                     1     south M5    x 72.304 to 76.304 x 72.396
+``clk``                                     1     south M5    x 69.712 to 73.712 x 69.804
 =========================================== ===== ===== ===== ================== ===================
 
 The pin plan follows the channels. The outer lanes' buses can pass the inner
@@ -104,8 +104,8 @@ Reserved M7 tracks
 One M7 track in four across the whole die is kept free for chip nets that
 cross the engine between its northern and southern neighbours. M7 is
 vertical with a pitch of 0.064 um, and the die's first M7 track is at
-x = 0.016. The reserved tracks are at x = 0.016 + 0.256 k for k = 0 to 2861
-(2,862 tracks, the last at x = 732.432), each over the full height of the die.
+x = 0.016. The reserved tracks are at x = 0.016 + 0.256 k for k = 0 to 2780
+(2,781 tracks, the last at x = 711.696), each over the full height of the die.
 The engine draws nothing on them, power included.
 
 To use a reserved track, you draw the chip net at the M7 minimum width
@@ -131,11 +131,13 @@ The engine has one supply, VDD, and one ground, VSS, at a typical 0.7 V.
 ======== ====== ======= ===================================================================
 level    net    layer   pins
 ======== ====== ======= ===================================================================
-lane     VDD    M6      24 horizontal straps, 0.288 um wide, from x 1.08 to 147.528,
+lane     VDD    M6      24 horizontal straps, 0.288 um wide, from x 1.08 to 142.344,
                         every 5.4 um from y = 1.964
 lane     VSS    M6      24 horizontal straps as for VDD, from y = 1.580
-top      VDD    M9      18 vertical straps, 1.96 um wide, full height, at x = 20 + 40 i
-top      VSS    M9      18 vertical straps, 1.96 um wide, full height, at x = 40 + 40 i
+top      VDD    M9      54 vertical straps, 1.96 um wide, full height, at x = 14 + 40 i,
+                        20 + 40 i and 26 + 40 i for i = 0 to 17
+top      VSS    M9      51 vertical straps as for VDD, at x = 34 + 40 i, 40 + 40 i and
+                        46 + 40 i for i = 0 to 16
 ======== ====== ======= ===================================================================
 
 The top's LEF also lists short pieces of its M1, M2, M6 and M8 supply wires
@@ -153,7 +155,8 @@ M5      vertical   0.120      5.4 um, top's own regions only
 M6      horizontal 0.160      5.4 um, top's own regions only
 M7      vertical   0.032      0.512 um, VDD and VSS lines alternating every 0.256 um
 M8      horizontal 0.480      1.12 um, a VDD and a VSS strap in each period
-M9      vertical   1.960      40 um, VDD at x = 20 and VSS at x = 40 of each period
+M9      vertical   1.960      40 um, three straps 6 um apart, VDD centred on x = 20
+                              and VSS on x = 40 of each period
 ======= ========== ========== =================================================
 
 The M7 lines are single-cut wide, so V6 and V7 stand in one column of cuts
@@ -161,24 +164,35 @@ along each line.
 
 The static drop analysis assumes a bump array of 40 um pitch for each rail,
 with pads of 16 um. The VDD bumps are at (20 + 40 i, 20 + 40 j) and the VSS
-bumps half a pitch away, at (40 + 40 i, 40 + 40 j), so each bump lies over its
-rail's M9 strap. Each bump feeds that strap at one point every 4 um under its
-pad. Your bump plan must be at least this dense over the engine.
+bumps half a pitch away, at (40 + 40 i, 40 + 40 j), so each pad covers three
+M9 straps of its rail. On the 711.936 um die that gives 72 VDD bumps
+(i = 0 to 17, j = 0 to 3) and 51 VSS bumps (i = 0 to 16, j = 0 to 2). Each
+bump feeds each of its three straps at one point every 4 um under its pad,
+five points a strap, so the sign-off configuration holds 1,080 VDD and 765
+VSS feed points. Your bump plan must be at least this dense over the engine.
+The release 1.0 die, 20.736 um wider, had a further column of VSS bumps
+(810 VSS points).
 
 The static drop of 2% per rail is shared out as 0.8% inside a lane (5.6 mV)
 and 1.2% in the top (8.4 mV). The figures below come from the sign-off runs
-of the release (see "Release 1.0" in the README): the lane at 53.5 mW with
-its 24 M6 pin straps of each rail held at the ideal supply, and the top at
-251.1 mW with the lanes inside, fed at the bump points above. The top's
-figure is the drop over the top's own grid to the worst lane pin; a lane's
-own drop comes on top of it.
+with ``--record`` on the working build of main at ``fa0182d`` (run r6
+of each level): the lane at 53.1 mW with its 24 M6 pin straps of each rail
+held at the ideal supply, and the top at 248.0 mW with the lanes inside, fed
+at the bump points above. The top's figure is the drop over the top's own grid to the worst lane
+pin, and a lane's own drop comes on top of it.
 
 ===== ============== ============== ============== ============
 rail  lane, measured lane, limit    top, measured  top, limit
 ===== ============== ============== ============== ============
-VDD   4.87 mV, 0.70% 5.6 mV, 0.8%   5.97 mV, 0.85% 8.4 mV, 1.2%
-VSS   5.30 mV, 0.76% 5.6 mV, 0.8%   6.73 mV, 0.96% 8.4 mV, 1.2%
+VDD   3.28 mV, 0.47% 5.6 mV, 0.8%   6.43 mV, 0.92% 8.4 mV, 1.2%
+VSS   3.27 mV, 0.47% 5.6 mV, 0.8%   6.19 mV, 0.88% 8.4 mV, 1.2%
 ===== ============== ============== ============== ============
+
+The worst points are the transpose macros of the lane and the centres of
+lanes 3 (VDD) and 1 (VSS) at the top. The lane's M5 straps stand every
+2.7 um, half the pitch of release 1.0. Release 1.0 read 4.87 mV (VDD) and
+5.30 mV (VSS) in the lane, and 5.97 mV and 6.73 mV at the top on the wider
+die.
 
 Clocks
 ------
@@ -192,7 +206,7 @@ asynchronous and need no phase relation.
 ======== =========================================== ==========================
 clock    period                                      port
 ======== =========================================== ==========================
-``clk``  0.952 ns in functional mode, 10 ns in shift south edge, x = 368.268
+``clk``  0.952 ns in functional mode, 10 ns in shift south edge, x = 357.900
 ``pclk`` 10 ns                                       west edge, y = 4.812
 ======== =========================================== ==========================
 
@@ -200,16 +214,22 @@ The insertion delays below are read from the Liberty views of each level
 (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge, at an
 input transition of 0 ps). The skew of the core domain must stay within
 100 ps, measured flat across both levels over every register and SRAM clock
-pin. The release build reads 77.2 ps at SS and 52.0 ps at FF
-(flat timing in ``make checks``).
+pin. Run r6 of release 1.1 reads 60.0 ps at SS and 47.2 ps at FF (flat
+timing in ``make checks``, on sign-off's parasitics, record "Top run 10:
+placed-cell recovery"). Release 1.0 read 77.2 ps and 52.0 ps.
 
 ============================ ============= ============= =============
 clock pin                    SS (0.63 V)   TT (0.70 V)   FF (0.77 V)
 ============================ ============= ============= =============
-``pme_lane`` ``clk``         182 to 241 ps 138 to 181 ps 112 to 147 ps
-``catawba_pme`` ``clk``      313 to 400 ps 237 to 364 ps 190 to 345 ps
-``catawba_pme`` ``pclk``     190 to 201 ps 146 to 156 ps 121 to 131 ps
+``pme_lane`` ``clk``         158 to 220 ps 121 to 167 ps 101 to 140 ps
+``catawba_pme`` ``clk``      273 to 344 ps 221 to 320 ps 186 to 308 ps
+``catawba_pme`` ``pclk``     151 to 160 ps 120 to 129 ps 103 to 113 ps
 ============================ ============= ============= =============
+
+The lane's shortest path now ends at its SRAM clock pins, which are clocked
+ahead of its registers (Catawba-PME specification, Clock tree). The lanes'
+clock pins are fed straight from the top's tree, with no delay buffer in
+front of them.
 
 The port budgets below are the time outside the engine, each way, counted
 from the mean clock arrival at the engine's registers. The constraints
@@ -276,10 +296,11 @@ top    15       pclk   107              yes
 
 The top's chain lengths are 1,959, 1,959, 1,958, 1,957, 1,959, 1,958, 1,957,
 2,335, 1,958, 1,958, 1,956, 1,957, 1,958, 1,958 and 2,334 for chains 0 to
-14. These come from the scan shift simulation of the routed netlists, which
-shifted walking ones, walking zeros and random bits through every chain with
-no mismatch. The state after a shift is arbitrary, so you must apply both
-resets before you start a step.
+14. These come from the scan shift simulation of the routed netlists of
+run r6 (``make checks``), which shifted walking ones, walking zeros and
+random bits through every chain with no mismatch. Release 1.0 had the same
+lengths. The state after a shift is arbitrary, so you must apply both resets
+before you start a step.
 
 SRAM views
 ----------
@@ -308,43 +329,44 @@ the layout flow. The SPEF at the SS and FF corners come from the sign-off
 run's extraction of the same layout. The kit has one set of extraction rules,
 so the SS and FF files are the same extraction.
 
-The table below was printed by ``python3 scripts/views_manifest.py`` after the
-``make signoff`` of release 1.0 (commit ``31b4936``) on a clean checkout,
-whose sign-off runs both passed with the release bars. The script checks that
-each view is present and is a copy of its flow result, that each Liberty view
-is at its corner, and that the sign-off SPEF was extracted from the present
-layout, and it fails otherwise. The top's LEF is the router's abstract with a
-channel opened around each reserved M7 track. The lane's Liberty views match
-the routed lane timed alone on every port arc within 1.2 ps at SS and FF
-(``make check-lane-views``, tolerance 10 ps). Their clock-to-output arcs are
-written without on-chip variation, so your timer's cell derate applies to them
-as to any cell's, as it does in the top's own constraints.
+The table below was printed by ``python3 scripts/views_manifest.py`` on the
+working build of main at ``fa0182d``, after both levels' sign-off runs
+with ``--record`` had passed. The script checks that each view is present and
+is a copy of its flow result, that each Liberty view is at its corner, and
+that the sign-off SPEF was extracted from the present layout, and it fails
+otherwise. The top's LEF is the router's abstract with a channel opened
+around each reserved M7 track. The lane's Liberty views below match the
+routed lane timed alone on every port arc that the check compares, within
+1.9 ps at SS and 0.9 ps at FF (``make check-lane-views`` in ``make checks``,
+tolerance 10 ps). The clock-to-output arcs of the lane's views are written
+without on-chip variation, so your timer's cell derate applies to them as to
+any cell's, as it does in the top's own constraints.
 
 ========== =============================================== =================================== ================
 view       file                                            source run                          sha256
 ========== =============================================== =================================== ================
-GDS        build/pme_lane/views/pme_lane.gds               layout, 6_final.gds                 92b88c6b1b7f27fc
-LEF        build/pme_lane/views/pme_lane.lef               abstract                            530ead759bc7e349
-netlist    build/pme_lane/views/pme_lane.v                 layout, 6_final.v                   16070cfe23df50db
-SPEF       build/pme_lane/views/pme_lane.spef              layout, 6_final.spef                cf0fd05071af8903
-SPEF SS    build/signoff/pme_lane/parasitics/SS.spef       sign-off, build/signoff/pme_lane    0d26803362462323
-SPEF FF    build/signoff/pme_lane/parasitics/FF.spef       sign-off, build/signoff/pme_lane    0d26803362462323
-SDC func   build/pme_lane/views/pme_lane_func.sdc          handoff_sdc.tcl                     d64d1bcdc243125a
-SDC shift  build/pme_lane/views/pme_lane_shift.sdc         handoff_sdc.tcl                     2145fb4eccbe6103
-Liberty SS build/pme_lane/views/pme_lane_slow.lib          abstract at SS                      95c9f66847d681e1
-Liberty TT build/pme_lane/views/pme_lane_typical.lib       abstract at TT                      0dcc255a95214306
-Liberty FF build/pme_lane/views/pme_lane_fast.lib          abstract at FF                      80bf4e122fc4ae8d
-GDS        build/catawba_pme/views/catawba_pme.gds         layout, 6_final.gds                 3cf48608a1ae4f9f
-LEF        build/catawba_pme/views/catawba_pme.lef         abstract, reserved M7 tracks opened 0db185cea820726b
-netlist    build/catawba_pme/views/catawba_pme.v           layout, 6_final.v                   c85777e6e890a004
-SPEF       build/catawba_pme/views/catawba_pme.spef        layout, 6_final.spef                d82d6f76aaa0cb16
-SPEF SS    build/signoff/catawba_pme/parasitics/SS.spef    sign-off, build/signoff/catawba_pme b078d8837d91836e
-SPEF FF    build/signoff/catawba_pme/parasitics/FF.spef    sign-off, build/signoff/catawba_pme b078d8837d91836e
-SDC func   build/catawba_pme/views/catawba_pme_func.sdc    handoff_sdc.tcl                     a7ea2ef6298b1e4c
-SDC shift  build/catawba_pme/views/catawba_pme_shift.sdc   handoff_sdc.tcl                     078b217876fa782d
-Liberty SS build/catawba_pme/views/catawba_pme_slow.lib    abstract at SS                      abcb9844bb29d113
-Liberty TT build/catawba_pme/views/catawba_pme_typical.lib abstract at TT                      2f83c5b1c721a067
-Liberty FF build/catawba_pme/views/catawba_pme_fast.lib    abstract at FF                      c8467efd1d6965ac
+GDS        build/pme_lane/views/pme_lane.gds               layout, 6_final.gds                 0b01e0fe9a59809e
+LEF        build/pme_lane/views/pme_lane.lef               abstract                            71d958e936983ba8
+netlist    build/pme_lane/views/pme_lane.v                 layout, 6_final.v                   5efb3b7bee98028e
+SPEF       build/pme_lane/views/pme_lane.spef              layout, 6_final.spef                fd7ea177b4ca4184
+SPEF SS    build/signoff/pme_lane/parasitics/SS.spef       sign-off, build/signoff/pme_lane    482d05bff1696c98
+SPEF FF    build/signoff/pme_lane/parasitics/FF.spef       sign-off, build/signoff/pme_lane    482d05bff1696c98
+SDC func   build/pme_lane/views/pme_lane_func.sdc          handoff_sdc.tcl                     a17d3e3a7b70ad27
+SDC shift  build/pme_lane/views/pme_lane_shift.sdc         handoff_sdc.tcl                     9ef16a708684acdc
+Liberty SS build/pme_lane/views/pme_lane_slow.lib          abstract at SS                      fa717391f1a7bcd0
+Liberty TT build/pme_lane/views/pme_lane_typical.lib       abstract at TT                      c487eeb45e1e868e
+Liberty FF build/pme_lane/views/pme_lane_fast.lib          abstract at FF                      c64762b17d935bfb
+GDS        build/catawba_pme/views/catawba_pme.gds         layout, 6_final.gds                 d9f914f382235aec
+LEF        build/catawba_pme/views/catawba_pme.lef         abstract, reserved M7 tracks opened 0a4868b04e4e314b
+netlist    build/catawba_pme/views/catawba_pme.v           layout, 6_final.v                   a56c5e8a542967de
+SPEF       build/catawba_pme/views/catawba_pme.spef        layout, 6_final.spef                c0c83ddfdc1ca1ae
+SPEF SS    build/signoff/catawba_pme/parasitics/SS.spef    sign-off, build/signoff/catawba_pme bdc8d039e9885119
+SPEF FF    build/signoff/catawba_pme/parasitics/FF.spef    sign-off, build/signoff/catawba_pme bdc8d039e9885119
+SDC func   build/catawba_pme/views/catawba_pme_func.sdc    handoff_sdc.tcl                     90cc187a62f9b648
+SDC shift  build/catawba_pme/views/catawba_pme_shift.sdc   handoff_sdc.tcl                     0f174954c28586ff
+Liberty SS build/catawba_pme/views/catawba_pme_slow.lib    abstract at SS                      76e78415185ef0fb
+Liberty TT build/catawba_pme/views/catawba_pme_typical.lib abstract at TT                      a74f2cd85f16e1a5
+Liberty FF build/catawba_pme/views/catawba_pme_fast.lib    abstract at FF                      f0c8ebf826f06e58
 ========== =============================================== =================================== ================
 
 After ``make signoff`` you refresh the table with

@@ -427,61 +427,106 @@ Size
 The requirements estimate 24,000 placed cells for a lane, 16,000 for the top
 and about 112,000 for the engine. The table gives synthesis of the RTL frozen
 at ``8a081ed`` (SS corner, LVT cells, every register kept) and the placed
-cells of the routed layouts of release 1.0 (commit ``31b4936``),
-counted by ``scripts/cell_breakdown.tcl`` (``make cells``). Taps, fill and
-decap are not counted.
+cells of the routed layouts, counted by ``scripts/cell_breakdown.tcl``
+(``make cells``). Taps, fill and decap are not counted. Release 1.0 is commit
+``31b4936``. Release 1.1 is the working build of main at ``fa0182d``,
+run r6 of the records "Lane run 9: placed-cell recovery" and "Top run 10:
+placed-cell recovery". The top's netlist of release 1.1 is synthesized with
+the narrower crossing exceptions (see Timing exceptions) and has 180 cells
+more.
 
-================ ========= ============ ========== ============
-level            estimate  synthesized  registers  placed
-================ ========= ============ ========== ============
-``pme_lane``     24,000    21,463       6,229      25,982
-``catawba_pme``  16,000    18,978       5,312      30,820
-engine           112,000   104,830                 134,748
-================ ========= ============ ========== ============
+================ ========= =========== =========== ========== =========== ===========
+level            estimate  synthesized synthesized registers  placed      placed
+                           1.0         1.1                    1.0         1.1
+================ ========= =========== =========== ========== =========== ===========
+``pme_lane``     24,000    21,463      21,463      6,229      25,982      23,205
+``catawba_pme``  16,000    18,978      19,158      5,312      30,820      23,638
+engine           112,000   104,830     105,010                134,748     116,458
+================ ========= =========== =========== ========== =========== ===========
 
 The placed cells break down as follows.
 
-=============================== ============= =============
-class                           ``pme_lane``  ``catawba_pme``
-=============================== ============= =============
-netlist logic                   15,081        13,623
-scan flops (netlist registers)  6,229         5,312
-clock gates                     57            18
-scan-out gates                  8             16
-hold buffers, scan inputs       97            382
-hold buffers, SRAM inputs       1,431         418
-hold buffers, functional        730           486
-hold buffers, lane ports        3             0
-port buffers                    350           457
-repair repeaters                1,496         9,661
-tie cells                       0             17
-clock tree                      500           430
-=============================== ============= =============
+=============================== ========= ========= ========= =========
+class                           lane 1.0  lane 1.1  top 1.0   top 1.1
+=============================== ========= ========= ========= =========
+netlist logic                   15,081    14,668    13,623    13,803
+netlist logic rebuilt by repair 0         276       0         0
+scan flops (netlist registers)  6,229     6,229     5,312     5,312
+clock gates                     57        57        18        18
+scan-out gates                  8         8         16        16
+hold buffers, scan inputs       97        76        382       400
+hold buffers, SRAM inputs       1,431     41        418       109
+hold buffers, functional        730       419       486       1,144
+hold buffers, lane ports        3         0         0         22
+port buffers                    350       350       457       487
+repair repeaters                1,496     726       9,661     1,986
+tie cells                       0         0         17        17
+clock tree                      500       355       430       324
+placed cells                    25,982    23,205    30,820    23,638
+=============================== ========= ========= ========= =========
 
-The lane is 1,982 cells over its estimate, nearly all of them hold buffers
-(2,261), most in front of the SRAM inputs, whose pins need about 50 ps of
-hold at every corner. Scan hops cost few buffers since each chain follows the
-flops of one clock net at a time: on the first layouts, which stitched by
-location alone, 3,239 of the lane's 4,827 hold buffers served scan inputs,
-because a hop between two gated branches sees their skew as hold. The
-build before the release, whose SRAMs hung on small buffers far from them,
-needed 2,190 hold buffers at the SRAM inputs alone.
+Each class changed for its own reason.
 
-The top is 14,820 cells over its estimate. Its netlist is already 2,978 over,
-because its output FIFO, crossbar and store interface are registered at 128
-and 256 bits. The rest is repair: after global routing, repair buffers every
-net that enters or crosses a lane so that its edges stay sharp, and
-timing-driven placement adds more along the long buses between the lanes and
-the central region (9,661 repeaters together). These figures replace the
-estimates of the requirements as the planned size: 26,000 placed cells a
-lane, 31,000 at the top and 135,000 for the engine. The locked ``cells``
-limits (48,000 and 32,000) are the sign-off's ceiling on the synthesized
-netlist, which both levels meet.
+Repair repeaters
+   Timing-driven global placement had kept the trial repairs that it makes on
+   an estimate taken before any net is placed: 1,396 repeaters in a lane and
+   3,028 at the top. In the lane they bought no setup slack. Placement now
+   keeps none, and the repair after placement adds only what slew and load
+   need. After global routing of the top, the router's noise cures had
+   buffered every net into or over a lane against crosstalk, 5,331 buffers on
+   4,874 nets, though no limit of the specification asks for that. They are
+   off at both levels. The outer lanes' nets are routed on M4 to M7 (see
+   Floorplan), which halved the repeaters on their outputs.
+
+SRAM input hold
+   A lane's macros are now clocked about 10 ps ahead of its registers at FF
+   (see Clock tree), so their clock covers part of the 50 ps of input hold
+   that they need. Hold repair may use the kit's delay cells, and one of them
+   covers the rest where a chain of two or three small buffers did before.
+   The lane's SRAM hold buffers fell from 1,431 to 41 and the top's from 418
+   to 109.
+
+Functional and scan hold
+   The lane's functional hold buffers fell from 730 to 419. At the top they
+   rose from 486 to 1,144. With the narrower crossing exceptions, hold repair
+   after global routing had padded about 2,600 endpoints, so the top's repair
+   after the tree now runs on a trial global route, and the hold that it
+   mends there still holds after routing. The 22 buffers at the lane ports
+   pad the paths into the lanes, whose registers stand a few picoseconds
+   behind the top's own. Scan hops cost few buffers (76 in a lane, 400 at
+   the top), because each chain follows the flops of one clock net at a
+   time.
+
+Logic rebuilt by repair
+   Setup repair replaced 276 netlist cells of a lane by remapped or cloned
+   ones. The netlist logic row counts the cells that remain from synthesis.
+
+Clock tree
+   The top lost the four delay buffers in front of the lanes' clock pins.
+   The rest of the change at both levels is the tree builder's own on the
+   new placement.
+
+The engine's 116,458 placed cells still exceed the estimate of 112,000 by
+4,458. The synthesized netlists come to 105,010, within it, so the excess is
+made of the cells that the layout adds. The top's netlist alone is 3,158
+cells over its own estimate, because its output FIFO, crossbar and store
+interface are registered at 128 and 256 bits. The layout adds:
+
+* repair repeaters, 726 a lane and 1,986 at the top,
+* hold buffers, 536 a lane and 1,675 at the top,
+* port buffers, 350 a lane and 487 at the top, which the sign-off rule that
+  every port meets a buffer requires,
+* clock trees, 355 a lane and 324 at the top.
+
+The planned size is now the measured one: 23,205 placed cells a lane, 23,638
+at the top and 116,458 for the engine, within the release target of 120,000.
+The locked ``cells`` limits (48,000 and 32,000) are the sign-off's ceiling on
+the synthesized netlist, which both levels meet.
 
 Floorplan
 ---------
 
-The die is a strip of 732.672 x 153.408 um, a ratio of 4.8 to 1, with its long
+The die is a strip of 711.936 x 153.408 um, a ratio of 4.6 to 1, with its long
 axis east-west and its origin at the lower-left corner. From west to east it
 holds lane 0, lane 1, the central region, lane 2 and lane 3. Lanes 2 and 3 are
 mirrored about the y axis, so every lane's bus edge faces the centre.
@@ -489,11 +534,11 @@ mirrored about the y axis, so every lane's bus edge faces the centre.
 =========================== ==================== =============================================
 dimension                   value                derivation
 =========================== ==================== =============================================
-lane                        148.608 x 129.600 um 50% utilization of the routed lane
+lane                        143.424 x 129.600 um 50% utilization of the routed lane
 gap between partitions      10.368 um            six site-and-track periods, at most 12 um
 north and south channel     11.904 um            (153.408 - 129.600) / 2, at most 12 um
 central region              96.768 x 153.408 um  store, ik stage, crossbar, assembler
-die                         732.672 x 153.408 um 4 x 148.608 + 4 x 10.368 + 96.768
+die                         711.936 x 153.408 um 4 x 143.424 + 4 x 10.368 + 96.768
 =========================== ==================== =============================================
 
 All lane dimensions and gaps are whole multiples of 1.728 um, the common
@@ -501,13 +546,14 @@ period of the placement site (0.054 um) and the M1 to M7 track pitches, and
 the lane height is a multiple of 8.64 um. A lane placed or mirrored at such a
 position keeps its pins on the top's routing tracks.
 
-The lane outline follows from its routed content. In the release layout
-cells and taps take 4,516 um2 and the five macros 4,775 um2, so a core of
-18,663 um2 (146.448 x 127.440 um inside a 1.08 um inset) gives 49.8%, inside
-the band of 49% to 51% (the outline was sized at 50.1% on the build before
-the release). The lane is 129.6 um high, the least multiple of 8.64 um that holds a
-field macro (84 um) and a transpose macro (33.6 um) stacked with their rows,
-so the width carries the area.
+The lane outline follows from its routed content. In the layout of release
+1.1 cells and taps take 4,296 um2 and the five macros 4,775 um2, so a core
+of 18,003 um2 (141.264 x 127.440 um inside a 1.08 um inset) gives 50.4%,
+inside the band of 49% to 51%. Release 1.0's lane was 148.608 um wide. With
+the cells of release 1.1 it routed at 48.7% in that outline, so the width
+lost three periods of 1.728 um. The lane is 129.6 um high, the least
+multiple of 8.64 um that holds a field macro (84 um) and a transpose macro
+(33.6 um) stacked with their rows, so the width carries the area.
 
 Inside a lane the three field macros stand along the south edge and the two
 transpose macros along the north edge, above field macros 0 and 1. All are
@@ -533,17 +579,30 @@ inner lane, which only the channels let them cross. Each outer lane's inbound
 bus takes the south channel and its outbound bus the north channel, because
 the central logic stands between the two and the pins stand in the quarter of
 the edge nearest their channel. The APB bus runs in the south channel and the
-scan nets in the north one. Beside lane 1 the north channel carries 220 nets
-and the south one 205. With the buses on the halves of the edge, half of the
-inbound bus had taken the north channel, which carried 318 nets against 109.
+scan nets in the north one. Beside lane 1 the north channel carried 220 nets
+and the south one 205 when the channel plan was made (record "Top run 7:
+channel plan and the 112,900 um2 die"). With the buses on the halves of the
+edge, half of the inbound bus had taken the north channel, which carried 318
+nets against 109.
+
+Every signal net of the outer lanes (buses, commands and scan) runs several
+hundred microns along a channel. These nets are held to M4 to M7 from the
+first placement on, so that the placement estimate, repair and the router
+all take them on these layers, and a net behind a new repeater keeps the
+rule. M4 to M7 have a half to a third of the resistance of M2 and M3. The
+outer lanes are found as the lanes that another lane separates from the
+centre. In release 1.0 the long nets of the top (40 um or more) ran about
+60,800 um on M2 and M3, and the outputs of lanes 0 and 3 carried 860 and 870
+repeaters.
 
 Global routing keeps the platform's reserve on M2 to M5 and M7 and none on
 M6. Over the SRAMs M6 is the only free horizontal layer, and no cell pin lies
-below it for the reserve to keep room for. Both levels have no overflow
-after every repair, and detailed routing ends with no violations. The
-tightest global-route cells are 118% (lane, at the pin face of field macro 2)
-and 114% (top, in the logic column between store macros 1 and 2) of what the
-detailed router can fill, on 2.0% and 0.1% of the area.
+below it for the reserve to keep room for. In release 1.1 the lane has no
+overflow after repair. The top ends its repair with one edge one track over
+in the central region, where free tracks remain, and detailed routing ends
+with no violations at both levels. In run r6 the tightest global-route
+areas are 119% (lane, on 0.6% of its area) and 104% (top, in the central
+region, on less than 0.1% of the die) of what the detailed router can fill.
 
 Layers and power
 ----------------
@@ -554,16 +613,22 @@ power only. Every fourth M7 track of the die's grid, from x = 0.016 um at a
 neighbours. The top blocks these tracks for the whole height of the die, and
 nothing of the engine, power included, is drawn on them.
 
-The lane grid has M1 and M2 rails under the rows and M5 and M6 straps at a
-5.4 um pitch. The M6 straps are the lane's supply pins. The top has its own
-rails and M5 and M6 straps in its regions. Between two reserved tracks only
+The lane grid has M1 and M2 rails under the rows, M5 straps every 2.7 um
+and M6 straps every 5.4 um. The M6 straps are the lane's supply pins. The M5
+straps stood every 5.4 um until the output drivers were strengthened (see
+Repair). Three clock buffers at the end of a rail segment beside field
+macro 2, fed from one strap, then dropped VDD by 0.86% against the lane's
+0.8%. With the halved pitch the lane of run r6 drops 0.47% on both rails
+(record "Lane run 9: placed-cell recovery").
+
+The top has its own rails and M5 and M6 straps in its regions. Between two reserved tracks only
 minimum-width M7 lines fit, so M7 carries power as 0.032 um lines on the
 middle free track of every period, VDD and VSS alternating, which gives each
 rail a line every 0.512 um, joined by single V6 and V7 cuts. M8 carries a
 VDD and a VSS strap every 1.12 um, 0.48 um wide, because these thin M7 lines
 are the only path down to the lanes and their drop grows with the square of
-the distance to an M8 strap. M9 follows the bump array, one strap for each
-rail every 40 um.
+the distance to an M8 strap. M9 follows the bump array. Each column of a
+rail's pads, every 40 um, covers three straps of that rail 6 um apart.
 
 The static drop of 2% per rail is shared out as 0.8% inside a lane and 1.2%
 in the top, since the drops of the two levels add. At the typical supply of
@@ -581,26 +646,71 @@ whole core domain, lanes included, is at most 100 ps, measured flat.
 
 The SRAM clock pins are taken off the tree before it is built and joined to
 it afterwards, because the tree builder would give the macros a tree of their
-own. In a lane, the five macros hang on one BUFx12f placed amid them, fed
-from the net one level above the one that feeds the nearest ungated leaf
-buffer, and each macro has a BUFx12f of its own in front of its clock pins.
-The macros are then clocked with the lane's registers, and their 50 ps of
-input hold is left to hold repair. At the top, each store macro has a buffer
-fed two levels above its nearest leaf, which clocks it ahead of the
-registers that write it and covers part of its input hold. Each lane's clock
-pin stands behind a delay buffer that moves the lanes' registers onto the
-top's own, so that the flat mean arrival, from which the port budgets count,
-lies with the top's input registers.
+own. In a lane, each macro has a BUFx12f of its own in front of its clock
+pins, and the five of them hang on one BUFx12f placed amid the macros. That
+root is fed from the net three levels above the one that feeds the nearest
+ungated leaf buffer. The macros are then clocked about 10 ps ahead of the
+lane's registers at FF, so that their clock covers part of the 50 ps of input
+hold that they need, and hold repair covers the rest. In release 1.0 the root was
+fed one level above that net, which clocked the macros 15 to 25 ps after the
+registers and took 1,431 hold buffers on their inputs. At the top, each store
+macro has a buffer fed two levels above its nearest leaf, which clocks it
+ahead of the registers that write it and covers part of its input hold.
 
-Every output port of both levels is driven by a buffer that stands on its
-pin, placed there after global placement. The long wire from the logic then
-lies inside the level, where repair buffers it and the level's timing view
-includes it.
+The lanes' clock pins are fed straight from the tree. In the routed engine
+the lanes' registers stand a few picoseconds behind the top's port registers
+(record "Top run 10: placed-cell recovery"). In release 1.0
+each lane clock pin stood behind a delay buffer, which moved the lanes'
+registers from ahead of the top's onto them. The port budgets count from the
+flat mean arrival, which takes in the lanes' registers, so the top's flow
+repairs the stream ports' hold against an arrival 10 ps off in the direction
+that hurts it: 10 ps early for the inputs (``spec_valid``, ``spec_data``,
+``field_ready``) and 10 ps late for the outputs (``spec_ready``,
+``field_valid``, ``field_data``). The level's own sign-off counts from the
+top's registers alone and does not need this guard.
 
 Cells with five or more signal pins carry one placement site of padding on
 each side from the first placement on. Only fill and decap cells without
 signal pins may stand in that site. LVT is the base threshold. SLVT is used
 only where timing repair needs it and stays at or below 35% of the cells.
+
+Repair
+------
+
+Both levels are repaired with the settings below.
+
+* Timing-driven global placement keeps none of its trial repairs. It makes
+  them on an estimate taken before the nets are placed, and in release 1.0
+  it left about 1,400 repeaters a lane and 3,000 at the top.
+* The router's noise cures are turned off. They buffer every net into or
+  over a hardened block against crosstalk, and no limit of the specification
+  asks for that.
+* Every output port of both levels is driven by a buffer that stands on its
+  pin, placed there after global placement. The long wire from the logic then
+  lies inside the level, where repair buffers it and the level's timing view
+  includes it.
+* A driver that stands more than 30 um from its output buffer takes the x4
+  size of its kind and is kept from later resizing. With no trial repairs
+  kept by placement, ``INVx1`` cells drove up to 140 um of wire to the
+  buffers, and the lane's slow timing model read 15 ``lo_`` clock-to-output
+  arcs up to 16.3 ps early, against a tolerance of 10 ps. In run r6 this
+  sizes up 131 drivers in a lane and 31 at the top.
+* The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are offered to hold
+  repair only. The platform bars them with every cell of fractional drive.
+  After the tree, setup is repaired first and hold then with the delay cells
+  freed, which are barred again afterwards. The repair after global routing
+  mends setup and hold in one call, and the delay cells are free for that
+  stage. Freed for the whole flow, they were taken as port buffers and slew
+  repeaters too.
+* The top repairs setup and hold after the tree on the parasitics of a trial
+  global route, which the routing stage makes again. The placement estimate
+  prices every wire at the platform's average layer, about twice the
+  resistance of the M4 to M7 routes of the long channel nets, and hold
+  repaired on it read short again after routing.
+* The top's setup repair removes no buffer. After global routing it had
+  removed the buffer of ``spec_valid``, and every port that switches must
+  meet a buffer of its own at sign-off.
+* The hold margin is 10 ps at both levels.
 
 Scan
 ----
@@ -639,8 +749,11 @@ a report, a review or a failing test, and the same review as the plan.
 ============= ====================== ==============
 level         outline                area
 ============= ====================== ==============
-``pme_lane``  148.608 x 129.600 um   19,259.6 um2
-die           732.672 x 153.408 um   112,397.7 um2
+``pme_lane``  143.424 x 129.600 um   18,587.8 um2
+die           711.936 x 153.408 um   109,216.7 um2
 ============= ====================== ==============
 
 The locked goals bound the lane at 19,750 um2 and the die at 112,900 um2.
+Release 1.0 had a lane of 148.608 x 129.600 um (19,259.6 um2) and a die of
+732.672 x 153.408 um (112,397.7 um2). The outlines of release 1.1 follow
+from the recovered cells (see Floorplan).

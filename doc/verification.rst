@@ -56,6 +56,42 @@ line and branch coverage, top   90% and 90%           100% and 100%
 line and branch coverage, lane  90% and 90%           100% and 100%
 =============================== ===================== =====================
 
+Equivalence
+-----------
+
+Sign-off compares each level's routed netlist with the RTL (check ``rtl``)
+and with the synthesized netlist (check ``equiv``), with ``scan_en`` held at
+0 and the scan outputs left out. The top is also compared with ``test_mode``
+and the lanes' scan inputs at 0. A compare point that the checker cannot
+prove is instead run on both designs for 20,000 random cycles and passes if
+they never differ. Such a point is not proved. The check passes on
+simulation for it.
+
+The record runs of release 1.1, on the working build of main at
+``fa0182d`` (run r6 of each level), gave the following.
+
+=============== ======= ============================================== ==========================================
+level           check   proved                                         resting on random cycles
+=============== ======= ============================================== ==========================================
+``pme_lane``    rtl     145 of 145 outputs, 5,660 of 6,229 registers'  569 of 19,541 compare points, no difference
+                        next states, every clock, reset and macro      in 64 runs of 20,000 cycles
+                        input
+``pme_lane``    equiv   every output, register and macro input         none
+``catawba_pme`` rtl     every output, register and macro input         none
+``catawba_pme`` equiv   every output, register and macro input         none
+=============== ======= ============================================== ==========================================
+
+The lane's note reads::
+
+   note: not a full proof: 569 of 19541 compare points rest on 20000 random cycles (u_fft.g_twiddle[1].u_twiddle.imag_a_q[10], u_fft.g_twiddle[1].u_twiddle.imag_a_q[11], u_fft.g_twiddle[1].u_twiddle.imag_a_q[12] and 566 more)
+
+The 569 compare points are the next states of 569 of the lane's 6,229
+registers, and the first that the note names are in the FFT's twiddle
+multipliers. These points are not proved equal to the RTL. They rest on the
+random cycles and on the testbench's runs of the routed netlist. The top's
+check gave no such note. The count moves a little with the netlist: the lane
+of release 1.0 read 571 of 19,541, and run r2 of release 1.1 read 573.
+
 Surviving mutants
 -----------------
 

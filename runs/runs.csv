@@ -53,3 +53,38 @@ catawba_pme_8r,catawba_pme,signoff,42.8,0,9.3,,,112398,record renewed by --only 
 release_lane,pme_lane,signoff,43.9,0,9.0,,0,19260,release 1.0: clean make signoff of 31b4936 with the release bars: SIGNOFF PASS 29 checks
 release_top,catawba_pme,signoff,42.8,0,9.3,,0,112398,release 1.0: clean make signoff of 31b4936 with the release bars: SIGNOFF PASS 30 checks; own checks pass (flat skew 77.2 ps)
 catawba_pme_9,catawba_pme,signoff,42.8,0,9.3,,,112398,crossing exceptions on the handshake registers: --only slack exceptions constrained sdc clocks --record on the release 1.0 layout; 232 excepted endpoints in 28 exceptions (was 10994 in 20); shift setup +3153.7 ps at SS
+pme_lane_9l1,pme_lane,grt,32.4,,,,,19260,noise cures off: the same layout as release 1.0 (25982 placed); no net into a block to buffer
+pme_lane_9l2,pme_lane,grt,,,,,,19260,delay cells free for the whole flow: 24509 placed and 925 hold buffers but HB1xp67 on all 350 ports and 135 slew repeaters; rejected
+pme_lane_9l3,pme_lane,grt,,,,,,19260,SRAM root fed two levels above the leaf's feed net: 25216 placed and 1495 hold buffers
+pme_lane_9l4,pme_lane,grt,32.9,,,,,19260,placement keeps none of its trial repairs: 24634 placed; repeaters 891 (was 1496); 1769 hold buffers
+pme_lane_9l7,pme_lane,grt,32.3,,,,,19260,l4 with delay cells for hold only and the SRAM root two levels up: 23646 placed and 646 hold buffers
+pme_lane_9l8,pme_lane,grt,34.4,,,,,19260,l7 with the SRAM root three levels up: 23515 placed and 510 hold buffers; macros about 10 ps ahead of the registers at FF; kept
+pme_lane_9r1,pme_lane,route,,,,2,,19260,l8 routed in the 148.608 um outline: 23515 placed at 48.7% utilization (band 49% to 51%); width cut by three 1.728 um periods
+pme_lane_9r2,pme_lane,route,30.6,0,,0,0,18588,l8 routed in the 143.424 um outline: 23321 placed at 50.5% utilization; SLVT 4.9%; 466 hold buffers; kept
+pme_lane_9s1,pme_lane,signoff,36.4,0,6.9,,0,18588,whole run on r2: 28 passed; record failed on the figures of release 1.0
+pme_lane_9s2,pme_lane,signoff,36.4,0,6.9,,0,18588,whole run with --record on r2: SIGNOFF PASS 28 checks; rtl note 573 of 19541 compare points on random cycles; 53.13 mW
+pme_lane_9lW,pme_lane,route,20.4,0,,,0,18588,r2 with a wire-length limit of 60 um in repair in place of strong drivers: 23843 placed (+522 on r2); rejected
+pme_lane_9lV,pme_lane,route,36.8,0,,,0,18588,r2 with each driver over 30 um from its output buffer at x4 (131 drivers): 23417 placed; lo_ arcs of the timing model within 1.4 ps (r2: 15 arcs up to 16.3 ps off at SS); kept
+pme_lane_9r5,pme_lane,signoff,40.9,0,9.4,,0,18588,whole run with --record on the working build with the drivers of lV: 27 passed; ir failed on VDD 0.862% (limit 0.8%) at clock buffers beside field macro 2; timing models within 1.4 ps
+pme_lane_9lI1,pme_lane,route,32.6,0,,,0,18588,lV with M5 straps every 2.7 um: IR 0.468% VDD and 0.467% VSS; 23205 placed; kept
+pme_lane_9lI2,pme_lane,route,32.8,0,,,0,18588,lV with the SRAM clock buffers 8 um off their macros (were 3 um): IR 0.696% VDD and 0.757% VSS; not kept
+pme_lane_9r6,pme_lane,route,32.6,0,,0,0,18588,final build (flow of lI1): 23205 placed at 50.4% utilization; SLVT 5.5%; 536 hold buffers; 726 repeaters
+pme_lane_9,pme_lane,signoff,37.3,0,8.3,,0,18588,whole run with --record on r6: SIGNOFF PASS 28 checks; IR 0.468% (VDD); rtl note 569 of 19541 compare points on random cycles; 53.06 mW
+catawba_pme_10t1,catawba_pme,grt,,,,,,,noise cures off at global route only on the release placement: 6 buffers after global route (was 5331); 25434 placed
+catawba_pme_10t2,catawba_pme,grt,,,,,,,noise cures off from the floorplan: 26838 placed; more placement repeaters and 2400 hold buffers
+catawba_pme_10t3a,catawba_pme,grt,,,,,,,t2 with the outer lanes' nets held to M4-M7: 25456 placed
+catawba_pme_10t4,catawba_pme,grt,18.7,,,,,,t3a with the delay cells for hold: 25208 placed
+catawba_pme_10t5,catawba_pme,grt,29.0,,,,,,t4 and placement keeps none of its trial repairs: 24082 placed; -479 ps after the tree and 1927 buffers from the post-tree repair
+catawba_pme_10t6,catawba_pme,grt,-83.0,,,,,,t5 without setup repair after the tree: 22878 placed; rejected
+catawba_pme_10t8,catawba_pme,grt,,,,,,,test inputs' setup cut in the flow constraints: reset gate back at the centre; -114 ps after the tree; 1526 hold buffers after global route
+catawba_pme_10t9,catawba_pme,grt,37.1,,,,,,t8 with setup and hold repaired on a trial global route after the tree: 23629 placed
+catawba_pme_10r1,catawba_pme,route,,,,1,0,109217,flow of t5 routed on the 711.936 um die: 24547 placed; flat setup +5.2 ps and hold +4.0 ps at FF on flow parasitics
+catawba_pme_10r1,catawba_pme,signoff,36.0,0,7.9,,0,109217,whole run on r1: 27 passed; electrical failed (spec_valid lost its port buffer) and levels and record; flat hold -3.6 ps at FF on field_data on sign-off parasitics
+catawba_pme_10tB,catawba_pme,grt,,,,,,,narrower crossing exceptions (netlist 19158 cells) without the trial route: 25398 placed
+catawba_pme_10tC,catawba_pme,grt,,,,,,,narrower exceptions with setup repair free to remove buffers: 24959 placed
+catawba_pme_10tD,catawba_pme,grt,,,,,,,narrower exceptions without the lane clock delay buffers: 24664 placed
+catawba_pme_10tE,catawba_pme,grt,,,,,,,narrower exceptions with neither the trial route nor the lane clock delay buffers: 25498 placed
+catawba_pme_10r4,catawba_pme,route,45.2,0,,1,0,109217,flow of e20ec58 routed: 24800 placed (engine 118084); flat setup +30.6 ps and hold +8.5 ps at FF and skew 75.9 ps on flow parasitics
+catawba_pme_10r4,catawba_pme,signoff,54.6,0,8.3,,0,109217,whole run with --record on r4: SIGNOFF PASS 29 checks; IR 0.92% (VDD); 248.58 mW; DRC on 231 of 1152 windows
+catawba_pme_10r6,catawba_pme,route,51.0,0,,1,0,109217,r4 with 31 top drivers at x4 around lane r6: 23638 placed (engine 116458); 1675 hold buffers; flat setup +37.0 ps and hold +8.7 ps at FF and skew 60.0 ps on sign-off parasitics; SLVT 6.2% of the engine
+catawba_pme_10,catawba_pme,signoff,50.2,0,8.6,,0,109217,whole run with --record on r6: SIGNOFF PASS 29 checks; IR 0.918% (VDD); 248.02 mW; DRC on 231 of 1152 windows
