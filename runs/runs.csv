@@ -88,3 +88,5 @@ catawba_pme_10r4,catawba_pme,route,45.2,0,,1,0,109217,flow of e20ec58 routed: 24
 catawba_pme_10r4,catawba_pme,signoff,54.6,0,8.3,,0,109217,whole run with --record on r4: SIGNOFF PASS 29 checks; IR 0.92% (VDD); 248.58 mW; DRC on 231 of 1152 windows
 catawba_pme_10r6,catawba_pme,route,51.0,0,,1,0,109217,r4 with 31 top drivers at x4 around lane r6: 23638 placed (engine 116458); 1675 hold buffers; flat setup +37.0 ps and hold +8.7 ps at FF and skew 60.0 ps on sign-off parasitics; SLVT 6.2% of the engine
 catawba_pme_10,catawba_pme,signoff,50.2,0,8.6,,0,109217,whole run with --record on r6: SIGNOFF PASS 29 checks; IR 0.918% (VDD); 248.02 mW; DRC on 231 of 1152 windows
+release11_lane,pme_lane,signoff,37.3,0,8.3,,0,18588,release 1.1: clean make signoff of fa0182d with the release bars: SIGNOFF PASS 29 checks; GDS equal to the working build's
+release11_top,catawba_pme,signoff,50.2,0,8.6,,0,109217,release 1.1: clean make signoff of fa0182d with the release bars: SIGNOFF PASS 30 checks; own checks pass on a rerun (flat skew 60.0 ps)

@@ -16,7 +16,8 @@ Release 1.1 recovers placed cells at the same clock, function and budgets of
 the constraints. Release 1.1 is commit `fa0182d`. One `make signoff
 THREADS=8` of it on a clean checkout with an empty `build/` signed off both
 levels with the release bars (SIGNOFF PASS, 29 checks in the lane and 30 at
-the top) and passed the own checks, as the
+the top) and passed the own checks, which were run again by hand on the
+release build after the first run was ended, as the
 [Release 1.1 record](runs/release_1_1.rst) gives. The figures below were
 given by the record runs of the working build of the same commit, whose GDS
 the release run reproduced byte for byte: both levels routed with
