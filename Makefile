@@ -294,5 +294,26 @@ build/catawba_pme/ci/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 	echo 'read_db $<; write_def $@' > $(@D)/write_def.tcl
 	$(PNR_RUN) $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1 || (tail -20 $(@D)/write_def.log; false)
 
+# Sources of functional ECO 1
+# The released RTL, constraints, testbench and model stay as they are, so that the base top
+# rebuilds byte for byte. The ECO's changes are patches in eco/, applied here to a copy.
+ECO1_SRC := build/catawba_pme_eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_COPIED := rtl constraints tb model
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/applied
+
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv constraints/*.sdc tb/*.sv tb/macros/*.v model/*.py)
+	rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1-src: applying $$patch"; \
+	  patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	@find $(ECO1_SRC) -name '*.orig' -delete
+	@echo "$(ECO1_PATCHES)" > $@
+
 clean:
-	rm -rf build/pme_lane build/catawba_pme
+	rm -rf build/pme_lane build/catawba_pme build/catawba_pme_eco1

@@ -17,9 +17,11 @@ preset_n          in  async west  APB reset, low active
 spec_valid        in  clk   south spectrum beat valid
 spec_ready        out clk   south spectrum beat accepted when both are high
 spec_data[127:0]  in  clk   south four complex samples
+spec_first        in  clk   south high with beat 0 of a step's spectrum (release 1.2)
 field_valid       out clk   north field beat valid
 field_ready       in  clk   north field beat accepted when both are high
 field_data[255:0] out clk   north sixteen real values of one z-line
+field_first       out clk   north high with beat 0 of a step's fields (release 1.2)
 apb_sel           in  pclk  west  APB select
 apb_enable        in  pclk  west  APB access phase
 apb_write         in  pclk  west  write when high
@@ -66,6 +68,57 @@ about 900 cycles of stall budget. Stalls on either stream lengthen
 ``step_cycles`` but never lose or repeat a beat, because field reads are
 issued only against free places in the 8-beat FIFO of the output assembler.
 
+Step markers and the framing check
+----------------------------------
+
+``spec_first`` is sampled with ``spec_valid`` and ``spec_data`` and belongs to
+the beat of its cycle. Drive it high with beat 0 of every step and low with
+every other beat. Its value in a cycle without ``spec_valid`` is ignored.
+
+``field_first`` is high with field beat 0 of every step and low with every
+other beat. It is held with its beat while ``field_ready`` is low, and it is
+low whenever ``field_valid`` is low. It is driven whether or not the framing
+check is on.
+
+The framing check is turned on by FRAMING[0]. With the check off,
+``spec_first`` is ignored and the spectrum is framed by counting, as in
+release 1.1. With the check on, the engine compares each accepted beat with
+the marker.
+
+================================ =========== ==================================================================
+engine expects                   spec_first  outcome
+================================ =========== ==================================================================
+beat 0 (no step running)         1           the beat is beat 0 and the step starts
+beat 0 (no step running)         0           the beat is accepted and dropped, the framing error is raised, and
+                                             the engine goes on waiting for a marked beat
+beat 1 to 575 (input running)    0           the beat is taken as the next beat of the step
+beat 1 to 575 (input running)    1           the step is abandoned and the beat is held, the framing error is
+                                             raised, ``spec_ready`` is low from the next cycle while the engine
+                                             drains, and after the drain the held beat becomes beat 0 of a new
+                                             step
+================================ =========== ==================================================================
+
+The drain lasts 40 ``clk`` cycles, long enough for every command already
+issued to the lanes and the crossbar to finish. No beat is accepted during
+it. An abandoned step always ends before its depth pass, so it sends no field
+beat, and it is not counted in STEPS. Its overflow flags 0 to 3 are not
+reported. CYCLES of the new step counts from the cycle in which its marked
+beat was accepted, so it includes the drain.
+
+Once all 576 beats of a step have been accepted, ``spec_ready`` stays low
+until the last field beat of the step has been accepted, as before, so a
+neighbour that restarts during processing or readout waits, and its marked
+beat becomes beat 0 of the next step.
+
+The framing error sets OVERFLOW[4]. The core sends its status to the APB side
+on every framing error as well as at the end of every step, so the flag
+reaches OVERFLOW within 1 us of the event whether or not a step completes.
+STEPS and CYCLES are not changed by a status that a framing error alone
+sends.
+
+A neighbour that has no marker ties ``spec_first`` low and leaves FRAMING at
+its reset value.
+
 Registers
 ---------
 
@@ -82,9 +135,13 @@ address name       access reset        fields
                                        [9:8] row S2, [11:10] depth S1, [13:12] depth S2; other bits read 0
 0x008   STATUS     RO     0x00000000   [0] configuration transfer pending, [1] core alive as seen by pclk
 0x00C   STEPS      RO     0x00000000   [15:0] steps completed since the core reset, as last returned
-0x010   OVERFLOW   RW1C   0x00000000   [0] ik stage, [1] column pass, [2] row pass, [3] depth pass
+0x010   OVERFLOW   RW1C   0x00000000   [0] ik stage, [1] column pass, [2] row pass, [3] depth pass,
+                                       [4] framing error (release 1.2)
 0x014   CYCLES     RO     0x00000000   [11:0] step_cycles of the last completed step, saturating at 4095
+0x020   FRAMING    RW     0x00000000   [0] framing check enable (release 1.2)
 ======= ========== ====== ============ =====================================================================
+
+Addresses 0x018 and 0x01C are not mapped, like every address above 0x020.
 
 A transfer is decided in its setup cycle. A read returns the register as it
 was at the end of the setup cycle, and a write takes effect at that edge. An
@@ -93,13 +150,16 @@ error response carries zero read data. Reserved bits read 0 and ignore writes.
 Configuration and status
 ------------------------
 
-SCALE is copied into the core by a request and acknowledge handshake between
-the two clocks. A write to SCALE starts a transfer when none is running, and
+SCALE and FRAMING are copied into the core together by a request and
+acknowledge handshake between the two clocks. A write to either starts a
+transfer when none is running, and
 STATUS[0] stays high until the core has acknowledged the value. The core keeps
 the received value in a shadow register and copies it into the lanes and the
 ik stage at every step start. A SCALE write therefore takes effect at the
 first step that starts after STATUS[0] has returned to 0, and a step that is
-already running keeps its shifts. When no transfer is running, the value is
+already running keeps its shifts. FRAMING[0] is used from the cycle in which
+it arrives in the core, also in the middle of a step, so the first beat after
+a core reset is already checked. When no transfer is running, the value is
 in the core about 3 ns after the write ends, and STATUS[0] falls four ``pclk``
 cycles after the end of the setup cycle.
 
@@ -127,6 +187,18 @@ OVERFLOW clear and a new flag in one cycle     The new flag stays set.
 ``spec_valid`` low during input                The step waits. The schedule resumes with the next beat.
 Spectrum beat before the last field beat       ``spec_ready`` stays low until the last field beat of the
                                                previous step has been accepted.
+``spec_valid`` low after beat 511              Window 8 and the readout wait until all 576 beats have been
+                                               accepted, however long the pause.
+FRAMING write during a step                    The check is on or off from the cycle in which the value
+                                               reaches the core. A beat accepted before then is judged by
+                                               the old value.
+Marked beat stalled by ``spec_ready``          The beat is taken as marked in the cycle in which it is
+                                               accepted.
+Marked beat during the drain                   Not accepted until the drain has ended and the held beat
+                                               has been written.
+Framing error and a step's status together     Every flag reaches OVERFLOW, with the next transfer at the
+                                               latest.
+OVERFLOW[4] clear and a new framing error      The new flag stays set.
 ============================================== ============================================================
 
 Resets
@@ -174,11 +246,14 @@ lost                        flags of a step whose status was still on its    fla
                             way                                              was on its way is sent again with its flags.
 =========================== ================================================ ================================================
 
-The stream has no start marker. After a core reset the engine expects beat 0
-of a new step and sends field beat 0 of its next step. Both stream neighbours
-must therefore restart their streams at beat 0 before ``spec_ready`` rises. A
-neighbour that keeps its position misframes every later step. The simplest way
-is for both neighbours to share ``rst_n`` with the engine.
+After a core reset the engine expects beat 0 of a new step and sends field
+beat 0 of its next step, with ``field_first`` high. A held or draining beat
+is lost with the reset. With the framing check on, a spectrum neighbour that
+keeps its position through the reset is resynchronized by the check: its
+unmarked beats are dropped, with the framing error raised, until its next
+marked beat starts a step. With the check off, both neighbours must restart
+their streams at beat 0 before ``spec_ready`` rises, as in release 1.1. An
+APB reset alone turns the check off, because FRAMING returns to 0.
 
 A transfer that meets a reset edge ends as follows.
 
@@ -234,3 +309,25 @@ for the others. ``scan_en`` has the same 5 ns from either clock.
 
 The state after a shift or capture is arbitrary, so you must apply both resets
 after you leave test mode and before you start a step.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 is the first functional change of the engine, built as an ECO
+on the routed top of release 1.1. The lanes and their timing are unchanged.
+
+- New ports ``spec_first`` and ``field_first``, and the framing check with
+  its register FRAMING and the flag OVERFLOW[4].
+- Window 8 waits until all 576 beats of a step have been accepted. In
+  releases 1.0 and 1.1 it waited only for beat 511, so with ``spec_valid``
+  low for about 1,000 cycles after beat 511 the readout started with input
+  still open, and with about 2,000 cycles the step ended early and beats 512
+  to 575 were taken as beats 0 to 63 of the next step. Every later step was
+  then 64 beats off.
+- Chain 15 holds three more ``pclk`` flops. The chain lengths are given in
+  the document Catawba-PME integration, section Scan.
+
+With FRAMING at its reset value and ``spec_first`` low, the engine behaves
+as release 1.1 apart from the wait for the last input plane, and
+``step_cycles`` of a step with ``spec_valid`` and ``field_ready`` held high
+is unchanged.
