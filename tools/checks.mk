@@ -10,9 +10,10 @@ CHECKS := build/checks
 
 # Four-state reset simulation
 XCHECK_RTL ?= rtl
+XCHECK_TB ?= tb/pme_reset_x_tb.sv
 XCHECK_WORK ?= $(CHECKS)/xcheck
 XCHECK_FILES = $(XCHECK_RTL)/pme_pkg.sv $(filter-out %/pme_pkg.sv,$(wildcard $(XCHECK_RTL)/*.sv)) \
-  $(wildcard tb/macros/*.v) tb/pme_reset_x_tb.sv
+  $(wildcard tb/macros/*.v) $(XCHECK_TB)
 
 .PHONY: xcheck
 xcheck:

@@ -44,6 +44,7 @@ flat-timing-%:
 	@mkdir -p $(FLAT_WORK)
 	@echo "flat-timing: $*"
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	FLAT_SDC=$(if $(FLAT_SDC_DIR),$(FLAT_SDC_DIR)/catawba_pme_$(word 1,$(subst -, ,$*)).sdc) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(word 2,$(subst -, ,$*))) \
 	FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(word 2,$(subst -, ,$*))) \

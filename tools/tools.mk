@@ -54,5 +54,10 @@ sim:
 	  tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v tb/macros/ICGx2_ASAP7_75t_L.v \
 	  tb/catawba_pme_tb.sv +test=$(TEST) +seed=$(SEED)
 
+# Released testbench on a later design
+# Netlists run without delays, with cell models written from Liberty.
+BENCH_SIM := $(SIM_TOOL) sim --threads 4 --top catawba_pme_tb -f {files}
+BENCH_NETLIST_SIM := $(SIM_TOOL) sim --threads 4 --top catawba_pme_tb -nospecify -f {files}
+
 # Scan shift simulation of the stitched netlists
 SCAN_SIM := $(SIM_TOOL) sim -f {files} --top scan_shift_tb -nospecify --threads $(THREADS)
