@@ -221,7 +221,8 @@ yield-top:
 # Flat timing, the layout figures, the reset X check and the scan shift of every chain stand
 # beside the sign-off command, which judges each level alone.
 # Every check runs even where an earlier one fails, and the failures are listed at the end.
-OWN_CHECKS := yield-lane yield-top cells check-lane-views figures-flat tool-checks
+OWN_CHECKS := yield-lane yield-top cells check-lane-views figures-flat tool-checks \
+  yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
 
 .PHONY: $(OWN_CHECKS) figures-flat tool-checks
 checks:
@@ -237,6 +238,46 @@ figures-flat:
 
 tool-checks:
 	$(MAKE) -f tools/checks.mk xcheck scan-shift-lane scan-shift-top floorplan-routed
+
+# Own checks of the ECO level
+# The same scripts run on the ECO's routed top, with its patched constraints and RTL. Flat timing
+# takes the ECO's sign-off netlist and parasitics where its run has left them.
+ECO1_BASE := build/catawba_pme_eco1/results/asap7/catawba_pme/eco1
+ECO1_SIGNOFF := build/signoff/catawba_pme_eco1
+ECO1_FLAT_NETLIST = $(if $(wildcard $(ECO1_SIGNOFF)/layout/final.v),$(ECO1_SIGNOFF)/layout/final.v,$(ECO1_BASE)/6_final.v)
+eco1_spef = $(if $(wildcard $(ECO1_SIGNOFF)/parasitics/$(1).spef),$(ECO1_SIGNOFF)/parasitics/$(1).spef,$(ECO1_BASE)/6_final.spef)
+
+.PHONY: yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
+yield-eco1:
+	YIELD_DEF=$(ECO1_BASE)/6_final.def YIELD_LEFS="$(TOP_LEFS)" YIELD_LEVEL=catawba_pme_eco1 YIELD_STAGE=routed \
+	YIELD_REPORT=build/catawba_pme_eco1/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
+
+cells-eco1:
+	CELLS_DEF=$(ECO1_BASE)/6_final.def CELLS_LEFS="$(TOP_LEFS)" CELLS_NETLIST=build/catawba_pme_eco1/synth/catawba_pme.v \
+	CELLS_LEVEL=catawba_pme_eco1 CELLS_REPORT=build/catawba_pme_eco1/cells.rpt CELLS_CSV=build/catawba_pme_eco1/cells.csv \
+	openroad -exit -no_init -threads 4 scripts/cell_breakdown.tcl
+
+figures-flat-eco1:
+	$(MAKE) -f tools/figures.mk flat-timing figures FLAT_WORK=build/flat_eco1 TOP_BASE=$(ECO1_BASE) \
+	  FLAT_TOP_NETLIST=$(ECO1_FLAT_NETLIST) FLAT_TOP_SPEF_slow=$(call eco1_spef,SS) FLAT_TOP_SPEF_fast=$(call eco1_spef,FF) \
+	  FLAT_SDC_DIR=$(ECO1_SRC)/constraints
+
+tool-checks-eco1:
+	$(MAKE) -f tools/checks.mk xcheck scan-shift-top floorplan-routed CHECKS=build/checks_eco1 \
+	  XCHECK_RTL=$(ECO1_SRC)/rtl XCHECK_TB=$(ECO1_SRC)/tb/pme_reset_x_tb.sv TOP_ROUTED=$(ECO1_BASE)/6_final.odb
+
+# Released testbench on the ECO
+# The testbench of release 1.1, unchanged, runs with the check off on the patched RTL and on
+# the ECO's synthesized and routed netlists.
+RELEASED_BENCH = $(PYTHON) scripts/released_bench.py --released design.json --design designs/catawba_pme_eco1.json
+released-bench-eco1: eco1-src
+	@failed=""; \
+	$(RELEASED_BENCH) --work build/checks_eco1/released/rtl --simulator "$(BENCH_SIM)" || failed="$$failed rtl"; \
+	$(RELEASED_BENCH) --netlist build/catawba_pme_eco1/synth/catawba_pme.v --work build/checks_eco1/released/synth \
+	  --simulator "$(BENCH_NETLIST_SIM)" || failed="$$failed synth"; \
+	$(RELEASED_BENCH) --netlist $(ECO1_BASE)/6_final.v --work build/checks_eco1/released/final \
+	  --simulator "$(BENCH_NETLIST_SIM)" || failed="$$failed final"; \
+	if [ -n "$$failed" ]; then echo "released testbench failed on:$$failed"; exit 1; fi
 
 # Lane timing models against the routed lane
 # Each corner's model is compared with the routed lane timed at that corner alone.
@@ -261,9 +302,12 @@ check-lane-views:
 signoff:
 	rm -rf build/pme_lane/results build/pme_lane/logs build/pme_lane/objects build/pme_lane/reports
 	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
+	rm -rf build/catawba_pme_eco1
 	$(MAKE) views
+	$(MAKE) views-eco1
 	signoff run signoff/pme_lane.toml -j $(THREADS) --release --out build/signoff/pme_lane
 	signoff run signoff/catawba_pme.toml -j $(THREADS) --release --out build/signoff/catawba_pme
+	signoff run signoff/catawba_pme_eco1.toml -j $(THREADS) --release --out build/signoff/catawba_pme_eco1
 	$(MAKE) checks
 
 # Renew the recorded figures
@@ -273,6 +317,7 @@ signoff:
 record:
 	signoff run signoff/pme_lane.toml -j $(THREADS) --record --out build/signoff/pme_lane
 	signoff run signoff/catawba_pme.toml -j $(THREADS) --record --out build/signoff/catawba_pme
+	signoff run signoff/catawba_pme_eco1.toml -j $(THREADS) --record --out build/signoff/catawba_pme_eco1
 
 # Pictures of the routed levels
 .PHONY: pictures
