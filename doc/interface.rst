@@ -99,11 +99,13 @@ beat 1 to 575 (input running)    1           the step is abandoned and the beat 
 ================================ =========== ==================================================================
 
 The drain lasts 40 ``clk`` cycles, long enough for every command already
-issued to the lanes and the crossbar to finish. No beat is accepted during
-it. An abandoned step always ends before its depth pass, so it sends no field
+issued to the lanes and the crossbar to finish. If the marked beat is
+accepted in cycle A, ``spec_ready`` is low in cycles A+1 to A+40, the held
+beat is written in cycle A+41, and beat 1 can be accepted from cycle A+41 on. An abandoned step always ends before its depth pass, so it sends no field
 beat, and it is not counted in STEPS. Its overflow flags 0 to 3 are not
 reported. CYCLES of the new step counts from the cycle in which its marked
-beat was accepted, so it includes the drain.
+beat was accepted, so it includes the drain. With both streams held high it
+is 2,374, the 2,334 of a normal step and the drain.
 
 Once all 576 beats of a step have been accepted, ``spec_ready`` stays low
 until the last field beat of the step has been accepted, as before, so a
@@ -196,6 +198,8 @@ Marked beat stalled by ``spec_ready``          The beat is taken as marked in th
                                                accepted.
 Marked beat during the drain                   Not accepted until the drain has ended and the held beat
                                                has been written.
+FRAMING turned off during a drain              The drain ends as it began, and the held beat becomes beat 0
+                                               of the new step.
 Framing error and a step's status together     Every flag reaches OVERFLOW, with the next transfer at the
                                                latest.
 OVERFLOW[4] clear and a new framing error      The new flag stays set.

@@ -757,3 +757,91 @@ The locked goals bound the lane at 19,750 um2 and the die at 112,900 um2.
 Release 1.0 had a lane of 148.608 x 129.600 um (19,259.6 um2) and a die of
 732.672 x 153.408 um (112,397.7 um2). The outlines of release 1.1 follow
 from the recovered cells (see Floorplan).
+
+Functional ECO 1
+----------------
+
+Release 1.2 adds step markers to both streams, the framing check and the
+wait for the last input plane. The interface description (Catawba-PME
+interface, sections "Step markers and the framing check" and "Changes from
+release 1.1") gives what you see at the ports. The change is made as an ECO
+on the routed top of release 1.1, so the released RTL, constraints and
+scripts stay as they are and still build release 1.1 byte for byte. The
+patched sources are built from them by the patches in ``eco/``.
+
+Window 8 starts only when the input count has reached 576. It used to start
+as soon as beat 511 had been taken, because plane kz = 8 is never stored. No
+cycle of the workload is lost, because beat 575 arrives near step cycle 770
+and window 8 starts near cycle 1,090.
+
+The sequencer judges ``spec_first`` in the cycle of its beat. Both outcomes
+of the handshake are formed ahead for a marked and for an unmarked beat, so
+``spec_valid`` and ``spec_first`` drive only the last selects of the ready
+register, the step start and the input count enable. The framing enable is
+bit 14 of the configuration shadow, used as it arrives and not copied at step
+start, so a beat after a core reset is checked as soon as ``spec_ready``
+rises.
+
+A marked beat during input abandons the step as follows.
+
+1. The beat is accepted and held in the store's write data register. That
+   register now takes every beat offered outside a drain, which keeps its
+   enable off the handshake path. Its address register still loads only with
+   a store write.
+2. ``spec_ready`` falls in the next cycle, and a 40-cycle drain starts.
+3. The four-beat command group in flight is finished, because a lane's FFT
+   takes a transform's settings with its beat 0 and reads the transform out
+   after beat 3. A cut group would leave every later transform of the lane
+   wrong. Store reads take plan phases 0 to 3 and row commands phases 4 to 7,
+   so the group ends where the phase is 3, at most three cycles after the
+   marked beat. The windows, rows, phase and input count are cleared there
+   and no new group starts. ``busy`` stays high.
+4. The crossbar slot keeps counting through the drain, because scatter words
+   of the abandoned step are still on their way to the crossbar.
+5. In the last drain cycle the step restarts as if beat 0 had just been
+   accepted: the configuration is copied, ``clear`` is sent, the phase and
+   the slot restart and the input count becomes 1. The held beat is written
+   to the place of beat 0 in the next cycle.
+
+The drain covers the longest command in flight. The last store read of the
+finished group reaches the lane's inbound bus 4 cycles after it is issued,
+and the lane's transpose writes for its column end 23 cycles later, at most
+30 cycles after the marked beat. The last row command's words reach the
+field macro 24 cycles after the command, 27 cycles after the marked beat.
+The smallest safe drain is therefore 31 cycles, and 40 leaves 9 cycles of
+margin. An assertion in the top checks that no word is on any bus of the
+store, the ik stage, the crossbar or the lanes from the restart until the
+new step's first store read. It cannot see the lanes' internal transpose
+write queue.
+
+An unmarked beat while the engine expects beat 0 is accepted and dropped,
+with the ready register held as it was. The framing error is a registered
+pulse one cycle after the beat. It sets bit 4 of the core's unsent flags and
+starts a status transfer that leaves the step and cycle counts as they are.
+The status payload grows to 33 bits with the flag at bit 32, and the
+configuration payload to 15 bits with the enable at bit 14, so that every
+existing bit keeps its register. ``field_first`` is one more bit of each
+entry of the output FIFO and of the port register. It is set for the high
+word of line 0 of component 0 from lane 0, which is field beat 0, and the
+port is that bit gated by ``field_valid``.
+
+=================================== ===== ===== ===========================================
+new register                        bits  clock purpose
+=================================== ===== ===== ===========================================
+``u_apb_regs.framing``              1     pclk  FRAMING[0]
+``u_apb_regs.overflow[4]``          1     pclk  OVERFLOW[4]
+``u_apb_regs.cfg_data[14]``         1     pclk  framing enable in the configuration payload
+``u_core_config.shadow[14]``        1     clk   framing enable in the core
+``u_core_config.flags_unsent[4]``   1     clk   framing error waiting for a status transfer
+``u_core_config.sts_data[32]``      1     clk   framing error in the status payload
+``u_sequencer.abandon_pending``     1     clk   a marked beat waits for the group end
+``u_sequencer.drain_count``         6     clk   drain counter
+``u_sequencer.framing_error``       1     clk   framing error pulse
+``u_assembler.g_entry[*].first_q``  8     clk   ``field_first`` of each FIFO entry
+``u_assembler.out_first``           1     clk   ``field_first`` of the port register
+=================================== ===== ===== ===========================================
+
+The crossing exceptions of release 1.1 name the payload registers by
+pattern (``cfg_data*``, ``shadow*``, ``sts_data*``, ``overflow*``), so they
+cover the new payload bits without a change. The new ports take the budgets
+of their streams, 380 ps for ``spec_first`` and 430 ps for ``field_first``.

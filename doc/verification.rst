@@ -152,6 +152,14 @@ loads and slews than the routed lane's own.
 Not tested
 ----------
 
+Crosstalk is not analysed. The router's noise cures, which buffer nets
+against coupling, are turned off at both levels, because after the top's
+global route of release 1.0 they put 5,331 buffers on nets into or over the
+lanes where slew, load and timing needed 6. Neither the flow nor the sign-off
+command then looks at crosstalk: the timing takes no coupling delay into
+either corner, and no glitch or noise check is run on any net. The setup and
+hold slacks in these documents are therefore figures without crosstalk.
+
 Scan capture and ``test_mode`` in the testbench, which holds both low. An
 OVERFLOW clear in the same cycle as a new flag. Several statuses arriving
 while one is returned. RTL runs from a random start are possible but no run of
