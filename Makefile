@@ -242,29 +242,24 @@ tool-checks:
 # Own checks of the ECO level
 # The same scripts run on the ECO's routed top, with its patched constraints and RTL. Flat timing
 # takes the ECO's sign-off netlist and parasitics where its run has left them.
-ECO1_BASE := build/catawba_pme_eco1/results/asap7/catawba_pme/eco1
 ECO1_SIGNOFF := build/signoff/catawba_pme_eco1
-ECO1_FLAT_NETLIST = $(if $(wildcard $(ECO1_SIGNOFF)/layout/final.v),$(ECO1_SIGNOFF)/layout/final.v,$(ECO1_BASE)/6_final.v)
-eco1_spef = $(if $(wildcard $(ECO1_SIGNOFF)/parasitics/$(1).spef),$(ECO1_SIGNOFF)/parasitics/$(1).spef,$(ECO1_BASE)/6_final.spef)
+ECO1_FLAT_NETLIST = $(if $(wildcard $(ECO1_SIGNOFF)/layout/final.v),$(ECO1_SIGNOFF)/layout/final.v,$(ECO1_RESULTS)/6_final.v)
+eco1_spef = $(if $(wildcard $(ECO1_SIGNOFF)/parasitics/$(1).spef),$(ECO1_SIGNOFF)/parasitics/$(1).spef,$(ECO1_RESULTS)/6_final.spef)
 
-.PHONY: yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
-yield-eco1:
-	YIELD_DEF=$(ECO1_BASE)/6_final.def YIELD_LEFS="$(TOP_LEFS)" YIELD_LEVEL=catawba_pme_eco1 YIELD_STAGE=routed \
-	YIELD_REPORT=build/catawba_pme_eco1/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
-
+.PHONY: cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
 cells-eco1:
-	CELLS_DEF=$(ECO1_BASE)/6_final.def CELLS_LEFS="$(TOP_LEFS)" CELLS_NETLIST=build/catawba_pme_eco1/synth/catawba_pme.v \
+	CELLS_DEF=$(ECO1_RESULTS)/6_final.def CELLS_LEFS="$(TOP_LEFS)" CELLS_NETLIST=build/catawba_pme_eco1/synth/catawba_pme.v \
 	CELLS_LEVEL=catawba_pme_eco1 CELLS_REPORT=build/catawba_pme_eco1/cells.rpt CELLS_CSV=build/catawba_pme_eco1/cells.csv \
 	openroad -exit -no_init -threads 4 scripts/cell_breakdown.tcl
 
 figures-flat-eco1:
-	$(MAKE) -f tools/figures.mk flat-timing figures FLAT_WORK=build/flat_eco1 TOP_BASE=$(ECO1_BASE) \
+	$(MAKE) -f tools/figures.mk flat-timing figures FLAT_WORK=build/flat_eco1 TOP_BASE=$(ECO1_RESULTS) \
 	  FLAT_TOP_NETLIST=$(ECO1_FLAT_NETLIST) FLAT_TOP_SPEF_slow=$(call eco1_spef,SS) FLAT_TOP_SPEF_fast=$(call eco1_spef,FF) \
 	  FLAT_SDC_DIR=$(ECO1_SRC)/constraints
 
 tool-checks-eco1:
 	$(MAKE) -f tools/checks.mk xcheck scan-shift-top floorplan-routed CHECKS=build/checks_eco1 \
-	  XCHECK_RTL=$(ECO1_SRC)/rtl XCHECK_TB=$(ECO1_SRC)/tb/pme_reset_x_tb.sv TOP_ROUTED=$(ECO1_BASE)/6_final.odb
+	  XCHECK_RTL=$(ECO1_SRC)/rtl XCHECK_TB=$(ECO1_SRC)/tb/pme_reset_x_tb.sv TOP_ROUTED=$(ECO1_RESULTS)/6_final.odb
 
 # Released testbench on the ECO
 # The testbench of release 1.1, unchanged, runs with the check off on the patched RTL and on
@@ -275,7 +270,7 @@ released-bench-eco1: eco1-src
 	$(RELEASED_BENCH) --work build/checks_eco1/released/rtl --simulator "$(BENCH_SIM)" || failed="$$failed rtl"; \
 	$(RELEASED_BENCH) --netlist build/catawba_pme_eco1/synth/catawba_pme.v --work build/checks_eco1/released/synth \
 	  --simulator "$(BENCH_NETLIST_SIM)" || failed="$$failed synth"; \
-	$(RELEASED_BENCH) --netlist $(ECO1_BASE)/6_final.v --work build/checks_eco1/released/final \
+	$(RELEASED_BENCH) --netlist $(ECO1_RESULTS)/6_final.v --work build/checks_eco1/released/final \
 	  --simulator "$(BENCH_NETLIST_SIM)" || failed="$$failed final"; \
 	if [ -n "$$failed" ]; then echo "released testbench failed on:$$failed"; exit 1; fi
 
@@ -307,6 +302,7 @@ signoff:
 	$(MAKE) views-eco1
 	signoff run signoff/pme_lane.toml -j $(THREADS) --release --out build/signoff/pme_lane
 	signoff run signoff/catawba_pme.toml -j $(THREADS) --release --out build/signoff/catawba_pme
+	$(PYTHON) scripts/eco_frozen_except.py $(ECO1_DIR) --check signoff/catawba_pme_eco1.toml
 	signoff run signoff/catawba_pme_eco1.toml -j $(THREADS) --release --out build/signoff/catawba_pme_eco1
 	$(MAKE) checks
 
@@ -359,6 +355,148 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv constraints/*.sdc tb/*.
 	done
 	@find $(ECO1_SRC) -name '*.orig' -delete
 	@echo "$(ECO1_PATCHES)" > $@
+
+# Functional ECO 1 layout
+# The stage starts from the routed base top and never writes into it. Synthesis of the patched
+# top gives the new cones, the cone comparison writes the edit list, and the router applies it,
+# repairs the new cells, routes them and fills. The flow's final report and merge then write the
+# level's results, as for the base levels.
+ECO1 := build/catawba_pme_eco1
+ECO1_DIR := $(ECO1)/eco
+ECO1_RESULTS := $(ECO1)/results/asap7/catawba_pme/eco1
+ECO1_BASE := $(TOP_RESULTS)/6_final.odb
+ECO1_RTL = $(subst build/catawba_pme_eco1/src,$(ECO1_SRC),$(call rtl_of,designs/catawba_pme_eco1.json))
+ECO1_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT RVT,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+define eco1_flow
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIGS)/catawba_pme_eco1/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO1) \
+	  FLOW_VARIANT=eco1 \
+	  NUM_CORES=4 \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO1)/synth/catawba_pme.v \
+	  ECO1_SRC=$(abspath $(ECO1_SRC)) ECO1_DIR=$(CURDIR)/$(ECO1_DIR) ECO1_BASE_DB=$(CURDIR)/$(ECO1_BASE) \
+	  $(FLOW_TOOLS) $(FLOW_TOOLS_catawba_pme) \
+	  $(1)
+endef
+
+include tools/eco1.mk
+
+.PHONY: eco1-synth eco1 views-eco1 frozen-eco1
+eco1-synth: $(ECO1)/synth/catawba_pme.v $(ECO1)/synth/catawba_pme.sdc
+
+$(ECO1)/synth/catawba_pme.sdc: $(ECO1_SRC)/applied
+	@mkdir -p $(@D)
+	cp $(ECO1_SRC)/constraints/catawba_pme_func.sdc $@
+
+# Netlist listings of the base layout and of the patched synthesis
+$(ECO1_DIR)/base.txt: $(ECO1_BASE) flow/scripts/eco1_netlist.tcl
+	@mkdir -p $(@D)
+	ECO1_DB=$(ECO1_BASE) ECO1_LIST=$@ $(PNR_RUN) flow/scripts/eco1_netlist.tcl > $(@D)/base_list.log 2>&1 \
+	  || (tail -20 $(@D)/base_list.log; false)
+
+$(ECO1_DIR)/new.txt: $(ECO1)/synth/catawba_pme.v flow/scripts/eco1_netlist.tcl
+	@mkdir -p $(@D)
+	ECO1_LEFS="$(TOP_LEFS)" ECO1_VERILOG=$< ECO1_LIST=$@ $(PNR_RUN) flow/scripts/eco1_netlist.tcl > $(@D)/new_list.log 2>&1 \
+	  || (tail -20 $(@D)/new_list.log; false)
+
+# Cone comparison and edit list
+$(ECO1_DIR)/edits.tcl: $(ECO1_DIR)/base.txt $(ECO1_DIR)/new.txt scripts/eco_cones.py
+	@echo "eco1: comparing the cones"
+	$(PYTHON) scripts/eco_cones.py --base $(ECO1_DIR)/base.txt --new $(ECO1_DIR)/new.txt --lib $(ECO1_LIBS) \
+	  --edits $@.new --report $(ECO1_DIR)/cones.rpt --lists $(ECO1_DIR) > $(ECO1_DIR)/cones.log 2>&1 \
+	  || (tail -20 $(ECO1_DIR)/cones.log; false)
+	@grep -E "endpoints|cells added|joins" $(ECO1_DIR)/cones.log
+	mv $@.new $@
+
+# Edits, placement, repair and routing on the router, one saved database each
+$(ECO1_DIR)/eco1_1_edit.odb: $(ECO1_DIR)/edits.tcl flow/scripts/eco1_edit.tcl $(ECO1_BASE)
+	@echo "eco1: applying the edits and placing the new cells"
+	$(call eco1_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_1_edit) > $(ECO1_DIR)/edit.log 2>&1 \
+	  || (tail -20 $(ECO1_DIR)/edit.log; false)
+	@grep -E "^eco1_edit|^edits" $(ECO1_DIR)/edit.log
+
+$(ECO1_DIR)/eco1_2_repair.odb: $(ECO1_DIR)/eco1_1_edit.odb flow/scripts/eco1_repair.tcl $(ECO1)/synth/catawba_pme.sdc
+	@echo "eco1: repairing setup and hold of the new cells"
+	$(call eco1_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_2_repair) > $(ECO1_DIR)/repair.log 2>&1 \
+	  || (tail -20 $(ECO1_DIR)/repair.log; false)
+	@grep -E "^eco1_repair|^worst slack|^tns" $(ECO1_DIR)/repair.log
+
+# Logic of the repaired database against the patched synthesis, endpoint by endpoint
+$(ECO1_DIR)/check.rpt: $(ECO1_DIR)/eco1_2_repair.odb $(ECO1_DIR)/new.txt scripts/eco_cones.py
+	ECO1_DB=$< ECO1_LIST=$(ECO1_DIR)/repaired.txt $(PNR_RUN) flow/scripts/eco1_netlist.tcl > $(ECO1_DIR)/repaired_list.log 2>&1 \
+	  || (tail -20 $(ECO1_DIR)/repaired_list.log; false)
+	$(PYTHON) scripts/eco_cones.py --check --base $(ECO1_DIR)/repaired.txt --new $(ECO1_DIR)/new.txt --lib $(ECO1_LIBS) \
+	  --edits /dev/null --report $@.new --lists $(ECO1_DIR) > $(ECO1_DIR)/check.log 2>&1 || (tail -20 $(ECO1_DIR)/check.log; false)
+	@tail -1 $(ECO1_DIR)/check.log
+	mv $@.new $@
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_DIR)/eco1_2_repair.odb $(ECO1_DIR)/check.rpt flow/scripts/eco1_route.tcl
+	@echo "eco1: routing the changed nets"
+	@mkdir -p $(@D)
+	$(call eco1_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_3_route) > $(ECO1_DIR)/route.log 2>&1 \
+	  || (tail -20 $(ECO1_DIR)/route.log; false)
+	@grep -E "^eco1_route|DRT-" $(ECO1_DIR)/route.log | tail -5
+	cp $(ECO1_DIR)/eco1.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_DIR)/eco1.sdc $(ECO1_RESULTS)/5_route.sdc
+
+# Final report, extraction and merge of the stock flow
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
+	@echo "eco1: extracting and merging"
+	$(call eco1_flow,do-6_final.sdc do-6_report do-gds) > $(ECO1_DIR)/final.log 2>&1 || (tail -20 $(ECO1_DIR)/final.log; false)
+	$(PYTHON) scripts/gds_timestamp.py $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_1_merged.gds
+
+# Yield rules on the routed ECO
+$(ECO1)/yield_rules.rpt: $(ECO1_RESULTS)/6_final.gds
+	YIELD_DEF=$(ECO1_RESULTS)/6_final.def YIELD_LEFS="$(TOP_LEFS)" YIELD_LEVEL=catawba_pme_eco1 YIELD_STAGE=routed \
+	YIELD_REPORT=$@.new openroad -exit -no_init scripts/check_yield_rules.tcl > $(ECO1_DIR)/yield.log 2>&1 \
+	  || (tail -8 $(ECO1_DIR)/yield.log; false)
+	@tail -4 $(ECO1_DIR)/yield.log
+	mv $@.new $@
+
+# The reserved-track rule walks every M7 shape of the die, which takes about ten minutes, so the
+# yield rules stand apart from the stage itself.
+.PHONY: yield-eco1
+yield-eco1: $(ECO1)/yield_rules.rpt
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+# Exceptions of the frozen check, from the stage's lists
+frozen-eco1: $(ECO1_RESULTS)/6_1_fill.odb
+	$(PYTHON) scripts/eco_frozen_except.py $(ECO1_DIR) > $(ECO1_DIR)/frozen_except.toml
+	@head -3 $(ECO1_DIR)/frozen_except.toml
+
+# Hand-off views of the ECO
+# As for the base levels, each corner's Liberty comes from a session of its own, from constraints
+# without the driving cells. The stand-alone constraints are written from the patched copies,
+# which the writer finds under the sources' own folder.
+ECO1_VIEWS := $(ECO1)/views
+ECO1_HANDOFF = HANDOFF_LEVEL=catawba_pme HANDOFF_MODE=$(1) HANDOFF_NETLIST=$(CURDIR)/$(ECO1_RESULTS)/6_final.v \
+  HANDOFF_SPEF=$(CURDIR)/$(ECO1_RESULTS)/6_final.spef \
+  HANDOFF_LIBS="$(abspath $(LANE_LIBS) build/pme_lane/views/pme_lane_slow.lib)" HANDOFF_OUT=$(CURDIR)/$(ECO1_VIEWS)/catawba_pme_$(1).sdc
+
+views-eco1: eco1
+	@mkdir -p $(ECO1_VIEWS)
+	sed -i '/set_driving_cell/d' $(ECO1_RESULTS)/6_final.sdc
+	$(call eco1_flow,CORNERS= CORNER=WC do-generate_abstract) > $(ECO1_DIR)/views_slow.log 2>&1 || (tail -20 $(ECO1_DIR)/views_slow.log; false)
+	cp $(ECO1_RESULTS)/catawba_pme_typ.lib $(ECO1_VIEWS)/catawba_pme_slow.lib
+	$(call eco1_flow,CORNERS= CORNER=TC do-generate_abstract) > $(ECO1_DIR)/views_typical.log 2>&1 || (tail -20 $(ECO1_DIR)/views_typical.log; false)
+	cp $(ECO1_RESULTS)/catawba_pme_typ.lib $(ECO1_VIEWS)/catawba_pme_typical.lib
+	$(call eco1_flow,CORNERS= CORNER=BC do-generate_abstract) > $(ECO1_DIR)/views_fast.log 2>&1 || (tail -20 $(ECO1_DIR)/views_fast.log; false)
+	cp $(ECO1_RESULTS)/catawba_pme_typ.lib $(ECO1_VIEWS)/catawba_pme_fast.lib
+	$(PYTHON) scripts/lef_reserved_tracks.py --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	  --def $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/catawba_pme.lef $(ECO1_VIEWS)/catawba_pme.lef
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_VIEWS)/catawba_pme.gds
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_VIEWS)/catawba_pme.v
+	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_VIEWS)/catawba_pme.spef
+	for mode in func shift; do \
+	  (cd $(ECO1_SRC) && $(call ECO1_HANDOFF,$$mode) HANDOFF_LEFS="$(abspath $(TOP_LEFS))" \
+	    openroad -no_splash -no_init -threads 4 -exit $(CURDIR)/scripts/handoff_sdc.tcl) || exit 1; \
+	  (cd $(ECO1_SRC) && $(call ECO1_HANDOFF,$$mode) HANDOFF_CHECK=1 \
+	    sta -no_splash -threads 4 -exit $(CURDIR)/scripts/handoff_sdc.tcl) || exit 1; \
+	done
 
 clean:
 	rm -rf build/pme_lane build/catawba_pme build/catawba_pme_eco1
