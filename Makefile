@@ -248,7 +248,8 @@ eco1_spef = $(if $(wildcard $(ECO1_SIGNOFF)/parasitics/$(1).spef),$(ECO1_SIGNOFF
 
 .PHONY: cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
 cells-eco1:
-	CELLS_DEF=$(ECO1_RESULTS)/6_final.def CELLS_LEFS="$(TOP_LEFS)" CELLS_NETLIST=build/catawba_pme_eco1/synth/catawba_pme.v \
+	CELLS_DEF=$(ECO1_RESULTS)/6_final.def CELLS_LEFS="$(TOP_LEFS)" \
+	CELLS_NETLIST="build/catawba_pme/synth/catawba_pme.v build/catawba_pme_eco1/synth/catawba_pme.v" \
 	CELLS_LEVEL=catawba_pme_eco1 CELLS_REPORT=build/catawba_pme_eco1/cells.rpt CELLS_CSV=build/catawba_pme_eco1/cells.csv \
 	openroad -exit -no_init -threads 4 scripts/cell_breakdown.tcl
 
@@ -263,8 +264,11 @@ tool-checks-eco1:
 
 # Released testbench on the ECO
 # The testbench of release 1.1, unchanged, runs with the check off on the patched RTL and on
-# the ECO's synthesized and routed netlists.
-RELEASED_BENCH = $(PYTHON) scripts/released_bench.py --released design.json --design designs/catawba_pme_eco1.json
+# the ECO's synthesized and routed netlists. It does not know spec_first, which is tied low as
+# the integration notes ask of a neighbour without the marker; a floating input would read as
+# unknown in the netlists' four-state runs.
+RELEASED_BENCH = $(PYTHON) scripts/released_bench.py --released design.json --design designs/catawba_pme_eco1.json \
+  --tie spec_first=1\'b0 --ports build/catawba_pme_eco1/synth/catawba_pme.v
 released-bench-eco1: eco1-src
 	@failed=""; \
 	$(RELEASED_BENCH) --work build/checks_eco1/released/rtl --simulator "$(BENCH_SIM)" || failed="$$failed rtl"; \

@@ -60,12 +60,20 @@ routed layout actually uses.
 ======================================= ===== ===== ======= ===================== ====================
 pins                                    count edge  layer   region (um)           drawn (um)
 ======================================= ===== ===== ======= ===================== ====================
-``spec_*``                              130   south M5      x 241.312 to 470.624  x 324.684 to 358.284
-``field_*``                             258   north M5      x 241.312 to 470.624  x 342.252 to 389.772
+``spec_*``                              131   south M5      x 241.312 to 470.624  x 324.684 to 358.284
+``field_*``                             259   north M5      x 241.312 to 470.624  x 342.252 to 389.772
 ``clk``                                 1     south M5      x 353.968 to 357.968  x 357.900
 ``apb_*``, ``pclk``, ``preset_n``       83    west  M4      y 1.000 to 10.904     y 1.068 to 10.860
 ``scan_*``, ``test_mode``, ``rst_n``    35    west  M4      y 142.504 to 152.408  y 142.572 to 152.364
 ======================================= ===== ===== ======= ===================== ====================
+
+The table gives release 1.2, built by ECO 1 on the layout of release 1.1,
+which had no ``spec_first`` and no ``field_first`` and otherwise the same
+pins in the same places. The ECO placed the two new pins on M5 beside the
+valid pin of their stream, at the spacing of their neighbours: ``spec_first``
+at x = 358.092, 0.096 um from ``spec_valid``, and ``field_first`` at
+x = 384.396, 0.192 um from ``field_valid``. Each has a buffer on its pin like
+every other port.
 
 The stream regions are the central third of the edge less 4 um at each end.
 The west-edge pins stay within the height of the channels, because lane 0
@@ -250,12 +258,24 @@ Resets
 ``rst_n`` resets the core domain and ``preset_n`` the APB domain. Each must be
 held low for at least 50 ns with both clocks running.
 
-Both stream neighbours must take the same core reset as the engine. The
-streams carry no start marker, so after a core reset the engine expects beat
-0 of a new step, and both neighbours must restart at beat 0 before
-``spec_ready`` rises. A neighbour on a reset of its own keeps its position
-and misframes every later step without any error flag. The simplest way is to
-drive ``rst_n`` of all three blocks from one source.
+From release 1.2 on, both streams carry a step marker. Drive
+``spec_first`` high with beat 0 of every step and turn the framing check on
+by writing 1 to FRAMING (0x020). A spectrum neighbour on a reset of its own
+is then resynchronized by the engine: after a core reset its unmarked beats
+are dropped until its next marked beat, and a marked beat in the middle of a
+step abandons that step and starts a new one. Each such event sets
+OVERFLOW[4]. The force interpolation block can frame the fields by
+``field_first``, which is high with field beat 0 of every step.
+
+A neighbour that has no marker must tie ``spec_first`` low and leave FRAMING
+at its reset value of 0. The engine then frames the spectrum by counting, as
+release 1.1 did, and both stream neighbours must take the same core reset as
+the engine: after a core reset the engine expects beat 0 of a new step, both
+neighbours must restart at beat 0 before ``spec_ready`` rises, and a
+neighbour that keeps its position misframes every later step without any
+error flag. The simplest way is to drive ``rst_n`` of all three blocks from
+one source. Never turn the check on with ``spec_first`` tied low, because
+every beat would then be dropped.
 
 Scan
 ----

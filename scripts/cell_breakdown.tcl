@@ -49,18 +49,22 @@ set dbu [$block getDefUnits]
 set instances [$block getInsts]
 say "cell breakdown: level $level, [llength $instances] instances"
 
-# Read the synthesized netlist
+# Read the synthesized netlists
 # Escapes differ between Verilog and DEF names, so both sides are compared without backslashes.
+# An ECO level gives the base synthesis and its own, whose new flops keep their RTL names.
 set netlist_master [dict create]
-set in [open $::env(CELLS_NETLIST) r]
-while {[gets $in line] >= 0} {
-  if {[regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\\?(\S+)\s*\($} $line -> cell name]} {
-    dict set netlist_master [string map {\\ {}} $name] $cell
+foreach netlist $::env(CELLS_NETLIST) {
+  set before [dict size $netlist_master]
+  set in [open $netlist r]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\\?(\S+)\s*\($} $line -> cell name]} {
+      dict set netlist_master [string map {\\ {}} $name] $cell
+    }
   }
-}
-close $in
-if {[dict size $netlist_master] == 0} {
-  fail_now "no instances found in $::env(CELLS_NETLIST)"
+  close $in
+  if {[dict size $netlist_master] == $before} {
+    fail_now "no new instances found in $netlist"
+  }
 }
 say "synthesized netlist: [dict size $netlist_master] instances"
 
@@ -129,7 +133,7 @@ set class_order {
   scan_stitch
   hold_scan_si hold_sram hold_lane_port hold_functional hold_unresolved
   repair_port_buffers repair_repeaters repair_remapped tie_cells
-  clock_tree
+  eco_cones clock_tree
   taps fill decap unclassified
 }
 set uncounted {macros partitions taps fill decap}
@@ -183,6 +187,10 @@ foreach inst $instances {
     set class clock_tree
   } elseif {[regexp {^TIE} $master_name] && [regexp {_[0-9]+$} $name]} {
     set class tie_cells
+  } elseif {[regexp {^eco1_port_} $name]} {
+    set class repair_port_buffers
+  } elseif {[regexp {^eco1_} $name]} {
+    set class eco_cones
   } elseif {[regexp $repair_ports $name]} {
     set class repair_port_buffers
   } elseif {[regexp $repair_repeaters $name]} {
