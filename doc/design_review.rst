@@ -10,6 +10,8 @@ L1 to L6 come from a reading of the first complete layout and its documents,
 and L7 to L9 from the project's own checks on the layout at the 50% outline.
 Rows 4.1 to 4.3 come from the review of release 1.0 and keep that review's
 numbers. Row P1 records the placed-cell excess that release 1.0 left open.
+Rows E1 to E5 come from the review of functional ECO 1, whose reader had the
+requirements, the plan and the built design's documents and RTL.
 
 First review
 ------------
@@ -130,11 +132,14 @@ Second review
        forward stage went on from beat 300, so every later step was
        misframed without an error flag.
      - high
-     - The stream has no start marker, so the interface requires both
-       neighbours to share the core reset and restart at beat 0. This is an
-       integration rule, stated in the interface and integration notes.
+     - In releases 1.0 and 1.1 the stream has no start marker, so the
+       interface requires both neighbours to share the core reset and
+       restart at beat 0, an integration rule. Release 1.2 adds the step
+       markers and the framing check (rows E1 to E5), and the rule stays
+       only for a neighbour without the marker.
      - Run ``reset_core``: the driver restarts at beat 0 and the next step
-       matches the model.
+       matches the model. From release 1.2, run ``framing``: the S1 case
+       with the check on.
    * - S2
      - A configuration request raised while the core was in reset was
        loaded on release, with a payload older than a second APB write, and
@@ -336,3 +341,75 @@ Placed cells
      - Placed-cell breakdown of both routed levels (``make cells``); records
        "Lane run 9: placed-cell recovery" and "Top run 10: placed-cell
        recovery".
+
+Functional ECO 1
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A registered ``spec_first`` is seen one cycle late. With
+       ``spec_ready`` high the marked beat at input beat 300 is accepted and
+       the next beat too, which overwrites it, so the new step starts one
+       beat off and every later step is abandoned again. An unmarked beat
+       while idle starts a step before the marker can veto it. The store's
+       write register skips kz = 8 beats, so a marked beat there is never
+       held.
+     - high
+     - ``spec_first`` is judged in its own cycle as a late select of the
+       ready register, the step start and the input count enable. The
+       store's data register takes every beat offered outside a drain, and
+       the held beat is written as beat 0.
+     - Bench run ``framing``: restarts at input beats 300 and in 512 to
+       575, unmarked beats while idle, against the model. Sign-off slack of
+       the ``spec_first`` cone at SS.
+   * - E2
+     - Window 8 ignores the input count, because plane kz = 8 is never
+       stored. With ``spec_valid`` low for 1,000 cycles after beat 511 the
+       readout starts with input still open, and with 2,000 cycles the step
+       ends, beats 512 to 575 become beats 0 to 63 of the next step, and
+       every later step is 64 beats off. A fault of releases 1.0 and 1.1.
+     - high
+     - Window 8 starts only after all 576 beats have been accepted. No
+       workload cycle is lost.
+     - Bench run ``last_plane``: pauses of 1,000 and 2,000 cycles after
+       beat 511 against the model, failing on the release 1.1 RTL and
+       passing on the ECO. Workload ``step_cycles`` 2,334 as before.
+   * - E3
+     - FRAMING at 0x018 breaks the released testbench, which expects 0x018
+       and 0x01C to answer with an error, and its write of all ones there
+       would turn the check on with ``spec_first`` unconnected.
+     - medium
+     - FRAMING is at 0x020. 0x018 and 0x01C stay unmapped.
+     - The released testbench, unchanged, on the patched RTL and on the
+       ECO's synthesized and routed netlists (``make released-bench-eco1``).
+   * - E4
+     - The ECO steps had no buffers on the new pins, no setup and hold
+       repair of the new cells, a frozen table without the removed cells,
+       and no place for the three new ``pclk`` flops, which can only join
+       chain 15 and change its length and inversion.
+     - medium
+     - The ECO stage buffers the new ports, repairs setup and then hold on
+       the new cells with the base margin and input guard, lists the
+       removed cells under the frozen table's exceptions, and puts the
+       ``pclk`` flops on chain 15, which now holds 110 flops and no longer
+       inverts.
+     - ECO sign-off: electrical, slack and frozen. Flat timing at SS and FF
+       and the scan shift through every chain of the ECO's routed netlist
+       (``make checks``).
+   * - E5
+     - An enable copied at step start, like SCALE, is 0 for the first beat
+       after a core reset. In the S1 case a mid-step beat is then taken as
+       beat 0 unchecked, and when the forward stage stops after beat 575 the
+       engine waits forever with no framing error.
+     - medium
+     - The core uses the received enable from the cycle it arrives.
+     - Bench run ``framing``: the S1 case with the forward stage stopping
+       after beat 575, OVERFLOW[4] expected.
