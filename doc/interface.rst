@@ -116,7 +116,8 @@ The framing error sets OVERFLOW[4]. The core sends its status to the APB side
 on every framing error as well as at the end of every step, so the flag
 reaches OVERFLOW within 1 us of the event whether or not a step completes.
 STEPS and CYCLES are not changed by a status that a framing error alone
-sends.
+sends. Each framing error is sent once, so after you clear OVERFLOW[4] only
+a new framing error sets it again.
 
 A neighbour that has no marker ties ``spec_first`` low and leaves FRAMING at
 its reset value.
