@@ -320,6 +320,8 @@ record:
 	signoff run signoff/catawba_pme_eco1.toml -j $(THREADS) --record --out build/signoff/catawba_pme_eco1
 
 # Pictures of the routed levels
+# The ECO's picture of its central region marks the added cells, which needs the viewer's
+# selection and so its window, drawn off screen.
 .PHONY: pictures
 pictures:
 	PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_PNG=build/pme_lane/pme_lane_routed.png FLOW_HOME=$(FLOW_HOME) \
@@ -327,6 +329,12 @@ pictures:
 	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_LANE_LEF=build/pme_lane/views/pme_lane.lef \
 	  PICTURE_PNG=build/catawba_pme/catawba_pme_routed.png FLOW_HOME=$(FLOW_HOME) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/top_picture.tcl
+	PICTURE_DEF=$(ECO1_RESULTS)/6_final.def PICTURE_LANE_LEF=build/pme_lane/views/pme_lane.lef \
+	  PICTURE_PNG=build/catawba_pme_eco1/catawba_pme_eco1_routed.png FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/top_picture.tcl
+	PICTURE_DEF=$(ECO1_RESULTS)/6_final.def PICTURE_LANE_LEF=build/pme_lane/views/pme_lane.lef \
+	  PICTURE_PNG=build/catawba_pme_eco1/catawba_pme_eco1_cells.png PICTURE_MORE=$(ECO1_DIR)/repair_cells.txt \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/eco1_picture.tcl -exit
 
 # Bump feed points of the top
 # The top's DEF must hold its M9 straps, so any DEF from the floorplan on serves.
