@@ -32,10 +32,36 @@ reset_cdc           each reset asserted at every clk offset across a configurati
 impulse             one nonzero sample, and a step of odd length for the low CYCLES bit
 =================== ==========================================================================
 
+Release 1.2 is verified with a patched copy of this testbench (``eco/tb.patch``),
+which keeps the ten runs above exactly as they were and adds two runs. Both
+are driven from scenario tables that the patched model writes into
+``tests/cases/framing`` and ``tests/cases/last_plane``. Every completed step
+is compared with the model's fields for the spectrum that it was given, and
+STEPS, CYCLES, OVERFLOW (bit 4 included) and ``field_first`` are checked,
+the last high with field beat 0 only, held through stalls and low whenever
+``field_valid`` is low.
+
+=================== ==========================================================================
+run                 what it checks
+=================== ==========================================================================
+last_plane          check off: ``spec_valid`` low for 1,000 and for 2,000 cycles after beat
+                    511, then two steps back to back. No field beat may leave before beat 575
+                    of its step (review row E2)
+framing             check on: FRAMING's reset value, read-back and unmapped neighbours, then
+                    nine scenarios: unmarked beats while idle, the check turned off and on in
+                    mid-step, restarts at beats 300 and 540 (the second with a stalled marked
+                    beat and 60% ``field_ready``), the S1 case with the forward stage going on
+                    and stopping after beat 575 (row E5), a marked beat from the first cycle
+                    after a core reset, and FRAMING turned off during a drain
+=================== ==========================================================================
+
 The RTL also carries assertions for the review items R3 and R4 (slots at the
 crossbar output register, readout after the depth pass), for single access to
 every field and store macro, and for the FFT pipeline's input order. They are
-active in every run.
+active in every run. Release 1.2 adds an assertion that no word is on any bus
+of the store, the ik stage, the crossbar or the lanes from a restart after a
+drain until the new step's first store read. It cannot see the lanes'
+internal transpose write queue, which ends 3 cycles after the last bus word.
 
 Results
 -------
@@ -55,6 +81,41 @@ mutants, seed 3                 26 of 30, 14 of 20    28 of 30, 16 of 20
 line and branch coverage, top   90% and 90%           100% and 100%
 line and branch coverage, lane  90% and 90%           100% and 100%
 =============================== ===================== =====================
+
+The ECO's figures come from ``signoff run signoff/catawba_pme_eco1.toml
+--only mutants,coverage`` on the patched RTL. Both draws caught every mutant
+that fell in logic the ECO changed.
+
+=============================== ===================== =====================
+figure, release 1.2             bar                   result
+=============================== ===================== =====================
+step_cycles, workload           at most 3,200         2,334
+mutants, default draw           26 of 30, 14 of 20    30 of 30, 16 of 20
+mutants, seed 2                 26 of 30, 14 of 20    28 of 30, 19 of 20
+line and branch coverage        90% and 90%           100% and 100%
+=============================== ===================== =====================
+
+The four control survivors of the default draw are the ones that survived on
+release 1.1 and are listed below. Those of seed 2 are of the same kinds: a
+clock-gate reset term, an inverted write clock on a transpose macro and a
+repeated configuration capture.
+
+The last-plane run fails on the release 1.1 RTL. Run on a copy of the
+patched testbench without the two new port connections, it stops at::
+
+   [1749.8 ns] last_plane: field beat 0 of step 0 offered after 512 spectrum beats, before beat 575
+   BENCH FAIL
+
+With that check taken out, the 2,000-cycle pause shows as a field data
+mismatch in the following step, because beats 512 to 575 were taken as beats
+0 to 63 of the next step.
+
+The released testbench is also run unchanged (``make released-bench-eco1``,
+``scripts/released_bench.py``) on the patched RTL and on the ECO's
+synthesized and routed netlists, with the check off. It does not connect
+``spec_first``, which is tied low in a wrapper as the integration notes ask
+of a neighbour without the marker. Left open, the input read as unknown in the
+netlists' four-state runs and every run failed on the lanes' FFT assertion.
 
 Equivalence
 -----------
@@ -138,6 +199,9 @@ script                                       what it covers
 ``scripts/lef_reserved_tracks.py``           no M7 shape of the top on a reserved track, opened in the LEF
 ``scripts/gds_timestamp.py``                 fixed GDS time stamps after a whole record walk
 ``scripts/views_manifest.py``                every hand-off view present, current and at its corner
+``scripts/released_bench.py``                the released testbench, unchanged, on a later RTL or netlist
+``scripts/eco_frozen_except.py --check``     the frozen table's except list against the ECO's edit lists
+``scripts/eco_cones.py --check``             every endpoint of the ECO's database against its synthesis
 ============================================ =========================================================
 
 Each script was seen to fail on a bad input. The record "Own checks on bad
@@ -149,6 +213,14 @@ does so. It does not compare the combinational arcs from ``scan_en`` to the
 ``scan_out`` gates, the clock tree path arcs, or the view's behaviour at other
 loads and slews than the routed lane's own.
 
+The ECO level's routed netlist is compared by sign-off with the patched RTL
+(``rtl``) and with the synthesis of the patched RTL (``equiv``), as the other
+levels are. Before that, the ECO stage compares every endpoint of the
+repaired database with the patched synthesis by random signatures
+(``scripts/eco_cones.py --check``), and ``make equiv-eco1`` proves the routed
+netlist equal to the patched RTL with ``scan_en`` at 0, crossings unchecked
+and the lanes' scan inputs tied low in its copy of the netlist.
+
 Not tested
 ----------
 
@@ -159,6 +231,12 @@ lanes where slew, load and timing needed 6. Neither the flow nor the sign-off
 command then looks at crosstalk: the timing takes no coupling delay into
 either corner, and no glitch or noise check is run on any net. The setup and
 hold slacks in these documents are therefore figures without crosstalk.
+
+In the framing check: a second marked beat during a drain (``spec_ready`` is
+low then, so it can only wait), an OVERFLOW[4] clear in the same cycle as a
+new framing error, and an APB reset that turns the check off. The cycle in
+which a FRAMING write reaches the core cannot be seen at the ports, so the
+testbench waits for STATUS[0] to fall before it relies on the new value.
 
 Scan capture and ``test_mode`` in the testbench, which holds both low. An
 OVERFLOW clear in the same cycle as a new flag. Several statuses arriving

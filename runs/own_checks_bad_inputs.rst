@@ -63,6 +63,14 @@ testbench                               cases whose ``saturate_row`` flags read 
 ``flow/scripts/lane_vt_share.tcl``      SLVT limit set to 2%                            fails the final report
 CI placed-design check                  missing output delays, a port that does not     each reported as a failure
                                         exist, a cut VDD pin, overlapping macros
+``scripts/released_bench.py``           RTL copy with bit 0 of ``field_data`` inverted  ``10 of 10 runs failed``, exit 1
+``scripts/released_bench.py``           ECO netlists with ``spec_first`` left open      every run stopped on the lanes' FFT assertion, exit 1
+``scripts/eco_frozen_except.py``        configuration with one removed cell renamed     ``the except list ... is not that of ...``, exit 1
+``--check``
+``scripts/eco_cones.py --check``        the base top's listing against the patched      ``CHECK FAIL, the database differs from the synthesized
+                                        synthesis                                       netlist``, exit 1
+``tools/equiv_eco1.sh``                 the base top's routed netlist                   ``REJECTED (exit 3)``, the port ``spec_first`` is missing
+``scripts/cell_breakdown.tcl``          ECO top with only the ECO's synthesis           867 instances unclassified, ``CELL BREAKDOWN FAIL``
 ======================================= =============================================== ==========================================================
 
 The yield-rule inputs were made from the current routed lane and top by
@@ -74,3 +82,9 @@ compares each of the top's 483,386 M7 shapes with its 2,862 reserved tracks.
 The last three timing-model rows were made on the SS view of the lane's run s5
 ("Lane run 8: SRAM clocks and output buffers at their pins"), which passes
 unchanged, with the timer logs of that run reused.
+
+The rows of release 1.2 were made on the ECO level's first routed build. The
+second row of ``released_bench.py`` was not made on purpose: it was the first
+run of the check on the ECO, before the wrapper that ties ``spec_first``
+low. The equivalence script's bad input shows only that a missing port is
+rejected, not that a logic difference is found.
