@@ -357,16 +357,23 @@ ECO1_COPIED := rtl constraints tb model
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/applied
 
+# The copy is made beside the old one and replaces it only when its content differs, so that
+# later stages are not redone for a new date alone.
 $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv constraints/*.sdc tb/*.sv tb/macros/*.v model/*.py)
-	rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	rm -rf $(ECO1_SRC).new
+	@mkdir -p $(ECO1_SRC).new
+	cp -r $(ECO1_COPIED) $(ECO1_SRC).new/
 	@for patch in $(ECO1_PATCHES); do \
 	  echo "eco1-src: applying $$patch"; \
-	  patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; \
+	  patch -p1 -s -d $(ECO1_SRC).new < $$patch || exit 1; \
 	done
-	@find $(ECO1_SRC) -name '*.orig' -delete
-	@echo "$(ECO1_PATCHES)" > $@
+	@find $(ECO1_SRC).new -name '*.orig' -delete
+	@echo "$(ECO1_PATCHES)" > $(ECO1_SRC).new/applied
+	@if [ -f $@ ] && diff -r -q $(ECO1_SRC).new $(ECO1_SRC) > /dev/null; then \
+	  echo "eco1-src: unchanged"; rm -rf $(ECO1_SRC).new; \
+	else \
+	  rm -rf $(ECO1_SRC); mv $(ECO1_SRC).new $(ECO1_SRC); \
+	fi
 
 # Functional ECO 1 layout
 # The stage starts from the routed base top and never writes into it. Synthesis of the patched
