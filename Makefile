@@ -221,17 +221,23 @@ yield-top:
 # Flat timing, the layout figures, the reset X check and the scan shift of every chain stand
 # beside the sign-off command, which judges each level alone.
 # Every check runs even where an earlier one fails, and the failures are listed at the end.
-OWN_CHECKS := yield-lane yield-top cells check-lane-views figures-flat tool-checks \
-  yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
+# The base levels' checks and the ECO's write to folders of their own, so the two groups run side
+# by side, each in turn.
+OWN_CHECKS_BASE := yield-lane yield-top cells check-lane-views figures-flat tool-checks
+OWN_CHECKS_ECO1 := yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
+OWN_CHECKS := $(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO1)
 
-.PHONY: $(OWN_CHECKS) figures-flat tool-checks
+.PHONY: $(OWN_CHECKS) figures-flat tool-checks checks-base checks-eco1
 checks:
+	$(MAKE) --no-print-directory -j 2 checks-base checks-eco1
+
+checks-base checks-eco1:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(if $(filter checks-base,$@),$(OWN_CHECKS_BASE),$(OWN_CHECKS_ECO1)); do \
+	  $(MAKE) -j 1 --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(OWN_CHECKS)"
+	echo "own checks passed: $(if $(filter checks-base,$@),$(OWN_CHECKS_BASE),$(OWN_CHECKS_ECO1))"
 
 figures-flat:
 	$(MAKE) -f tools/figures.mk flat-timing figures
