@@ -343,10 +343,12 @@ pictures:
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/eco1_picture.tcl -exit
 
 # Bump feed points of the top
-# The top's DEF must hold its M9 straps, so any DEF from the floorplan on serves.
+# The top's DEF must hold its M9 straps, so any DEF from the floorplan on serves. The ECO keeps
+# the top's die and grid, so its configuration takes the same points.
 .PHONY: power-sources
 power-sources: build/catawba_pme/ci/floorplan.def
 	$(PYTHON) signoff/power_sources.py $< signoff/catawba_pme.toml
+	$(PYTHON) signoff/power_sources.py $< signoff/catawba_pme_eco1.toml
 
 build/catawba_pme/ci/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 	@mkdir -p $(@D)
