@@ -742,7 +742,7 @@ class Editor:
             touched.add(base.insts[successor_inst]["pins"][successor_pin])
         removed = []
         removed_nets = []
-        frontier = [net for net in touched if loads[net] <= 0]
+        frontier = sorted(net for net in touched if loads[net] <= 0)
         while frontier:
             net = frontier.pop()
             if loads[net] > 0 or net in removed_nets or net in base.net_ports or net in created:
