@@ -90,3 +90,9 @@ catawba_pme_10r6,catawba_pme,route,51.0,0,,1,0,109217,r4 with 31 top drivers at 
 catawba_pme_10,catawba_pme,signoff,50.2,0,8.6,,0,109217,whole run with --record on r6: SIGNOFF PASS 29 checks; IR 0.918% (VDD); 248.02 mW; DRC on 231 of 1152 windows
 release11_lane,pme_lane,signoff,37.3,0,8.3,,0,18588,release 1.1: clean make signoff of fa0182d with the release bars: SIGNOFF PASS 29 checks; GDS equal to the working build's
 release11_top,catawba_pme,signoff,50.2,0,8.6,,0,109217,release 1.1: clean make signoff of fa0182d with the release bars: SIGNOFF PASS 30 checks; own checks pass on a rerun (flat skew 60.0 ps)
+eco1_s0,catawba_pme_eco1,route,43.2,0,10.1,,0,109217,stand-in RTL patch kept out of the project: the scripted stage to GDS in 2 min; 56 cone cells and 17 repair cells added and 23 removed; repair-step estimates
+eco1_r1,catawba_pme_eco1,route,38.2,0,5.5,,0,109217,first RTL patch: 249 endpoints changed and 24 new; 609 cone cells and 221 repair cells added and 865 removed; sign-off slack electrical clocks placement routing PASS
+last_plane_r11,catawba_pme,bench,,,,,,,last_plane run on the release 1.1 RTL: BENCH FAIL with field beat 0 offered after 512 spectrum beats (review E2)
+eco1_r2,catawba_pme_eco1,route,26.4,0,5.8,,0,109217,final RTL patch: 618 cone cells and 255 repair cells added and 872 removed and none moved; GDS 2d5df598; flat setup +17.3 ps hold +6.0 ps at FF skew 56.8 ps
+eco1_r2rec,catawba_pme_eco1,signoff,26.4,0,5.8,,0,109217,whole run with --record on r2: SIGNOFF PASS 30 checks; IR 0.918% (VDD); 248.21 mW; DRC on 231 of 1152 windows; 873 cells added
+eco1_r3,catawba_pme_eco1,route,26.4,0,5.8,,0,109217,r2 rebuilt with the dead-cell sweep in a fixed order: the same GDS 2d5df598
