@@ -299,10 +299,10 @@ shift period (10 ns) before the first ``scan_out`` strobe. The constraints
 give that path two shift periods on this rule.
 
 Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``. Chain 15 holds only
-the 107 APB flops, and its ports are timed against ``pclk``. No lockup latch
+the 110 APB flops, and its ports are timed against ``pclk``. No lockup latch
 joins the ``pclk`` flops to a ``clk`` chain, so the chains are not of nearly
 equal length. Chains 0 to 14 hold the 32 lane chains as whole pieces and the
-top's 5,205 ``clk`` flops. ASAP7 scan flops drive only QN, so every stage
+top's 5,225 ``clk`` flops. ASAP7 scan flops drive only QN, so every stage
 inverts, and a chain of odd length returns its input inverted.
 
 ====== ======== ====== ================ ==================================
@@ -310,16 +310,22 @@ level  chains   clock  length (flops)   inverting
 ====== ======== ====== ================ ==================================
 lane   0 to 4   clk    779              yes
 lane   5 to 7   clk    778              no
-top    0 to 14  clk    1,956 to 2,335   chains 0, 1, 3, 4, 6, 7 and 11
-top    15       pclk   107              yes
+top    0 to 14  clk    1,957 to 2,335   chains 0, 2, 3, 7, 8, 10 and 11
+top    15       pclk   110              no
 ====== ======== ====== ================ ==================================
 
-The top's chain lengths are 1,959, 1,959, 1,958, 1,957, 1,959, 1,958, 1,957,
-2,335, 1,958, 1,958, 1,956, 1,957, 1,958, 1,958 and 2,334 for chains 0 to
-14. These come from the scan shift simulation of the routed netlists of
-run r6 (``make checks``), which shifted walking ones, walking zeros and
-random bits through every chain with no mismatch. Release 1.0 had the same
-lengths. The state after a shift is arbitrary, so you must apply both resets
+The top's chain lengths in release 1.2 are 1,959, 1,960, 1,959, 1,959,
+1,960, 1,960, 1,958, 2,335, 1,959, 1,966, 1,957, 1,957, 1,958, 1,960 and
+2,334 for chains 0 to 14. These come from the scan shift simulation of the
+ECO's routed netlist (run r2 of the record "ECO run 1: step markers on the
+routed top", ``make checks``), which shifted walking ones, walking zeros and
+random bits through every chain with no mismatch. The ECO put its 20 new
+``clk`` flops into chains 1 to 6, 8 to 10 and 13 and its 3 new ``pclk`` flops
+into chain 15, each beside the nearest flop of its clock, so every chain that
+gained an odd number of flops changed its inversion. In releases 1.0 and 1.1
+the lengths were 1,959, 1,959, 1,958, 1,957, 1,959, 1,958, 1,957, 2,335,
+1,958, 1,958, 1,956, 1,957, 1,958, 1,958 and 2,334, chain 15 held 107 flops,
+and chains 0, 1, 3, 4, 6, 7, 11 and 15 inverted. The state after a shift is arbitrary, so you must apply both resets
 before you start a step.
 
 SRAM views

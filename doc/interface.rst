@@ -284,7 +284,7 @@ Test mode and scan
 
 The engine has 16 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 hold every ``clk`` flop, lanes included, and
-shift on ``clk``. Chain 15 holds only the 107 ``pclk`` flops of the APB side
+shift on ``clk``. Chain 15 holds only the 110 ``pclk`` flops of the APB side
 and shifts on ``pclk``, because no lockup latch joins the two clock domains.
 Both clocks run at 10 ns in shift. Every scan flop drives only its inverted
 output, so a chain of odd length returns its input inverted. The chain lengths

@@ -722,7 +722,7 @@ centres and each group in the same way inside, and the order is cut into
 chains. Each lane has eight chains of 778 or 779 flops. The top joins the
 lanes' 32 chains and its own flops into 16 chains, with their pins on the west
 edge. Chains 0 to 14 are on ``clk`` and hold 1,956 to 2,335 flops. Chain 15
-holds only the 107 ``pclk`` flops, because no lockup latch joins them to
+holds only the 107 ``pclk`` flops (110 from release 1.2), because no lockup latch joins them to
 ``clk`` chains. ASAP7's scan flop drives only QN, so every stage inverts.
 Each ``scan_out`` is gated by ``scan_en``, so it is low in functional mode.
 A chain never ends on the first stage of a synchronizer.
@@ -845,3 +845,57 @@ The crossing exceptions of release 1.1 name the payload registers by
 pattern (``cfg_data*``, ``shadow*``, ``sts_data*``, ``overflow*``), so they
 cover the new payload bits without a change. The new ports take the budgets
 of their streams, 380 ps for ``spec_first`` and 430 ps for ``field_first``.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco1`` builds the level ``catawba_pme_eco1`` from the routed top of
+release 1.1 and never writes into it. Each step saves its database or list
+under ``build/catawba_pme_eco1``, so a rerun starts from the step whose
+inputs changed.
+
+1. The patched top is synthesized with the base settings, so that every
+   register keeps its RTL name.
+2. The routed base and the new netlist are listed in one text form, and
+   ``scripts/eco_cones.py`` gives every net of both a random signature over
+   the inputs that they share: ports, register outputs by register name and
+   the outputs of macros and lanes, with the scan inputs free. Buffers and
+   inverters of the base's repair and hold fixing drop out this way.
+3. An endpoint (a register input, clock-gate enable, output, macro or lane
+   input) whose driving function differs, or which is new, is changed. Its
+   cone is copied from the new netlist back to the first nets that the base
+   already has with an equal signature, under new names (``eco1_*``). Tree,
+   port and constant nets are never reused. Base cells left without loads
+   are removed, but never a register, a port buffer, a clock-tree cell or a
+   scan-out gate.
+4. A new flop becomes an SDFH scan flop on the leaf clock net of the nearest
+   flop of its clock and clock gate, and joins that flop's chain behind it.
+5. The edits are applied to the database. The two new pins are placed on M5
+   beside the valid pin of their stream at their neighbours' spacing, and a
+   port buffer stands on each. The new cells are legalized with padding and
+   every base cell locked.
+6. Slew, setup and then hold are repaired on the new cells alone, on a
+   global route, with the margins of the base flow: 10 ps of hold margin and
+   the 10 ps guard on the stream inputs, ``spec_first`` included. The kit's
+   delay cells are offered to hold repair only.
+7. The repaired database is compared with the new netlist again, endpoint by
+   endpoint, before routing.
+8. The wires of every touched net are removed and routed again. The fill
+   that the new cells displaced is put back under its own name wherever no
+   cell now stands, and the gaps are filled anew.
+9. The stock flow's final report extracts the parasitics and merges the GDS,
+   whose time stamps are then fixed as at the base levels.
+
+The frozen table of the level's sign-off configuration keeps the placement,
+outline, pins and clock tree of release 1.1. It lists the removed cells, the
+new flops (new sinks of the tree) and the two new pins, each group with its
+reason, and ``scripts/eco_frozen_except.py`` writes the list from the stage's
+edit lists. The added cells change nothing that the table keeps, and are
+bounded by the level's own goal of at most 1,000 added cells. A second goal
+holds the base cells' moves at 0, and a third the engine at 120,000 placed
+cells.
+
+In the build recorded in "ECO run 1: step markers on the routed top", 249
+endpoints changed and 24 were new, 873 cells were added (593 copied logic
+cells, 23 flops, 2 port buffers and 255 repair cells) and 872 removed, and no
+base cell moved. The top holds 23,639 placed cells and the engine 116,459.
