@@ -184,7 +184,7 @@ views-top: route-top
 	$(PYTHON) scripts/lef_reserved_tracks.py --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	  --def $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/catawba_pme.lef build/catawba_pme/views/catawba_pme.lef
 
-views: views-lane views-top
+views: views-lane views-top views-eco1
 
 # Sign-off of every level from a clean build
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -309,7 +309,6 @@ signoff:
 	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
 	rm -rf build/catawba_pme_eco1
 	$(MAKE) views
-	$(MAKE) views-eco1
 	signoff run signoff/pme_lane.toml -j $(THREADS) --release --out build/signoff/pme_lane
 	signoff run signoff/catawba_pme.toml -j $(THREADS) --release --out build/signoff/catawba_pme
 	$(PYTHON) scripts/eco_frozen_except.py $(ECO1_DIR) --check signoff/catawba_pme_eco1.toml
