@@ -96,3 +96,9 @@ last_plane_r11,catawba_pme,bench,,,,,,,last_plane run on the release 1.1 RTL: BE
 eco1_r2,catawba_pme_eco1,route,26.4,0,5.8,,0,109217,final RTL patch: 618 cone cells and 255 repair cells added and 872 removed and none moved; GDS 2d5df598; flat setup +17.3 ps hold +6.0 ps at FF skew 56.8 ps
 eco1_r2rec,catawba_pme_eco1,signoff,26.4,0,5.8,,0,109217,whole run with --record on r2: SIGNOFF PASS 30 checks; IR 0.918% (VDD); 248.21 mW; DRC on 231 of 1152 windows; 873 cells added
 eco1_r3,catawba_pme_eco1,route,26.4,0,5.8,,0,109217,r2 rebuilt with the dead-cell sweep in a fixed order: the same GDS 2d5df598
+eco1_drc_s2,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 2 on the GDS 2d5df598: PASS; 231 clips on 221 distinct windows; 552310 stock markers
+eco1_drc_s3,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 3 on the GDS 2d5df598: PASS; 231 clips on 219 distinct windows; 553433 stock markers
+eco1_drc_s4,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 4 on the GDS 2d5df598: PASS; 231 clips on 221 distinct windows; 552646 stock markers
+release12_lane,pme_lane,signoff,37.3,0,8.3,,0,18588,release 1.2: clean make signoff of ef227e6 with the release bars: SIGNOFF PASS 29 checks; GDS equal to release 1.1's
+release12_top,catawba_pme,signoff,50.2,0,8.6,,0,109217,release 1.2: clean make signoff of ef227e6: SIGNOFF PASS 30 checks; GDS equal to release 1.1's
+release12_eco1,catawba_pme_eco1,signoff,26.4,0,5.8,,0,109217,release 1.2: clean make signoff of ef227e6: SIGNOFF PASS 31 checks; GDS 2d5df598 as the working build; own checks pass (flat setup +21.1 ps hold +5.7 ps skew 60.5 ps)
