@@ -223,8 +223,8 @@ yield-top:
 # Every check runs even where an earlier one fails, and the failures are listed at the end.
 # The base levels' checks and the ECO's write to folders of their own, so the two groups run side
 # by side, each in turn.
-OWN_CHECKS_BASE := yield-lane yield-top cells check-lane-views figures-flat tool-checks
-OWN_CHECKS_ECO1 := yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1
+OWN_CHECKS_BASE := yield-lane yield-top cells check-lane-views figures-flat tool-checks xtalk-base
+OWN_CHECKS_ECO1 := yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1 xtalk-eco1
 OWN_CHECKS := $(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO1)
 
 .PHONY: $(OWN_CHECKS) figures-flat tool-checks checks-base checks-eco1
@@ -244,6 +244,38 @@ figures-flat:
 
 tool-checks:
 	$(MAKE) -f tools/checks.mk xcheck scan-shift-lane scan-shift-top floorplan-routed
+
+# Crosstalk timing
+# Each group times its levels and the flat engine under four readings of the coupling and judges
+# the rule of the specification's section on crosstalk. The base group covers the lane, the base
+# top and their flat timing, the ECO group the shipping top and its flat timing.
+.PHONY: xtalk-base xtalk-eco1
+xtalk-base:
+	$(MAKE) -f tools/xtalk.mk xtalk XT_LEVELS="pme_lane catawba_pme flat" XT_TAG=base
+
+xtalk-eco1: eco1-src
+	$(MAKE) -f tools/xtalk.mk xtalk XT_LEVELS="catawba_pme_eco1 flat_eco1" XT_TAG=eco1 XT_ECO1_SRC=$(ECO1_SRC)
+
+# Coupling across the lane boundary
+# Bounds the coupling between the top's wires and the lanes' that neither level's extraction
+# sees, and times the bound flat: make xtalk-hierarchy XH_TAG=base or XH_TAG=eco1.
+XH_TAG ?= base
+XH_TOP_LEVEL = $(if $(filter eco1,$(XH_TAG)),catawba_pme_eco1,catawba_pme)
+XH_SDC_DIR = $(if $(filter eco1,$(XH_TAG)),$(ECO1_SRC)/constraints,constraints)
+XH_ENV = XH_TAG=$(XH_TAG) XH_OUT=build/xtalk/hier/$(XH_TAG) XH_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  XH_LEFS="$(LANE_LEFS)" XH_LANE_LEF=build/pme_lane/views/pme_lane.lef \
+  XH_LANE_DEF=build/signoff/pme_lane/layout/final.def XH_LANE_SPEF=build/signoff/pme_lane/parasitics/SS.spef \
+  XH_TOP_DEF=build/signoff/$(XH_TOP_LEVEL)/layout/final.def XH_TOP_SPEF=build/signoff/$(XH_TOP_LEVEL)/parasitics/SS.spef \
+  XH_NETLISTS="build/signoff/pme_lane/layout/final.v build/signoff/$(XH_TOP_LEVEL)/layout/final.v" \
+  XH_SDC=$(XH_SDC_DIR)/catawba_pme_func.sdc XH_SLOW_LIBS="$(LANE_LIBS)" XH_FAST_LIBS="$(FAST_LANE_LIBS)"
+.PHONY: xtalk-hierarchy
+xtalk-hierarchy:
+	@mkdir -p build/xtalk/hier/$(XH_TAG)
+	$(XH_ENV) XH_STEP=geometry openroad -python -no_splash -threads 4 scripts/xtalk_hierarchy.py \
+	  > build/xtalk/hier/$(XH_TAG)/geometry.log 2>&1 || (tail -5 build/xtalk/hier/$(XH_TAG)/geometry.log; false)
+	$(XH_ENV) XH_STEP=timing openroad -python -no_splash -threads 4 scripts/xtalk_hierarchy.py \
+	  > build/xtalk/hier/$(XH_TAG)/timing.log 2>&1 || (tail -5 build/xtalk/hier/$(XH_TAG)/timing.log; false)
+	@grep FIGURE build/xtalk/hier/$(XH_TAG)/timing.log | tail -8
 
 # Own checks of the ECO level
 # The same scripts run on the ECO's routed top, with its patched constraints and RTL. Flat timing
