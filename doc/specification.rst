@@ -712,6 +712,44 @@ Both levels are repaired with the settings below.
   meet a buffer of its own at sign-off.
 * The hold margin is 10 ps at both levels.
 
+Crosstalk
+---------
+
+Sign-off times every level on its extraction with each coupling counted as
+ground (factor 1). Half of each level's wire capacitance is coupling, so the
+project times crosstalk itself, on sign-off's own parasitics, with two
+further readings:
+
+============ ==============================================================
+reading      coupling
+============ ==============================================================
+factor 1     grounded, as sign-off reads it
+(a) bound    factor 2 on the late side and 0 on the early side, every
+             coupling, whatever the timing of its neighbour
+(b) model    the router's window-aware model at factor 2: a neighbour counts
+             only where its timing window meets the victim's, and the delay
+             grows with the victim's edge against a sharper neighbour
+============ ==============================================================
+
+An endpoint passes crosstalk when it meets setup at SS and hold at FF under
+(b), in func and shift, with the constraints' uncertainties of 30 ps (setup)
+and 8 ps (hold) kept. This holds at the lane, the base top and the ECO top on
+each level's own constraints, and on the flat engine. The rule takes (b)
+because a production sign-off of crosstalk counts timing windows, and
+because the fixed factor of (a) is no bound for a slow victim beside a sharp
+neighbour, which (b) prices. (a) is reported beside it for every level, and
+its clock readings are the project's only view of coupling on the clock tree,
+since (b) leaves clock arrivals as at factor 1.
+
+Before it judges, ``make checks`` shows that factor 1 gives sign-off's
+slack within 2 ps, and that (b) at factor 1 gives factor 1's. Repairs that
+mend crosstalk aim at the flow's own hold margin of 10 ps under (b), not at
+0.
+
+The router's noise cures stay off as a blanket setting. A net gets a cure only
+where the rule fails on it and sizing or buffering of its driver does not
+mend it.
+
 Scan
 ----
 

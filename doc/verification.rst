@@ -221,16 +221,42 @@ repaired database with the patched synthesis by random signatures
 netlist equal to the patched RTL with ``scan_en`` at 0, crossings unchecked
 and the lanes' scan inputs tied low in its copy of the netlist.
 
+Crosstalk
+---------
+
+``make xtalk-base`` and ``make xtalk-eco1`` (both part of ``make checks``) time
+each level, and the lane under the top flat, with sign-off's netlists and
+parasitics, in func and shift, setup at SS and hold at SS and FF, under
+factor 1, the window-free bound (a), and the router's window-aware model (b)
+at coupling 1 and 2. The check fails on an endpoint that breaks the rule, on a
+SPEF without coupling capacitors, on a missing run, corner, mode or report
+section, when factor 1 strays more than 2 ps from sign-off's binding figures,
+and when the model at coupling 1 strays more than 2 ps from factor 1. It was
+seen to fail on a copy of the lane's SPEF with its couplings removed, and on
+a log without its hold section.
+
+``make -f tools/xtalk.mk xtalk-nets`` lists the sensitive nets of each level
+(clock nets from port to leaves, resets, ``scan_en``, clock-gate enables, the
+SRAMs' clock, select and write-enable nets, and the top's nets into the
+lanes) with their couplings and coupling share, and runs the noise cures in a
+trial that is taken back. ``make xtalk-hierarchy`` bounds the coupling between
+the top's wires and the lanes' from the extraction rules and the routed
+geometry, since neither level's extraction sees the other, and times the
+bound flat.
+
+Left out: glitches and noise at receivers, a second RC corner (the kit has
+one), couplings under 0.1 fF (grounded by the extraction), clock crosstalk
+under (b), whose model leaves clock arrivals as they are, and shift mode in
+the boundary bound.
+
 Not tested
 ----------
 
-Crosstalk is not analysed. The router's noise cures, which buffer nets
-against coupling, are turned off at both levels, because after the top's
-global route of release 1.0 they put 5,331 buffers on nets into or over the
-lanes where slew, load and timing needed 6. Neither the flow nor the sign-off
-command then looks at crosstalk: the timing takes no coupling delay into
-either corner, and no glitch or noise check is run on any net. The setup and
-hold slacks in these documents are therefore figures without crosstalk.
+Crosstalk is timed but not closed. ``make checks`` times every level and the
+flat engine under the three readings of the specification's section on
+crosstalk, and the layouts of release 1.2 fail its rule at every level (the
+first crosstalk run record). No glitch or noise check is run at any receiver,
+and the router's noise cures stay off.
 
 In the framing check: a second marked beat during a drain (``spec_ready`` is
 low then, so it can only wait), an OVERFLOW[4] clear in the same cycle as a

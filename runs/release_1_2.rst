@@ -83,7 +83,7 @@ figure                         limit         release 1.1     release 1.2
 setup slack, func, SS          0 ps          +50.2 ps        +26.4 ps
 setup slack, shift, SS         0 ps          +3,383.1 ps     +3,381.9 ps
 hold slack, worst corner       0 ps          +8.6 ps         +5.8 ps
-0.918% drop, worst rail            1.2%          0.918%          0.918%
+static IR drop, worst rail     1.2%          0.918%          0.918%
 placed cells, top              estimate      23,638          23,639
 placed cells, engine           120,000       116,458         116,459
 synthesized cells              32,000        19,151          19,003
@@ -170,7 +170,7 @@ Each further draw took about 87 minutes on two threads beside other runs.
 Not done
 --------
 
-SRAM timing, power and 0.918% drop rest on the kit's typical-only SRAM views and
+SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and
 the requirements' macro power, so they are estimates. DRC covered only the
 sampled windows above, 472 of the ECO top's 1,152. Crosstalk is not analysed:
 the router's noise cures are off at every level, and neither the flow nor

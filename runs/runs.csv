@@ -102,3 +102,9 @@ eco1_drc_s4,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 4 on the GDS 2d5
 release12_lane,pme_lane,signoff,37.3,0,8.3,,0,18588,release 1.2: clean make signoff of ef227e6 with the release bars: SIGNOFF PASS 29 checks; GDS equal to release 1.1's
 release12_top,catawba_pme,signoff,50.2,0,8.6,,0,109217,release 1.2: clean make signoff of ef227e6: SIGNOFF PASS 30 checks; GDS equal to release 1.1's
 release12_eco1,catawba_pme_eco1,signoff,26.4,0,5.8,,0,109217,release 1.2: clean make signoff of ef227e6: SIGNOFF PASS 31 checks; GDS 2d5df598 as the working build; own checks pass (flat setup +21.1 ps hold +5.7 ps skew 60.5 ps)
+xtalk1_lane,pme_lane,xtalk,-3.3,-3.7,-3.3,,,18588,crosstalk run 1 on release 1.2 (ef227e6): model (b) setup +10.9 ps hold FF -3.3 ps (2 ports); bound (a) setup +13.2 hold -25.3 ps (197); factor 1 +37.0/+8.7 ps; fails the rule
+xtalk1_top,catawba_pme,xtalk,-156.7,-4653.0,-2.4,,,109217,crosstalk run 1: model (b) setup -156.7 ps (131) hold FF -2.4 ps (12); bound (a) -22.5 ps (21) / -22.1 ps (30); factor 1 +50.2/+8.7 ps; fails the rule
+xtalk1_eco1,catawba_pme_eco1,xtalk,-257.1,-30812.8,-3.2,,,109217,crosstalk run 1: model (b) setup -257.1 ps (563) hold FF -3.2 ps (6); bound (a) -142.1 ps (191) / -33.1 ps (127); flat ECO (b) -180.1 / -2.1 ps; fails the rule
+xtalk2_top,catawba_pme,trial,3.6,0,6.1,,,109217,repair trials under the model taken back: base top setup -172.1 to +3.6 ps with 68 cells and 404 resizes; hold FF -2.4 to +6.1 ps with 233 buffers; router's extraction
+xtalk2_lane,pme_lane,trial,,,4.5,,,18588,repair trial under the model taken back: lane hold FF -4.2 to +4.5 ps with 64 hold buffers; router's extraction
+xtalk2_eco1,catawba_pme_eco1,trial,-186.6,-61757.6,,,,109217,repair trial under the model taken back: ECO setup -312.0 to -186.6 ps after three rounds; not closable on its own routed database

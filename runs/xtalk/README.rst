@@ -1,0 +1,9 @@
+Crosstalk reports
+=================
+
+These files are generated and committed as run records. ``summary_base.rpt``
+and ``summary_eco1.rpt`` are written by ``scripts/xtalk_summary.py`` through
+``make xtalk-base`` and ``make xtalk-eco1``, and the ``*_classes.tsv`` tables
+by ``tools/xtalk/nets.tcl`` through ``make -f tools/xtalk.mk xtalk-nets``, all
+at commit ``e1a8a3c`` on the sign-off outputs of the release 1.2 run of
+``ef227e6``. The first crosstalk run record explains them.

@@ -16,6 +16,12 @@ register FRAMING and the flag OVERFLOW[4], and makes window 8 wait for all
 
 ![catawba_pme_eco1 routed](runs/catawba_pme_eco1_routed.png)
 
+Release 1.3, crosstalk analysis and closure at every level, is in progress
+and not signed off. Its crosstalk timing, now part of `make checks`, finds
+that the layouts of release 1.2 fail the specification's crosstalk rule at
+every level (below). No layout has changed yet: every GDS, and every figure
+in the table of targets, is still that of release 1.2.
+
 ## Fault of releases 1.0 and 1.1
 
 In releases 1.0 and 1.1 window 8 could start, and a step could end, before
@@ -41,7 +47,7 @@ those recorded. Release 1.1's figures come from the release run of `fa0182d`.
 
 | target | limit | lane (1.1 and 1.2) | top 1.1 (release run of `fa0182d`) | top 1.2, ECO (release run of `ef227e6`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks |
 | step_cycles, streams held high | at most 3,200 | 2,334 | 2,334 | 2,334 |
 | setup slack at SS, func | 0 ps or more | +37.3 ps | +50.2 ps | +26.4 ps |
 | setup slack at SS, shift | 0 ps or more | +600.4 ps | +3,383.1 ps | +3,381.9 ps |
@@ -63,6 +69,26 @@ The flat skew comes from the own checks of each release run. SRAM paths, power a
 typical-only SRAM views and the requirements' macro power, so they are
 estimates. DRC ran on a sample of windows, as the sign-off command draws
 them.
+
+Crosstalk of the release 1.2 layouts, worst slack in func mode with failing
+endpoints in brackets, from the [first crosstalk run](runs/xtalk_1_measure.rst)
+at commit `e1a8a3c` on the sign-off outputs of the release run of `ef227e6`.
+Setup is at SS and hold at FF. Factor 1 grounds every coupling, as sign-off
+does; (a) is the window-free bound (late x2, early x0); (b) is the router's
+window-aware model at coupling 2, an estimate and not sign-off's, which the
+rule takes.
+
+| level | release 1.2 (sign-off; flat: own check) | factor 1 | (a) bound | (b) model, the rule |
+|---|---|---|---|---|
+| lane setup | +37.3 ps | +37.0 ps | +13.2 ps | +10.9 ps |
+| lane hold | +8.3 ps | +8.7 ps | -25.3 ps (197) | -3.3 ps (2) |
+| base top setup | +50.2 ps | +50.2 ps | -22.5 ps (21) | -156.7 ps (131) |
+| base top hold | +8.6 ps | +8.7 ps | -22.1 ps (30) | -2.4 ps (12) |
+| ECO top setup | +26.4 ps | +27.7 ps | -142.1 ps (191) | -257.1 ps (563) |
+| ECO top hold | +5.8 ps | +5.7 ps | -33.1 ps (127) | -3.2 ps (6) |
+| flat ECO engine setup | +21.1 ps | +21.1 ps | -154.4 ps (226) | -180.1 ps (385) |
+| flat ECO engine hold | +5.7 ps | +5.7 ps | -32.4 ps (172) | -2.1 ps (4) |
+| flat clock spread, late, SS | | 66.8 ps | 78.3 ps | 66.8 ps (not modelled) |
 
 Own checks of release 1.2, from `make checks` in its release run:
 
@@ -92,10 +118,18 @@ passes on a clean checkout. Three further DRC draws of the ECO passed.
 
 Open and not met:
 
-- Crosstalk is not analysed. The router's noise cures are off at every
-  level, because they buffered every net into or over a lane, and neither
-  the flow nor the sign-off command looks at coupling, so every slack here
-  is without crosstalk delay and no glitch is checked.
+- Crosstalk fails the specification's rule at every level: under the
+  window-aware model the shipping top misses setup by 257 ps at 563
+  endpoints and hold by 3.2 ps, the base top and the lane miss too, and the
+  window-free bound misses at every level. `make checks`, and so
+  `make signoff`, now fail on it. Repair trials mend the lane and the base
+  top with a few hundred cells but leave the ECO top 187 ps short on its own
+  routed database ([second crosstalk run](runs/xtalk_2_repair_trials.rst)),
+  so the next step is a crosstalk stage on the base levels and ECO 1 applied
+  again on the new base top. No glitch or noise check is run at any
+  receiver, and the model gives no reading of clock crosstalk.
+- Whether the clock trunks on M5 and above need a wider rule is not yet
+  decided (first crosstalk run, "Clock trunks").
 - The engine's 116,459 placed cells exceed the requirements' estimate of
   112,000 by 4,459 (release target 120,000 met).
 - DRC ran on sampled windows: 472 of the ECO top's 1,152 in four draws.
@@ -118,9 +152,11 @@ Open and not met:
   [Release 1.1 record](runs/release_1_1.rst).
 - Release 1.2: commit `ef227e6`, signed off with the release bars by `make signoff`
   on a clean checkout, recorded in the [Release 1.2 record](runs/release_1_2.rst)
-  with the three verdicts, the frozen figures and the DRC draws. Later commits
-  change only documents, records and the `views` target, which now also builds
-  the ECO's views.
+  with the three verdicts, the frozen figures and the DRC draws. To rebuild it,
+  check out `ef227e6` and run `make signoff` with an empty `build/`. Later
+  commits add the `views` target's ECO views and the crosstalk checks, and
+  leave every layout as it was. From commit `e1a8a3c` on, `make signoff` ends
+  with a failed `make checks` until the crosstalk rule is met.
 - Views: `make views` writes GDS, LEF, netlist, SPEF, SDC for each mode and
   Liberty at SS, TT and FF for both base levels into `build/<level>/views/`
   and for the ECO level into `build/catawba_pme_eco1/views/`. They are
