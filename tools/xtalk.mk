@@ -130,3 +130,30 @@ xtalk-nets-%:
 	XN_LIBS="$(call xt_libs_$*,slow)" XN_OUT=$(XT_WORK)/nets/$* \
 	  $(XT_RUN) tools/xtalk/nets.tcl > $(XT_WORK)/nets/$*.log 2>&1 || (grep FAIL $(XT_WORK)/nets/$*.log; false)
 	@tail -3 $(XT_WORK)/nets/$*.log
+
+# Trial of a crosstalk repair stage on a copy of the routed base top
+# The copy is repaired under the model, extracted as sign-off extracts, and timed as the level
+# "stage"; nothing of the build's own levels is written.
+XS_DB ?= $(LEVEL_RESULTS_catawba_pme)/6_final.odb
+XS_FILLERS := $(foreach vt,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+xt_top_stage = catawba_pme
+xt_netlists_stage = $(XT_WORK)/stage_layout/stage.v
+xt_spef_stage = $(XT_WORK)/stage_layout/stage.spef
+xt_lane_spef_stage = none
+xt_sdc_stage = constraints/catawba_pme_$(2).sdc
+xt_libs_stage = $(XT_LIBS_$(1)) $(XT_LANE_LIB_$(1))
+xt_lefs_stage = $(XT_LEFS) $(XT_LANE_LEF)
+
+.PHONY: xtalk-stage-trial
+xtalk-stage-trial:
+	@mkdir -p $(XT_WORK)/stage_layout
+	XS_DB=$(XS_DB) XS_SDC=constraints/catawba_pme_func.sdc XS_SLOW_LIBS="$(call xt_libs_stage,slow)" \
+	XS_FAST_LIBS="$(call xt_libs_stage,fast)" XS_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	XS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules XS_FILLERS="$(XS_FILLERS)" XS_OUT=$(XT_WORK)/stage_layout XS_PADDING_TCL=flow/scripts/padding.tcl \
+	  $(PNR_TOOL) -threads 8 -exit tools/xtalk/stage_trial.tcl > $(XT_WORK)/stage_layout/stage.log 2>&1 \
+	  || (tail -5 $(XT_WORK)/stage_layout/stage.log; false)
+	XE_LEFS="$(XT_LEFS) $(XT_LANE_LEF)" XE_DEF=$(XT_WORK)/stage_layout/stage.def XE_SPEF=$(XT_WORK)/stage_layout/stage.spef \
+	XE_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_splash -no_init -threads 8 -exit scripts/xtalk_extract.tcl > $(XT_WORK)/stage_layout/extract.log 2>&1 \
+	  || (tail -5 $(XT_WORK)/stage_layout/extract.log; false)
+	$(MAKE) --no-print-directory -f tools/xtalk.mk xtalk XT_LEVELS=stage XT_TAG=stage
