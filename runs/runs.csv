@@ -108,3 +108,4 @@ xtalk1_eco1,catawba_pme_eco1,xtalk,-257.1,-30812.8,-3.2,,,109217,crosstalk run 1
 xtalk2_top,catawba_pme,trial,3.6,0,6.1,,,109217,repair trials under the model taken back: base top setup -172.1 to +3.6 ps with 68 cells and 404 resizes; hold FF -2.4 to +6.1 ps with 233 buffers; router's extraction
 xtalk2_lane,pme_lane,trial,,,4.5,,,18588,repair trial under the model taken back: lane hold FF -4.2 to +4.5 ps with 64 hold buffers; router's extraction
 xtalk2_eco1,catawba_pme_eco1,trial,-186.6,-61757.6,,,,109217,repair trial under the model taken back: ECO setup -312.0 to -186.6 ps after three rounds; not closable on its own routed database
+xtalk3_stage,catawba_pme,trial,4.5,0,8.4,,0,109217,repair stage trial on a copy of the base top under the model with padding: (b) setup +4.5 ps hold FF +8.4 ps on sign-off's extraction; 575 hold buffers 504 resizes; 24224 placed; crosstalk check PASS on the copy; not signed off

@@ -7,3 +7,7 @@ and ``summary_eco1.rpt`` are written by ``scripts/xtalk_summary.py`` through
 by ``tools/xtalk/nets.tcl`` through ``make -f tools/xtalk.mk xtalk-nets``, all
 at commit ``e1a8a3c`` on the sign-off outputs of the release 1.2 run of
 ``ef227e6``. The first crosstalk run record explains them.
+
+``summary_stage.rpt`` comes from ``make -f tools/xtalk.mk xtalk-stage-trial``
+at commit ``04847e7``, on a repaired copy of the base top (third crosstalk
+run).

@@ -124,9 +124,12 @@ Open and not met:
   window-free bound misses at every level. `make checks`, and so
   `make signoff`, now fail on it. Repair trials mend the lane and the base
   top with a few hundred cells but leave the ECO top 187 ps short on its own
-  routed database ([second crosstalk run](runs/xtalk_2_repair_trials.rst)),
-  so the next step is a crosstalk stage on the base levels and ECO 1 applied
-  again on the new base top. No glitch or noise check is run at any
+  routed database ([second crosstalk run](runs/xtalk_2_repair_trials.rst)).
+  A repair stage tried on a copy of the base top meets the rule on sign-off's
+  extraction with 579 more cells (+4.5 ps setup, +8.4 ps hold under the
+  model; [third crosstalk run](runs/xtalk_3_stage_trial.rst)). The next steps
+  are that stage in the lane's and the base top's flows, and ECO 1 applied
+  again on the new base top with its repair under the model. No glitch or noise check is run at any
   receiver, and the model gives no reading of clock crosstalk.
 - Whether the clock trunks on M5 and above need a wider rule is not yet
   decided (first crosstalk run, "Clock trunks").
