@@ -11,3 +11,6 @@ at commit ``e1a8a3c`` on the sign-off outputs of the release 1.2 run of
 ``summary_stage.rpt`` comes from ``make -f tools/xtalk.mk xtalk-stage-trial``
 at commit ``04847e7``, on a repaired copy of the base top (third crosstalk
 run).
+
+``summary_eco1_stage.rpt`` comes from the crosstalk check run on ECO 1 applied
+again to that copy, in a separate work tree (fourth crosstalk run).

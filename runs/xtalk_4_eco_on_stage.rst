@@ -1,0 +1,38 @@
+Crosstalk run 4: ECO 1 applied again on the repaired base top
+=============================================================
+
+This run applies ECO 1, by its own unchanged stage (``make eco1``), to the
+repaired copy of the base top from the third run, in a separate work tree of
+commit ``5cef807`` with ``ECO1_BASE`` pointing at that copy. The ECO's repair
+is the released one, without the window-aware model. The result was extracted
+with ``scripts/xtalk_extract.tcl`` and timed by the crosstalk check as the
+ECO level, without flat timing.
+
+The stage ran as before: 618 cells added by the cone comparison (593 logic,
+23 registers, 2 port buffers), 876 removed, 253 repair cells, no antenna
+violation, 24,219 placed cells at the top.
+
+================ =========== ============== ============= ====================
+check            reading     release 1.2    this run      repaired base alone
+================ =========== ============== ============= ====================
+setup, SS        factor 1    +27.7          +33.7         +78.7
+setup, SS        (a) bound   -142.1 (191)   -92.1 (120)   +16.0
+setup, SS        (b) model   -257.1 (563)   -152.8 (471)  +4.5
+hold, FF         factor 1    +5.7           +6.4          +9.9
+hold, FF         (b) model   -3.2 (6)       -1.7 (2)      +8.4
+================ =========== ============== ============= ====================
+
+The repaired base does not carry through ECO 1. Under the model, 377 of the
+471 failing endpoints are crossbar registers (worst
+``u_crossbar.g_target[1].data_q[55]``, -152.8 ps) and 91 belong to the
+sequencer (``u_sequencer.slot_phase[1]``). The sequencer cones that ECO 1
+replaces drive the crossbar's wide selects, and the ECO's repair sizes its
+new drivers for timing without the model, so the weak, slow select nets of
+release 1.2 come back.
+
+What it decides: the ECO's repair step must run under the model too, on new
+cells only to keep the frozen goal of no moved or resized base cell, with the
+new select drivers sized for the crossbar's load. Whether that closes within
+the ECO's goal of 1,000 added cells (871 here) is the next trial.
+
+Nothing of this run is in the build's own levels, and it was not signed off.

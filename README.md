@@ -127,9 +127,11 @@ Open and not met:
   routed database ([second crosstalk run](runs/xtalk_2_repair_trials.rst)).
   A repair stage tried on a copy of the base top meets the rule on sign-off's
   extraction with 579 more cells (+4.5 ps setup, +8.4 ps hold under the
-  model; [third crosstalk run](runs/xtalk_3_stage_trial.rst)). The next steps
-  are that stage in the lane's and the base top's flows, and ECO 1 applied
-  again on the new base top with its repair under the model. No glitch or noise check is run at any
+  model; [third crosstalk run](runs/xtalk_3_stage_trial.rst)). ECO 1 applied
+  again on that copy by its unchanged stage still misses by 152.8 ps under
+  the model, mostly at the crossbar ([fourth crosstalk
+  run](runs/xtalk_4_eco_on_stage.rst)). The next steps are that stage in the
+  lane's and the base top's flows, and the ECO's repair under the model. No glitch or noise check is run at any
   receiver, and the model gives no reading of clock crosstalk.
 - Whether the clock trunks on M5 and above need a wider rule is not yet
   decided (first crosstalk run, "Clock trunks").
