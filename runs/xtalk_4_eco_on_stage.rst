@@ -25,14 +25,14 @@ hold, FF         (b) model   -3.2 (6)       -1.7 (2)      +8.4
 The repaired base does not carry through ECO 1. Under the model, 377 of the
 471 failing endpoints are crossbar registers (worst
 ``u_crossbar.g_target[1].data_q[55]``, -152.8 ps) and 91 belong to the
-sequencer (``u_sequencer.slot_phase[1]``). The sequencer cones that ECO 1
-replaces drive the crossbar's wide selects, and the ECO's repair sizes its
-new drivers for timing without the model, so the weak, slow select nets of
-release 1.2 come back.
+sequencer (``u_sequencer.slot_phase[1]``). The cause is not traced yet. The
+likeliest source is the sequencer cones that ECO 1 replaces, which drive the
+crossbar's wide selects, and whose new drivers the ECO's repair sizes without
+the model.
 
 What it decides: the ECO's repair step must run under the model too, on new
 cells only to keep the frozen goal of no moved or resized base cell, with the
-new select drivers sized for the crossbar's load. Whether that closes within
+new select drivers sized for the crossbar's load if that is the cause. Whether that closes within
 the ECO's goal of 1,000 added cells (871 here) is the next trial.
 
 Nothing of this run is in the build's own levels, and it was not signed off.
