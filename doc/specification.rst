@@ -743,8 +743,9 @@ since (b) leaves clock arrivals as at factor 1.
 
 Before it judges, ``make checks`` shows that factor 1 gives sign-off's
 slack within 2 ps, and that (b) at factor 1 gives factor 1's. Repairs that
-mend crosstalk aim at the flow's own hold margin of 10 ps under (b), not at
-0.
+mend crosstalk keep a margin of 5 ps of setup and hold under (b), because the
+router repairs on its own extraction, which read the repaired base top 4 ps
+better in setup than sign-off's extraction does.
 
 The router's noise cures stay off as a blanket setting. A net gets a cure only
 where the rule fails on it and sizing or buffering of its driver does not
