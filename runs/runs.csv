@@ -110,3 +110,4 @@ xtalk2_lane,pme_lane,trial,,,4.5,,,18588,repair trial under the model taken back
 xtalk2_eco1,catawba_pme_eco1,trial,-186.6,-61757.6,,,,109217,repair trial under the model taken back: ECO setup -312.0 to -186.6 ps after three rounds; not closable on its own routed database
 xtalk3_stage,catawba_pme,trial,4.5,0,8.4,,0,109217,repair stage trial on a copy of the base top under the model with padding: (b) setup +4.5 ps hold FF +8.4 ps on sign-off's extraction; 575 hold buffers 504 resizes; 24224 placed; crosstalk check PASS on the copy; not signed off
 xtalk4_eco_on_stage,catawba_pme_eco1,trial,-152.8,-23775.5,-1.7,,,109217,ECO 1 applied by its unchanged stage on the repaired base copy of run 3: (b) setup -152.8 ps (471; 377 crossbar) hold FF -1.7 ps (2); 618 cells added 253 repair; the ECO repair needs the model too; not signed off
+xtalk4b_eco_aim_repair,catawba_pme_eco1,trial,-128.0,-11724.7,5.4,,,109217,as xtalk4_eco_on_stage with the ECO repair under the model: (b) setup -128.0 ps (190) hold +5.4 ps; factor 1 setup +7.8 ps; 846 repair cells so 1464 added over the goal of 1000; not signed off

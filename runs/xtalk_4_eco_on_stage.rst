@@ -35,4 +35,27 @@ cells only to keep the frozen goal of no moved or resized base cell, with the
 new select drivers sized for the crossbar's load if that is the cause. Whether that closes within
 the ECO's goal of 1,000 added cells (871 here) is the next trial.
 
+A second trial ran the same stage with its repair under the model (the
+settings of ``tools/xtalk/aim.tcl`` sourced in a copy of the ECO's repair
+script in the work tree, taken off again before the database is written). The
+repair added 846 cells, so ECO 1 added 1,464 in all, over its goal of 1,000,
+and 24,807 cells were placed at the top:
+
+================ =========== =============== ======================
+check            reading     released repair repair under the model
+================ =========== =============== ======================
+setup, SS        factor 1    +33.7           +7.8
+setup, SS        (a) bound   -92.1 (120)     -114.2 (173)
+setup, SS        (b) model   -152.8 (471)    -128.0 (190)
+hold, FF         factor 1    +6.4            +6.4
+hold, FF         (b) model   -1.7 (2)        +5.4
+================ =========== =============== ======================
+
+The repair mends hold but not setup, and costs more cells than the goal
+allows. The worst endpoints are now ``u_store.write_data[81]`` (115
+crossbar and store endpoints) and ``u_sequencer.status_word[24]`` (74). A
+repair of the ECO's new cells alone therefore does not close the rule under
+the frozen goals: the ECO's cones and their effect on the crossbar and store
+need to be understood first.
+
 Nothing of this run is in the build's own levels, and it was not signed off.

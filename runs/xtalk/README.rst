@@ -14,3 +14,5 @@ run).
 
 ``summary_eco1_stage.rpt`` comes from the crosstalk check run on ECO 1 applied
 again to that copy, in a separate work tree (fourth crosstalk run).
+``summary_eco1_stage_aim.rpt`` is the same with the ECO's repair under the
+model.

@@ -130,8 +130,10 @@ Open and not met:
   model; [third crosstalk run](runs/xtalk_3_stage_trial.rst)). ECO 1 applied
   again on that copy by its unchanged stage still misses by 152.8 ps under
   the model, mostly at the crossbar ([fourth crosstalk
-  run](runs/xtalk_4_eco_on_stage.rst)). The next steps are that stage in the
-  lane's and the base top's flows, and the ECO's repair under the model. No glitch or noise check is run at any
+  run](runs/xtalk_4_eco_on_stage.rst)); with its repair under the model it
+  still misses by 128.0 ps and adds 1,464 cells, over the ECO's goal of
+  1,000. The next steps are that stage in the lane's and the base top's flows,
+  and finding why the ECO's cones bring the crossbar and store misses back. No glitch or noise check is run at any
   receiver, and the model gives no reading of clock crosstalk.
 - Whether the clock trunks on M5 and above need a wider rule is not yet
   decided (first crosstalk run, "Clock trunks").
