@@ -37,8 +37,8 @@ the ECO's goal of 1,000 added cells (871 here) is the next trial.
 
 A second trial ran the same stage with its repair under the model (the
 settings of ``tools/xtalk/aim.tcl`` sourced in a copy of the ECO's repair
-script in the work tree, taken off again before the database is written). The
-repair added 846 cells, so ECO 1 added 1,464 in all, over its goal of 1,000,
+script in the work tree, taken off again before the database is written). That
+change to the script is not committed. The repair added 846 cells, so ECO 1 added 1,464 in all, over its goal of 1,000,
 and 24,807 cells were placed at the top:
 
 ================ =========== =============== ======================
