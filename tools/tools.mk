@@ -8,7 +8,8 @@ SIM_TOOL := poppy
 # The stock flow takes the router through OPENROAD_EXE. Its own synthesis is skipped, so the
 # netlist from the synthesis rules below is copied in as the flow's first result.
 FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL) CLOCK_NET_LAYERS_TCL=$(CURDIR)/tools/clock_net_layers.tcl \
-  PRE_FLOORPLAN_TCL=$(CURDIR)/tools/repair_settings.tcl LONG_NET_LAYERS_TCL=$(CURDIR)/tools/long_net_layers.tcl
+  PRE_FLOORPLAN_TCL=$(CURDIR)/tools/repair_settings.tcl LONG_NET_LAYERS_TCL=$(CURDIR)/tools/long_net_layers.tcl \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/xtalk_route_repair.tcl ECO1_XTALK_TCL=$(CURDIR)/tools/xtalk/eco_repair.tcl
 
 # Tree builder options of each level
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The lane keeps its own

@@ -1,0 +1,179 @@
+# Crosstalk repair of ECO 1 after its routing, in laypnr
+#
+# Sourced by flow/scripts/eco1_route.tcl (ECO1_XTALK_TCL) once the changed nets are routed and
+# their antennas mended, with both corners' libraries read. The ECO is repaired under the
+# router's window-aware crosstalk model at coupling 2, the reading (b) that the specification's
+# crosstalk rule judges (tools/xtalk/aim.tcl), on extracted wires with couplings.
+#
+# The base layout is frozen: no base cell moves, and the clock tree stays as it is. Two steps
+# remain open. First, base logic cells on the paths that miss under the model are swapped from
+# LVT to their SLVT twins, which have the same footprint and pins, so that neither placement nor
+# wiring changes and no cell is added. Second, the cells that the ECO added (cone and repair
+# cells) are sized and buffered, and the nets that they drive or read may take buffers; every
+# base cell is held. The kit's delay cells are offered to that step too, since one of them gives
+# the hold that takes two or three small buffers, and the ECO's budget counts cells. No round
+# moves a register's clock. The model is taken off before the database is written.
+
+set xtalk_dir [file dirname [info script]]
+set eco_dir $::env(ECO1_DIR)
+set block [ord::get_db_block]
+if {![info exists ::env(RCX_RULES)] || ![file isfile $::env(RCX_RULES)]} {
+  error "xtalk_eco_repair: no extraction rules (RCX_RULES)"
+}
+
+# Time with the ECO's constraints, as its repair step wrote them
+read_sdc $eco_dir/eco1.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+# Open the ECO's cells and their nets, hold everything else
+proc xtalk_read_names {file} {
+  set names {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    lappend names [lindex [split $line " "] 0]
+  }
+  close $in
+  return $names
+}
+set eco_cells [dict create]
+foreach name [concat [xtalk_read_names $eco_dir/added_cells.txt] [xtalk_read_names $eco_dir/repair_cells.txt]] {
+  dict set eco_cells $name 1
+}
+set before [dict create]
+set before_masters [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  set base [expr {![dict exists $eco_cells [$inst getName]]}]
+  $inst setDoNotTouch $base
+  if {$base} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 1
+}
+set open_cells 0
+set open_nets [dict create]
+dict for {name unused} $eco_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  incr open_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      $net setDoNotTouch 0
+      dict set open_nets [$net getName] 1
+    }
+  }
+}
+puts "xtalk_eco_repair: $open_cells cells and [dict size $open_nets] nets open to repair"
+
+# Model, padding and the repair's price of area
+set hold_delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set ::env(XT_AIM_COUPLING) 2
+source [file join $xtalk_dir aim.tcl]
+source [file join [file dirname [info script]] .. .. flow scripts padding.tcl]
+set_opt_config -area_per_period 20
+
+# Threshold swaps of base logic cells on the paths that miss
+# Each pass takes the worst path to every endpoint with under 5 ps of setup slack and swaps each
+# LVT logic cell of the base on it that has an SLVT twin; flops, clock gates and clock cells stay.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -pairs
+puts "xtalk_eco_repair: before the threshold swaps"
+report_worst_slack -max
+set db [ord::get_db]
+set swapped 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 5] {
+    foreach pin [[$path_end path] pins] {
+      set inst_name [get_full_name [$pin instance]]
+      if {[dict exists $eco_cells $inst_name] || ![dict exists $before $inst_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $name -> stem] || [regexp {^(SDF|DFF|ICG)} $name]} {
+        continue
+      }
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+      if {!$clock && $twin ne "NULL"} {
+        dict set candidates $inst_name $twin
+      }
+    }
+  }
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  dict for {inst_name twin} $candidates {
+    set inst [$block findInst $inst_name]
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+    $inst setDoNotTouch 1
+    incr swapped
+  }
+  puts "xtalk_eco_repair: pass $pass swapped [dict size $candidates] base cells to SLVT"
+  report_worst_slack -max
+}
+puts "xtalk_eco_repair: $swapped base cells swapped to SLVT in all"
+
+# Sizing and buffering of the ECO's own cells
+unset_dont_use $hold_delay_cells
+repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES) -pairs]
+set_dont_use $hold_delay_cells
+report_worst_slack -max
+report_worst_slack -min
+set_signoff_aim -off
+set_signoff_parts -reset
+set_signoff_parts -noise_cures 0
+
+# Record the new cells and free the holds again
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set out [open $eco_dir/xtalk_cells.txt w]
+foreach inst $added {
+  puts $out "[$inst getName] [[$inst getMaster] getName] crosstalk"
+}
+close $out
+set swap_out [open $eco_dir/xtalk_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $eco_cells $name] && [dict exists $before_masters $name]
+      && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    puts $swap_out "$name [dict get $before_masters $name] [[$inst getMaster] getName]"
+  }
+}
+close $swap_out
+puts "xtalk_eco_repair: [llength $added] cells added under the model"
