@@ -23,10 +23,11 @@ include tools/tools.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*
 
 # Content of a level's flow inputs besides its netlist and config
-# The flow's hooks and the constraints are read at run time, and the top also reads the lane's
-# views, so a change to any of them redoes the level from the floorplan.
+# The flow's hooks, the crosstalk model that the repair after routing sources, and the
+# constraints are read at run time, and the top also reads the lane's views, so a change to any
+# of them redoes the level from the floorplan.
 LANE_VIEW_FILES = $(wildcard build/pme_lane/views/pme_lane.lef build/pme_lane/views/pme_lane_*.lib build/pme_lane/views/pme_lane.gds)
-flow_inputs = sha256sum $(sort $(wildcard $(FLOW_CONFIGS)/scripts/*.tcl tools/*.tcl constraints/$(1)_*.sdc) \
+flow_inputs = sha256sum $(sort $(wildcard $(FLOW_CONFIGS)/scripts/*.tcl tools/*.tcl tools/xtalk/aim.tcl constraints/$(1)_*.sdc) \
   $(if $(filter catawba_pme,$(1)),$(LANE_VIEW_FILES)))
 
 # Run the stock flow on one level
@@ -491,7 +492,8 @@ $(ECO1_DIR)/check.rpt: $(ECO1_DIR)/eco1_2_repair.odb $(ECO1_DIR)/new.txt scripts
 	@tail -1 $(ECO1_DIR)/check.log
 	mv $@.new $@
 
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_DIR)/eco1_2_repair.odb $(ECO1_DIR)/check.rpt flow/scripts/eco1_route.tcl
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_DIR)/eco1_2_repair.odb $(ECO1_DIR)/check.rpt flow/scripts/eco1_route.tcl \
+  tools/xtalk/eco_repair.tcl tools/xtalk/aim.tcl
 	@echo "eco1: routing the changed nets"
 	@mkdir -p $(@D)
 	$(call eco1_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_3_route) > $(ECO1_DIR)/route.log 2>&1 \

@@ -76,8 +76,10 @@ report_tns
 
 # Repair slew and load, then setup, then hold with the delay cells freed
 set base_cells [dict create]
+set base_locations [dict create]
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] 1
+  dict set base_locations [$inst getName] [$inst getLocation]
 }
 repair_design_helper
 repair_timing_helper -setup
@@ -90,6 +92,20 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end > $eco_dir/repair_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $eco_dir/repair_hold.rpt
+
+# Put back any base cell that the repair moved
+# Timing repair may shift a held cell along its row, and the frozen placement keeps every base
+# cell where it stood: on the top of release 1.3 it moved nine of them by one site.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_locations $name] && ![dict exists $new_cells $name]
+      && [$inst getLocation] ne [dict get $base_locations $name]} {
+    $inst setLocation {*}[dict get $base_locations $name]
+    incr restored
+  }
+}
+puts "eco1_repair: $restored base cells put back where they stood"
 
 # Legalize the repair cells with every other cell locked
 source [file join [file dirname [info script]] padding.tcl]

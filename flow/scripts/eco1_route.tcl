@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_dir $::env(ECO1_DIR)
+# Both corners' libraries are read first, for the crosstalk repair after routing.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $eco_dir/eco1_2_repair.odb
 set block [ord::get_db_block]
 
@@ -73,6 +76,18 @@ while {$antennas > 0 && $rounds < 3} {
 puts "eco1_route: $antennas antenna violations after $rounds repair rounds"
 if {$antennas > 0} {
   error "eco1_route: antenna violations remain"
+}
+
+# Repair the ECO's cells under the crosstalk model
+# The step lies in the tool layer (ECO1_XTALK_TCL). It sizes and buffers only the ECO's cells and
+# their nets, routes what it changed and checks antennas again.
+if {![env_var_exists_and_non_empty ECO1_XTALK_TCL]} {
+  error "eco1_route: ECO1_XTALK_TCL names no crosstalk repair step"
+}
+source $::env(ECO1_XTALK_TCL)
+set antennas [check_antennas -report_file $eco_dir/antennas.rpt]
+if {$antennas > 0} {
+  error "eco1_route: antenna violations after the crosstalk repair"
 }
 write_db $eco_dir/eco1_3_route.odb
 
