@@ -6,11 +6,11 @@
 # crosstalk rule judges (tools/xtalk/aim.tcl), on extracted wires with couplings.
 #
 # The base layout is frozen: no base cell moves, and the clock tree stays as it is. Two steps
-# remain open. First, base logic cells on the paths that miss under the model are swapped from
-# LVT to their SLVT twins, which have the same footprint and pins, so that neither placement nor
-# wiring changes and no cell is added. Second, the cells that the ECO added (cone and repair
-# cells) are sized and buffered, and the nets that they drive or read may take buffers; every
-# base cell is held. The kit's delay cells are offered to that step too, since one of them gives
+# remain open. The cells that the ECO added (cone and repair cells) are sized and buffered, and
+# the nets that they drive or read may take buffers, with every base cell held. Then base logic
+# cells on the paths that still miss under the model are swapped from LVT to their SLVT twins,
+# which have the same footprint and pins, so that neither placement nor wiring changes and no
+# cell is added, and the ECO's cells are repaired once more for what the swaps moved. The kit's delay cells are offered to that step too, since one of them gives
 # the hold that takes two or three small buffers, and the ECO's budget counts cells. No round
 # moves a register's clock. The model is taken off before the database is written.
 
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
   set base [expr {![dict exists $eco_cells [$inst getName]]}]
   $inst setDoNotTouch $base
   if {$base} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
+    lappend locked [list $inst [$inst getPlacementStatus] [$inst getLocation]]
     $inst setPlacementStatus LOCKED
   }
 }
@@ -84,12 +84,17 @@ source [file join $xtalk_dir aim.tcl]
 source [file join [file dirname [info script]] .. .. flow scripts padding.tcl]
 set_opt_config -area_per_period 20
 
+# Sizing and buffering of the ECO's own cells
+unset_dont_use $hold_delay_cells
+repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 5 -repair_args {-skip_cell_moves} \
+  -extract_args [list -ext_model_file $::env(RCX_RULES) -pairs]
+report_worst_slack -max
+report_worst_slack -min
+
 # Threshold swaps of base logic cells on the paths that miss
 # Each pass takes the worst path to every endpoint with under 5 ps of setup slack and swaps each
 # LVT logic cell of the base on it that has an SLVT twin; flops, clock gates and clock cells stay.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -pairs
-puts "xtalk_eco_repair: before the threshold swaps"
-report_worst_slack -max
+# The session keeps the repair's extracted wires and the model, so the paths are those of (b).
 set db [ord::get_db]
 set swapped 0
 for {set pass 1} {$pass <= 6} {incr pass} {
@@ -136,9 +141,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 puts "xtalk_eco_repair: $swapped base cells swapped to SLVT in all"
 
-# Sizing and buffering of the ECO's own cells
-unset_dont_use $hold_delay_cells
-repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 5 \
+# Hold and setup of the ECO's own cells again, after the swaps
+repair_routed_timing -rounds 2 -setup_margin 5 -hold_margin 5 -repair_args {-skip_cell_moves} \
   -extract_args [list -ext_model_file $::env(RCX_RULES) -pairs]
 set_dont_use $hold_delay_cells
 report_worst_slack -max
@@ -148,9 +152,17 @@ set_signoff_parts -reset
 set_signoff_parts -noise_cures 0
 
 # Record the new cells and free the holds again
+# No base cell may have moved: the frozen placement of the ECO keeps every one of them.
+set moved {}
 foreach entry $locked {
-  lassign $entry inst status
+  lassign $entry inst status location
+  if {[$inst getLocation] ne $location} {
+    lappend moved "[$inst getName] ($location to [$inst getLocation])"
+  }
   $inst setPlacementStatus $status
+}
+if {[llength $moved] > 0} {
+  error "xtalk_eco_repair: [llength $moved] base cells moved: [lrange $moved 0 9]"
 }
 set added {}
 foreach inst [$block getInsts] {
