@@ -749,7 +749,44 @@ better in setup than sign-off's extraction does.
 
 The router's noise cures stay off as a blanket setting. A net gets a cure only
 where the rule fails on it and sizing or buffering of its driver does not
-mend it.
+mend it. No net has been given one.
+
+Repair stages
+~~~~~~~~~~~~~
+
+From release 1.3 each base level is repaired for crosstalk after detailed
+routing, as a stage of its flow. The router extracts the routed wires with
+their couplings and repairs under the model of (b): first setup, then hold
+and setup together, with the kit's delay cells offered to hold, both with the
+margins of 5 ps above. The top's stream outputs are repaired in that step for
+hold against an arrival 40 ps late, because flat the mean clock arrival that
+their delays count from lay 37 ps after the top's own; the tree's step keeps
+its guard of 10 ps, since 40 ps there drove some 2,000 hold buffers into the
+top. The lane's scan inputs are repaired at 65% of the period, the latest
+that the top delivers them in func mode, where the lane's constraints give
+45%. The model is taken off before the database is written.
+
+ECO 1 is applied again by its own stage on the new base top, and its
+``[frozen]`` table starts from it. Its crosstalk step after routing repairs
+the ECO's own cells under the model with every base cell held, then swaps the
+base logic cells on the paths that still miss from LVT to their SLVT twins,
+which have the same footprint and pins, and repairs its own cells once more.
+No base cell moves, so the frozen placement and clock tree hold; the swaps
+count as resized cells, which no goal bounds.
+
+Clock trunks
+~~~~~~~~~~~~
+
+The clock trunks get no rule beyond the tree builder's. Every trunk net of
+the tree (134 nets at the top) already carries its non-default rule of double
+spacing on M1 to M7. On the release 1.3 layouts the trunk nets' coupling
+share is 11.7% at the median and 40.6% at most at the top (18.9% and 40.9% in
+the lane), and under the window-free bound (a) the flat late arrival spread
+over ``clk`` widens from 69.7 to 80.4 ps at SS, inside the limit of 100 ps. A
+wider rule or shields would take tracks on M5 to M7, where the channels into
+the lanes already bind, for a spread that stays in limit under the bound.
+What remains open is that reading (b) leaves clock arrivals as at factor 1, so
+the rule judges no clock crosstalk; (a) is the only reading of it.
 
 Scan
 ----

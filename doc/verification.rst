@@ -247,16 +247,21 @@ bound flat.
 Left out: glitches and noise at receivers, a second RC corner (the kit has
 one), couplings under 0.1 fF (grounded by the extraction), clock crosstalk
 under (b), whose model leaves clock arrivals as they are, and shift mode in
-the boundary bound.
+the boundary bound. The repair stages of release 1.3 repair on the router's
+own extraction, not sign-off's; the check then reads sign-off's.
 
 Not tested
 ----------
 
 Crosstalk is timed but not closed. ``make checks`` times every level and the
 flat engine under the three readings of the specification's section on
-crosstalk, and the layouts of release 1.2 fail its rule at every level (the
-first crosstalk run record). No glitch or noise check is run at any receiver,
-and the router's noise cures stay off.
+crosstalk. With the repair stages of release 1.3 the lane meets its rule; the
+base top misses setup under (b) on 13 endpoints (worst -40.4 ps), the ECO top
+on 94 (-97.4 ps), the flat engines on 10 and 54 (-122.4 and -125.2 ps, func-mode
+scan-input paths into the far lanes first), and the flat ECO engine misses
+hold on two store registers (-3.7 ps), as the fifth crosstalk run record
+gives. ``make checks`` therefore fails on both crosstalk checks. No glitch or
+noise check is run at any receiver, and the router's noise cures stay off.
 
 In the framing check: a second marked beat during a drain (``spec_ready`` is
 low then, so it can only wait), an OVERFLOW[4] clear in the same cycle as a

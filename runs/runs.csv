@@ -111,3 +111,6 @@ xtalk2_eco1,catawba_pme_eco1,trial,-186.6,-61757.6,,,,109217,repair trial under 
 xtalk3_stage,catawba_pme,trial,4.5,0,8.4,,0,109217,repair stage trial on a copy of the base top under the model with padding: (b) setup +4.5 ps hold FF +8.4 ps on sign-off's extraction; 575 hold buffers 504 resizes; 24224 placed; crosstalk check PASS on the copy; not signed off
 xtalk4_eco_on_stage,catawba_pme_eco1,trial,-152.8,-23775.5,-1.7,,,109217,ECO 1 applied by its unchanged stage on the repaired base copy of run 3: (b) setup -152.8 ps (471; 377 crossbar) hold FF -1.7 ps (2); 618 cells added 253 repair; the ECO repair needs the model too; not signed off
 xtalk4b_eco_aim_repair,catawba_pme_eco1,trial,-128.0,-11724.7,5.4,,,109217,as xtalk4_eco_on_stage with the ECO repair under the model: (b) setup -128.0 ps (190) hold +5.4 ps; factor 1 setup +7.8 ps; 846 repair cells so 1464 added over the goal of 1000; not signed off
+xtalk5_lane,pme_lane,xtalk,21.4,0,9.5,,,18588,crosstalk run 5 at c5a8001: lane with its repair stage after routing; model (b) setup +21.4 ps hold FF +9.5 ps; factor 1 +50.1/+10.0 ps; 237 cells added; meets the rule
+xtalk5_top,catawba_pme,xtalk,-40.4,-147.9,9.5,,,109217,crosstalk run 5 at c5a8001: base top with its repair stage; model (b) setup -40.4 ps (13) hold FF +9.5 ps; factor 1 +57.7/+10.3 ps; flat (b) setup -122.4 ps (10) hold +9.5 ps; fails the rule
+xtalk5_eco1,catawba_pme_eco1,xtalk,-97.4,-3672.0,8.2,,,109217,crosstalk run 5 at c5a8001: ECO 1 applied again with its crosstalk step; model (b) setup -97.4 ps (94) hold FF +8.2 ps; flat ECO (b) -125.2/-3.7 ps; 968 cells added 2154 swapped to SLVT; fails the rule

@@ -16,3 +16,8 @@ run).
 again to that copy, in a separate work tree (fourth crosstalk run).
 ``summary_eco1_stage_aim.rpt`` is the same with the ECO's repair under the
 model.
+
+``summary_base_run5.rpt`` and ``summary_eco1_run5.rpt`` come from ``make
+xtalk-base`` and ``make xtalk-eco1`` on the working build of commit
+``c5a8001``, with the repair stages of release 1.3, on the parasitics of
+``signoff run ... --only slack`` of that build (fifth crosstalk run).
