@@ -252,6 +252,12 @@ APB             ``pclk``       5 ns
 scan, in shift  both, 10 ns    5 ns
 =============== ============== ========
 
+The field budget leaves the least room inside. In release 1.3 the path from
+``field_ready`` through the step end into ``u_sequencer.row_count[3]`` of the
+shipping top has 88.4 ps of setup slack at SS without crosstalk and 16.9 ps
+under the router's crosstalk model (fifth crosstalk run), so a field
+neighbour that takes more than its 430 ps eats into that first.
+
 Resets
 ------
 

@@ -114,3 +114,15 @@ xtalk4b_eco_aim_repair,catawba_pme_eco1,trial,-128.0,-11724.7,5.4,,,109217,as xt
 xtalk5_lane,pme_lane,xtalk,21.4,0,9.5,,,18588,crosstalk run 5 at c5a8001: lane with its repair stage after routing; model (b) setup +21.4 ps hold FF +9.5 ps; factor 1 +50.1/+10.0 ps; 237 cells added; meets the rule
 xtalk5_top,catawba_pme,xtalk,-40.4,-147.9,9.5,,,109217,crosstalk run 5 at c5a8001: base top with its repair stage; model (b) setup -40.4 ps (13) hold FF +9.5 ps; factor 1 +57.7/+10.3 ps; flat (b) setup -122.4 ps (10) hold +9.5 ps; fails the rule
 xtalk5_eco1,catawba_pme_eco1,xtalk,-97.4,-3672.0,8.2,,,109217,crosstalk run 5 at c5a8001: ECO 1 applied again with its crosstalk step; model (b) setup -97.4 ps (94) hold FF +8.2 ps; flat ECO (b) -125.2/-3.7 ps; 968 cells added 2154 swapped to SLVT; fails the rule
+release13_lane,pme_lane,signoff,50.2,0,10.0,,0,18588,release 1.3: clean make signoff of 4f20018 with the release bars: SIGNOFF PASS 28 checks (lock not applicable in that checkout; passed in a run of its own); GDS 3bf044e4 as the working build
+release13_top,catawba_pme,signoff,58.7,0,10.3,,0,109217,release 1.3: clean make signoff of 4f20018: SIGNOFF PASS 29 checks (lock passed in a run of its own); GDS a45eb822 as the working build; crosstalk (b) setup -40.4 ps (13) hold +9.5 ps
+release13_eco1,catawba_pme_eco1,signoff,45.3,0,9.9,,0,109217,release 1.3: clean make signoff of 4f20018: SIGNOFF PASS 31 checks; GDS f9d8c180 as the working build; own checks pass but xtalk-base and xtalk-eco1; (b) setup -97.4 ps (94); flat skew 74.8 ps
+lane13_drc_s2,pme_lane,drc,,,,,0,,further DRC draw --seed 2 on the GDS 3bf044e4: PASS; 39 clips on 38 distinct windows; 24202 stock markers
+lane13_drc_s3,pme_lane,drc,,,,,0,,further DRC draw --seed 3 on the GDS 3bf044e4: PASS; 39 clips on 39 distinct windows; 22791 stock markers
+lane13_drc_s4,pme_lane,drc,,,,,0,,further DRC draw --seed 4 on the GDS 3bf044e4: PASS; 39 clips on 39 distinct windows; 24077 stock markers
+top13_drc_s2,catawba_pme,drc,,,,,0,,further DRC draw --seed 2 on the GDS a45eb822: PASS; 231 clips on 221 distinct windows; 549940 stock markers
+top13_drc_s3,catawba_pme,drc,,,,,0,,further DRC draw --seed 3 on the GDS a45eb822: PASS; 231 clips on 221 distinct windows; 550426 stock markers
+top13_drc_s4,catawba_pme,drc,,,,,0,,further DRC draw --seed 4 on the GDS a45eb822: PASS; 231 clips on 222 distinct windows; 549486 stock markers
+eco13_drc_s2,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 2 on the GDS f9d8c180: PASS; 231 clips on 221 distinct windows; 553485 stock markers
+eco13_drc_s3,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 3 on the GDS f9d8c180: PASS; 231 clips on 220 distinct windows; 553374 stock markers
+eco13_drc_s4,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 4 on the GDS f9d8c180: PASS; 231 clips on 222 distinct windows; 552368 stock markers

@@ -8,19 +8,21 @@ give the x, y and z field grids. It is built in ASAP7 for a 1.05 GHz core
 clock as a top level, `catawba_pme`, around four copies of the hardened
 transform lane `pme_lane`, with 23 SRAM macros.
 
-Release 1.2 is the engine's first functional ECO, built on the routed top of
-release 1.1 as the level `catawba_pme_eco1`. It adds a step marker to each
-stream (`spec_first` in, `field_first` out), a framing check with its
-register FRAMING and the flag OVERFLOW[4], and makes window 8 wait for all
-576 spectrum beats.
+Release 1.3 analyses crosstalk at every level and adds crosstalk repair to
+the flows: the lane and the base top are repaired under the router's
+window-aware model after detailed routing, and functional ECO 1 (release
+1.2: a step marker on each stream, `spec_first` in and `field_first` out, a
+framing check with its register FRAMING and the flag OVERFLOW[4], and window
+8 waiting for all 576 spectrum beats) is applied again by its own stage on
+the new base top as the level `catawba_pme_eco1`, the shipping layout.
 
 ![catawba_pme_eco1 routed](runs/catawba_pme_eco1_routed.png)
 
-Release 1.3, crosstalk analysis and closure at every level, is in progress
-and not signed off. Its crosstalk timing, now part of `make checks`, finds
-that the layouts of release 1.2 fail the specification's crosstalk rule at
-every level (below). No layout has changed yet: every GDS, and every figure
-in the table of targets, is still that of release 1.2.
+Release 1.3 is signed off at all three levels (see Targets and results). Its
+crosstalk rule is met by the lane and not yet by the base top, the ECO top or
+the flat engines, so `make checks`, and with it `make signoff`, end in a
+failed crosstalk check; what remains is listed under What is closed and what
+is open. The figures below come from commit `4f20018`.
 
 ## Fault of releases 1.0 and 1.1
 
@@ -36,115 +38,116 @@ framing check is on. The testbench's `last_plane` run fails on the release
 
 ## Targets and results
 
-Release 1.2 is commit `ef227e6`. One `make signoff THREADS=8` of it on a
+Release 1.3 is commit `4f20018`. One `make signoff THREADS=8` of it on a
 clean checkout with an empty `build/` signed off all three levels with the
-release bars (SIGNOFF PASS: 29 checks in the lane, 30 at the base top, 31 at
-the ECO) and passed every own check of both groups, as the [Release 1.2
-record](runs/release_1_2.rst) gives. It rebuilt the lane's and the base top's
-GDS byte for byte as in release 1.1 (`0b01e0fe...`, `d9f914f3...`) and the
-ECO's as in the working build (`2d5df598...`), and its sign-off figures equal
-those recorded. Release 1.1's figures come from the release run of `fa0182d`.
+release bars (SIGNOFF PASS: 28 checks in the lane and 29 at the base top, whose `lock` checks were not applicable in that checkout and passed in runs of their own, and 31 at the ECO), as the [Release 1.3 record](runs/release_1_3.rst)
+gives, and rebuilt every GDS byte for byte as the working build of the
+[fifth crosstalk run](runs/xtalk_5_stages.rst) (lane `3bf044e4...`, base top
+`a45eb822...`, ECO `f9d8c180...`); all three changed from release 1.2. Its
+own checks pass but for the two crosstalk checks. Release 1.2's figures come
+from the release run of `ef227e6`.
 
-| target | limit | lane (1.1 and 1.2) | top 1.1 (release run of `fa0182d`) | top 1.2, ECO (release run of `ef227e6`) |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks |
-| step_cycles, streams held high | at most 3,200 | 2,334 | 2,334 | 2,334 |
-| setup slack at SS, func | 0 ps or more | +37.3 ps | +50.2 ps | +26.4 ps |
-| setup slack at SS, shift | 0 ps or more | +600.4 ps | +3,383.1 ps | +3,381.9 ps |
-| hold slack, worst corner | 0 ps or more | +8.3 ps | +8.6 ps | +5.8 ps |
-| clock skew over the core domain, flat | at most 100 ps | | 60.0 ps at SS, 47.2 ps at FF | 60.5 ps at SS, 47.7 ps at FF |
-| static IR drop, worst rail | 0.8% lane, 1.2% top | 0.47% | 0.92% | 0.92% |
-| die area (locked goal) | 19,750 / 112,900 um2 | 18,587.8 um2 | 109,216.7 um2 | 109,216.7 um2 |
-| cells added by the ECO (ECO goal) | at most 1,000 | | | 873 (872 removed, 0 moved) |
-| placed cells, engine | at most 120,000 | | 116,458 | 116,459 |
-| placed cells (requirements estimate) | 24,000 / 16,000 / 112,000 | 23,205 | 23,638 | 23,639 |
-| DRC markers beyond a stock block's, router violations | none | 0, 0 | 0, 0 | 0, 0 |
-| DRC windows sampled | | 39 of 195 | 231 of 1,152 | 231 of 1,152 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 70% | 96.7% / 80% | 100% / 80% |
-| line and branch coverage | 90% / 90% | 100% / 100% | 100% / 100% | 100% / 100% |
-| power, workload, with the lanes | | 53.1 mW | 248.0 mW | 248.2 mW |
+| target | limit | lane 1.2 | lane 1.3 | base top 1.3 | ECO top 1.2 | ECO top 1.3 |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 28 checks + lock | PASS, 29 checks + lock | PASS, 31 checks | PASS, 31 checks |
+| step_cycles, streams held high | at most 3,200 | 2,334 | 2,334 | 2,334 | 2,334 | 2,334 |
+| setup slack at SS, func | 0 ps or more | +37.3 ps | +50.2 ps | +58.7 ps | +26.4 ps | +45.3 ps |
+| hold slack, worst corner | 0 ps or more | +8.3 ps | +10.0 ps | +10.3 ps | +5.8 ps | +9.9 ps |
+| crosstalk rule: setup SS / hold FF under (b) | 0 ps or more | +10.9 / -3.3 ps | +21.4 / +9.5 ps | -40.4 / +9.5 ps | -257.1 / -3.2 ps | -97.4 / +8.2 ps |
+| flat engine under (b), setup / hold | 0 ps or more | | | -122.4 / +9.5 ps | -180.1 / -2.1 ps | -125.2 / -3.7 ps |
+| clock skew over the core domain, flat | at most 100 ps | | | 68.2 ps at SS, 55.6 ps at FF | 60.5 ps at SS | 74.8 ps at SS, 60.8 ps at FF |
+| static IR drop, worst rail | 0.8% lane, 1.2% top | 0.47% | 0.47% | 0.92% | 0.92% | 0.92% |
+| die area (locked goal) | 19,750 / 112,900 um2 | 18,587.8 um2 | 18,587.8 um2 | 109,216.7 um2 | 109,216.7 um2 | 109,216.7 um2 |
+| cells added by the ECO (ECO goal) | at most 1,000 | | | | 873 | 968 (842 removed, 0 moved, 2,154 swapped to SLVT) |
+| placed cells, engine | at most 120,000 | | | 119,753 | 116,459 | 119,879 |
+| placed cells (requirements estimate) | 24,000 / 16,000 / 112,000 | 23,205 | 23,442 | 25,985 | 23,639 | 26,111 |
+| DRC markers beyond a stock block's | none | 0 | 0 | 0 | 0 | 0 |
+| DRC windows sampled, four draws | | | 85 of 195 | 471 of 1,152 | 472 of 1,152 | 473 of 1,152 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 70% | 96.7% / 70% | 96.7% / 80% | 100% / 80% | 100% / 80% |
+| power, workload, with the lanes | | 53.1 mW | 53.1 mW | 248.4 mW | 248.2 mW | 248.7 mW |
 
-The lane's figures are those of release 1.1, whose lane release 1.2 keeps.
-The flat skew comes from the own checks of each release run. SRAM paths, power and IR drop rest on the kit's
-typical-only SRAM views and the requirements' macro power, so they are
-estimates. DRC ran on a sample of windows, as the sign-off command draws
-them.
+The engine count of the base top is its own placed cells and four lanes.
+SRAM paths, power and IR drop rest on the kit's typical-only SRAM views and
+the requirements' macro power, so they are estimates. DRC ran on samples of
+windows, as the sign-off command draws them.
 
-Crosstalk of the release 1.2 layouts, worst slack in func mode with failing
-endpoints in brackets, from the [first crosstalk run](runs/xtalk_1_measure.rst)
-at commit `e1a8a3c` on the sign-off outputs of the release run of `ef227e6`.
-Setup is at SS and hold at FF. Factor 1 grounds every coupling, as sign-off
-does; (a) is the window-free bound (late x2, early x0); (b) is the router's
-window-aware model at coupling 2, an estimate and not sign-off's, which the
-rule takes.
+Crosstalk, worst slack in func mode with failing endpoints in brackets; setup
+at SS, hold at FF. Factor 1 grounds every coupling, as sign-off does; (a) is
+the window-free bound (late x2, early x0); (b) is the router's window-aware
+model at coupling 2, an estimate and not sign-off's, which the rule takes.
+Release 1.2 from the [first crosstalk run](runs/xtalk_1_measure.rst) (commit
+`e1a8a3c`, on the release run of `ef227e6`), release 1.3 from the
+[fifth](runs/xtalk_5_stages.rst) (working build of `c5a8001`, equal to the
+release build):
 
-| level | release 1.2 (sign-off; flat: own check) | factor 1 | (a) bound | (b) model, the rule |
-|---|---|---|---|---|
-| lane setup | +37.3 ps | +37.0 ps | +13.2 ps | +10.9 ps |
-| lane hold | +8.3 ps | +8.7 ps | -25.3 ps (197) | -3.3 ps (2) |
-| base top setup | +50.2 ps | +50.2 ps | -22.5 ps (21) | -156.7 ps (131) |
-| base top hold | +8.6 ps | +8.7 ps | -22.1 ps (30) | -2.4 ps (12) |
-| ECO top setup | +26.4 ps | +27.7 ps | -142.1 ps (191) | -257.1 ps (563) |
-| ECO top hold | +5.8 ps | +5.7 ps | -33.1 ps (127) | -3.2 ps (6) |
-| flat ECO engine setup | +21.1 ps | +21.1 ps | -154.4 ps (226) | -180.1 ps (385) |
-| flat ECO engine hold | +5.7 ps | +5.7 ps | -32.4 ps (172) | -2.1 ps (4) |
-| flat clock spread, late, SS | | 66.8 ps | 78.3 ps | 66.8 ps (not modelled) |
+| level and check | factor 1, 1.2 | factor 1, 1.3 | (a), 1.2 | (a), 1.3 | (b), 1.2 | (b), 1.3 |
+|---|---|---|---|---|---|---|
+| lane setup | +37.0 | +50.1 | +13.2 | +23.1 | +10.9 | +21.4 |
+| lane hold | +8.7 | +10.0 | -25.3 (197) | -15.4 (130) | -3.3 (2) | +9.5 |
+| base top setup | +50.2 | +57.7 | -22.5 (21) | -18.5 (9) | -156.7 (131) | -40.4 (13) |
+| base top hold | +8.7 | +10.3 | -22.1 (30) | -26.2 (155) | -2.4 (12) | +9.5 |
+| ECO top setup | +27.7 | +45.5 | -142.1 (191) | -84.7 (89) | -257.1 (563) | -97.4 (94) |
+| ECO top hold | +5.7 | +9.8 | -33.1 (127) | -38.5 (212) | -3.2 (6) | +8.2 |
+| flat base setup | +37.0 | +50.1 | -56.1 (51) | -65.0 (6) | -148.4 (77) | -122.4 (10) |
+| flat base hold | +8.7 | +10.0 | -19.4 (69) | -41.2 (496) | -2.4 (12) | +9.5 |
+| flat ECO setup | +21.1 | +50.1 | -154.4 (226) | -75.2 (73) | -180.1 (385) | -125.2 (54) |
+| flat ECO hold | +5.7 | +9.8 | -32.4 (172) | -52.9 (590) | -2.1 (4) | -3.7 (2) |
 
-Own checks of release 1.2, from `make checks` in its release run:
+Own checks of release 1.3, from `make checks` in its release run:
 
 | check | result | figure |
 |---|---|---|
-| yield rules, ECO | PASS | 0 clock nets below M5, 0 padding sites taken, 0 M7 shapes on reserved tracks |
-| placed-cell breakdown, ECO | PASS | every instance classified, 23,639 placed, 593 copied cone cells |
-| flat timing, setup and hold | PASS | +21.1 ps at SS, +5.7 ps at FF (func) |
-| flat clock skew | PASS | 60.5 ps at SS, 47.7 ps at FF (limit 100 ps) |
-| four-state reset check, patched RTL | PASS | no control output unknown, `field_first` included |
-| scan shift, routed ECO netlist | PASS | 16 chains, chain 15 now 110 flops and not inverting |
-| floorplan, pins on their edges | PASS | `spec_first` and `field_first` in the central thirds |
-| released testbench on the ECO | PASS | 10 of 10 runs on the patched RTL, synthesized and routed netlists |
+| crosstalk, base levels and flat (`xtalk-base`) | FAIL | lane passes; base top -40.4 ps (13), flat -122.4 ps (10) in setup under (b) |
+| crosstalk, ECO and flat (`xtalk-eco1`) | FAIL | ECO top -97.4 ps (94), flat -125.2 ps (54) in setup and -3.7 ps (2) in hold under (b) |
+| flat timing, base engine | PASS | +50.1 ps at SS, +10.0 ps at FF (func) |
+| flat timing, ECO engine | PASS | +50.1 ps at SS, +9.8 ps at FF (func) |
+| flat clock skew | PASS | base 68.2 / 55.6 ps, ECO 74.8 / 60.8 ps at SS / FF (limit 100 ps) |
+| yield rules, placed-cell breakdown, lane views, four-state reset, scan shift, floorplan, released testbench on the ECO | PASS | as in release 1.2 |
 
 ## What is closed and what is open
 
-Closed: functional ECO 1 from its specification and review (rows E1 to E5)
-to a signed-off layout. The RTL, constraint, testbench and model changes are
-patches in `eco/`, and the released files are unchanged. The ECO stage adds
-873 cells, removes 872 and moves none, within its goal of 1,000. The released
-testbench passes unchanged on the patched RTL and both ECO netlists, the new
-`framing` and `last_plane` runs pass, 30 of 30 and 16 of 20 mutants are
-caught and lines and branches are covered in full. All three levels pass
-sign-off with the release bars, the own checks pass at every level, and CI
-passes on a clean checkout. Three further DRC draws of the ECO passed.
-`signoff/pending` is empty.
+Closed in release 1.3:
+
+- Crosstalk measured at every level and flat, on sign-off's own parasitics
+  (which keep their couplings), under factor 1, the window-free bound and the
+  router's window-aware model; the check is part of `make checks` and was
+  seen to fail on bad inputs.
+- Repair stages in the flows: the lane and the base top are repaired under
+  the model after detailed routing, and ECO 1 is applied again on the new
+  base top with a crosstalk step that keeps every base cell in place. The
+  lane meets the crosstalk rule. Hold meets it at the lane, the base top, the
+  ECO top and the flat base engine.
+- The clock trunks keep the tree builder's double-spacing rule and get no
+  wider one, for the reasons in the specification's section on crosstalk.
+- All three levels signed off with the release bars from a clean checkout;
+  ECO 1 within its goals (968 cells added, none moved, engine 119,879).
+  Three further DRC draws at each level. `signoff/pending` is empty.
 
 Open and not met:
 
-- Crosstalk fails the specification's rule at every level: under the
-  window-aware model the shipping top misses setup by 257 ps at 563
-  endpoints and hold by 3.2 ps, the base top and the lane miss too, and the
-  window-free bound misses at every level. `make checks`, and so
-  `make signoff`, now fail on it. Repair trials mend the lane and the base
-  top with a few hundred cells but leave the ECO top 187 ps short on its own
-  routed database ([second crosstalk run](runs/xtalk_2_repair_trials.rst)).
-  A repair stage tried on a copy of the base top meets the rule on sign-off's
-  extraction with 579 more cells (+4.5 ps setup, +8.4 ps hold under the
-  model; [third crosstalk run](runs/xtalk_3_stage_trial.rst)). ECO 1 applied
-  again on that copy by its unchanged stage still misses by 152.8 ps under
-  the model, mostly at the crossbar ([fourth crosstalk
-  run](runs/xtalk_4_eco_on_stage.rst)); with its repair under the model it
-  still misses by 128.0 ps and adds 1,464 cells, over the ECO's goal of
-  1,000. The next steps are that stage in the lane's and the base top's flows,
-  and finding why the ECO's cones bring the crossbar and store misses back. No glitch or noise check is run at any
-  receiver, and the model gives no reading of clock crosstalk.
-- Whether the clock trunks on M5 and above need a wider rule is not yet
-  decided (first crosstalk run, "Clock trunks").
-- The engine's 116,459 placed cells exceed the requirements' estimate of
-  112,000 by 4,459 (release target 120,000 met).
-- DRC ran on sampled windows: 472 of the ECO top's 1,152 in four draws.
-- SRAM timing, power and IR drop rest on typical-only SRAM views and are
-  estimates.
+- Crosstalk setup under the model: the base top misses on 13 endpoints
+  (-40.4 ps: a scan input and three crossbar outputs into the far lane
+  `u_lane3`, `field_ready` into `u_sequencer.slot_phase[0]`, and the
+  assembler's clock-gate enables), the ECO top on 94 (-97.4 ps, the
+  sequencer and the store's write data, on base cells that the frozen
+  placement holds and that the ECO's cones load), the flat engines on 10 and
+  54 (-122.4 and -125.2 ps, first the func-mode scan-input paths into the far
+  lanes, whose lane part crosses a delay cell with 10 fF of wire). The flat
+  ECO engine misses hold on two store registers (-3.7 ps). The window-free
+  bound misses at every level. `make checks`, and so `make signoff`, fail on
+  the two crosstalk checks.
+- The ECO's own cells cannot close its rule within its goal of 1,000 added
+  cells: a repair before routing under the model reached -87.8 ps with
+  1,352 (fifth crosstalk run).
+- The top's tree step put 3,274 hold buffers into the release 1.3 top
+  against 1,488 in release 1.2 (hold -168.5 ps at its start against
+  -84.9 ps); the cause is not traced. The engine's 119,879 placed cells are
+  121 under the ECO's goal of 120,000 and 7,879 over the requirements'
+  estimate of 112,000.
+- No glitch or noise check at any receiver, and the model gives no reading
+  of clock crosstalk.
+- DRC ran on sampled windows only (figures above).
 - 569 of the lane's 19,541 equivalence compare points rest on random cycles.
-- The ECO cost margin: setup +50.2 to +26.4 ps and hold +8.6 to +5.8 ps at
-  the top, flat hold +5.7 ps.
 - Untested framing cases and the surviving mutants are listed in the
   verification notes. The restart assertion cannot see the lanes' internal
   transpose write queue.
@@ -164,6 +167,11 @@ Open and not met:
   commits add the `views` target's ECO views and the crosstalk checks, and
   leave every layout as it was. From commit `e1a8a3c` on, `make signoff` ends
   with a failed `make checks` until the crosstalk rule is met.
+- Release 1.3: commit `4f20018`, signed off with the release bars by `make
+  signoff` on a clean checkout, recorded in the [Release 1.3
+  record](runs/release_1_3.rst) with the three verdicts, the crosstalk
+  figures and the DRC draws. Its layouts differ from release 1.2's at every
+  level; release 1.2's stay buildable from `ef227e6` as above.
 - Views: `make views` writes GDS, LEF, netlist, SPEF, SDC for each mode and
   Liberty at SS, TT and FF for both base levels into `build/<level>/views/`
   and for the ECO level into `build/catawba_pme_eco1/views/`. They are
