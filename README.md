@@ -122,6 +122,8 @@ Closed in release 1.3:
 - All three levels signed off with the release bars from a clean checkout;
   ECO 1 within its goals (968 cells added, none moved, engine 119,879).
   Three further DRC draws at each level. `signoff/pending` is empty.
+- CI (`.ci/run`, 13 steps) passed 13 of 13 on a clean clone of `4f20018`
+  with an empty `HOME`; later commits change only records and documents.
 
 Open and not met:
 
