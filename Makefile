@@ -27,7 +27,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*
 # constraints are read at run time, and the top also reads the lane's views, so a change to any
 # of them redoes the level from the floorplan.
 LANE_VIEW_FILES = $(wildcard build/pme_lane/views/pme_lane.lef build/pme_lane/views/pme_lane_*.lib build/pme_lane/views/pme_lane.gds)
-flow_inputs = sha256sum $(sort $(wildcard $(FLOW_CONFIGS)/scripts/*.tcl tools/*.tcl tools/xtalk/aim.tcl constraints/$(1)_*.sdc) \
+flow_inputs = sha256sum $(sort $(wildcard $(FLOW_CONFIGS)/scripts/*.tcl tools/*.tcl tools/tools.mk tools/xtalk/aim.tcl constraints/$(1)_*.sdc) \
   $(if $(filter catawba_pme,$(1)),$(LANE_VIEW_FILES)))
 
 # Run the stock flow on one level

@@ -674,8 +674,8 @@ class Editor:
     def chain_load(self, net):
         """The scan input that a chain net reaches: a register's SI, a block's scan_in or a scan_out gate.
 
-        Hold repair may have put buffers on the way, so they are followed. The net that feeds the
-        scan input itself is returned with it.
+        Hold and setup repair may have put buffers and inverter pairs on the way, so they are
+        followed. The net that feeds the scan input itself is returned with it.
         """
         base = self.base
         frontier = [net]
@@ -687,7 +687,7 @@ class Editor:
                     if (other["kind"] == "register" and pin == "SI") or (other["kind"] == "box" and pin.startswith("scan_in")) \
                             or (name.startswith("scan_out_gate_") and pin == "A"):
                         return name, pin, current
-                    if re.match(r"^(BUF|HB)", other["master"]) and other["dirs"][pin] == "INPUT":
+                    if REPEATER.match(other["master"]) and other["dirs"][pin] == "INPUT":
                         following.append(other["pins"].get("Y"))
             frontier = [n for n in following if n is not None]
             if not frontier:

@@ -229,6 +229,25 @@ foreach {root share} $stitch_plan {
     }
   }
 
+  # Start every chain that takes block pieces on an own flop
+  # The pieces follow the own flops, so a chain without one would run from the edge's scan port
+  # straight into a block again. The flop is taken from the chain that holds the most.
+  for {set part 0} {$part < $share} {incr part} {
+    if {[lindex $bases $part] > 0 && [lindex $own $part] == 0 && $count > 0} {
+      set donor 0
+      for {set other 1} {$other < $share} {incr other} {
+        if {[lindex $own $other] > [lindex $own $donor]} {
+          set donor $other
+        }
+      }
+      if {[lindex $own $donor] < 2} {
+        error "scan_stitch: too few own flops to start every chain with blocks on one"
+      }
+      lset own $donor [expr {[lindex $own $donor] - 1}]
+      lset own $part 1
+    }
+  }
+
   set first 0
   for {set part 0} {$part < $share} {incr part} {
     set pieces [lrange $segments [expr {$part * [llength $segments] / $share}] [expr {($part + 1) * [llength $segments] / $share - 1}]]
@@ -254,7 +273,20 @@ foreach {root share} $stitch_plan {
       $scan_in connect $source_net
     }
 
-    # Pass through the block pieces, dropping the ties on their inputs
+    foreach inst $chain {
+      [$inst findITerm SI] connect $source_net
+      set source_net [[$inst findITerm QN] getNet]
+      if {$source_net eq "NULL"} {
+        set source_net [odb::dbNet_create $stitch_block "[$inst getName]_scan_q"]
+        [$inst findITerm QN] connect $source_net
+      }
+    }
+
+    # Pass through the block pieces last, dropping the ties on their inputs
+    # In func mode a scan path is timed where a flop or a port launches it, and a block's gated
+    # scan_out launches nothing. With the pieces first, the path from the west edge's scan port
+    # into the far lane missed setup under crosstalk; after the own flops it starts at a register
+    # in the centre, and the long way back to the edge ends at the gated scan_out.
     foreach piece $pieces {
       lassign $piece inst chain_index
       set input [$inst findITerm "scan_in\[$chain_index\]"]
@@ -267,15 +299,6 @@ foreach {root share} $stitch_plan {
       if {$source_net eq "NULL"} {
         set source_net [odb::dbNet_create $stitch_block "[$inst getName]_scan_out_$chain_index"]
         $output connect $source_net
-      }
-    }
-
-    foreach inst $chain {
-      [$inst findITerm SI] connect $source_net
-      set source_net [[$inst findITerm QN] getNet]
-      if {$source_net eq "NULL"} {
-        set source_net [odb::dbNet_create $stitch_block "[$inst getName]_scan_q"]
-        [$inst findITerm QN] connect $source_net
       }
     }
 
