@@ -13,9 +13,12 @@ FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL) CLOCK_NET_LAYERS_TCL=$(CURDIR)/tools/cloc
 
 # Tree builder options of each level
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The lane keeps its own
-# skew small, so that the whole core domain stays within 100 ps once the top's tree is added.
+# skew small, so that the whole core domain stays within 100 ps once the top's tree is added. On
+# one netlist and chain order, the top at 50 ps took 2,110 cells in its hold repair after routing
+# and came to 26,203 placed cells; at 25 ps it took 332 and came to 24,628.
+TOP_MAX_SKEW := 25
 FLOW_TOOLS_pme_lane := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20"
-FLOW_TOOLS_catawba_pme := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 50"
+FLOW_TOOLS_catawba_pme := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(TOP_MAX_SKEW)"
 
 # Script runner for layout checks
 PNR_RUN := $(PNR_TOOL) -exit

@@ -43,6 +43,13 @@ source [file join $flow_scripts padding.tcl]
 # The repair's own price of area against period stopped the top 16 ps short with 20,000 um2 of
 # the core free; at 20 it may spend the area that closing the rule takes.
 set_opt_config -area_per_period 20
+# Where the worst end stays out of reach, the top's repair goes on with the others. Without it
+# the setup repair stopped on u_sequencer.slot_phase[0] and left the crossbar outputs into the
+# far lane on drivers of two to four fingers with slews of 150 to 230 ps. The lane meets the
+# rule, and its repair stays as it was.
+if {$::env(DESIGN_NAME) eq "catawba_pme"} {
+  set_opt_config -close_reachable 1
+}
 # Setup first, with the flow's cells
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_routed_timing -rounds 6 -more_rounds -all_gains -skip_hold -setup_margin 5 \
@@ -80,6 +87,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set_signoff_aim -off
+set_opt_config -close_reachable 0
 set_signoff_parts -reset
 set_signoff_parts -noise_cures 0
 if {$lane_level} {
