@@ -95,7 +95,7 @@ xtalk-run-%:
 	$(eval corner := $(word 3,$(subst ., ,$*)))
 	$(eval reading := $(word 4,$(subst ., ,$*)))
 	XT_LEVEL=$(level) XT_TOP=$(xt_top_$(level)) XT_MODE=$(mode) XT_CORNER=$(corner) XT_READING=$(reading) \
-	XT_OUT=$(XT_WORK)/$(level) XT_DUMP_PS=$(XT_DUMP_PS) XT_AIM_TCL=tools/xtalk/aim.tcl \
+	XT_OUT=$(XT_WORK)/$(level) XT_DUMP_PS=$(XT_DUMP_PS) XT_AIM_TCL=tools/xtalk/aim.tcl XT_TIMER_TCL=tools/xtalk/timer.tcl \
 	XT_NETLISTS="$(call xt_netlists_$(level))" XT_SPEF=$(call xt_spef_$(level),$(corner)) \
 	XT_LANE_SPEF=$(call xt_lane_spef_$(level),$(corner)) XT_SDC=$(call xt_sdc_$(level),$(corner),$(mode)) \
 	XT_LIBS="$(call xt_libs_$(level),$(corner))" XT_LEFS="$(call xt_lefs_$(level))" \
