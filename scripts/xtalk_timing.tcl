@@ -6,7 +6,8 @@
 #            side, from two reads of the file (-max and -min)
 #   aim1     the router's window-aware model at coupling factor 1 (its reference run)
 #   aim2     the router's window-aware model at coupling factor 2
-# The two aim readings need the hook that XT_AIM_TCL names; it is sourced after the constraints.
+# Every reading sources the timer settings that XT_TIMER_TCL names, and the two aim readings the
+# hook that XT_AIM_TCL names, both after the constraints.
 # The script writes every endpoint under XT_DUMP_PS of slack to a table, the worst paths to a
 # report and its figures as FIGURE lines. It stops on anything it can't read and fails on a
 # file without couplings; the judgement against the rule is made over all runs by
@@ -195,6 +196,10 @@ if {$lane_spef ne "none"} {
 set period [get_property [get_clocks clk] period]
 if {$period < 100} {
   stop "clk has a period of $period, so the time unit is not picoseconds"
+}
+set timer [require_file [setting XT_TIMER_TCL]]
+if {[catch {source $timer} message]} {
+  stop "timer settings $timer: $message"
 }
 if {$reading in {aim1 aim2}} {
   set ::env(XT_AIM_COUPLING) [string index $reading end]
