@@ -316,19 +316,26 @@ level  chains   clock  length (flops)   inverting
 ====== ======== ====== ================ ==================================
 lane   0 to 4   clk    779              yes
 lane   5 to 7   clk    778              no
-top    0 to 14  clk    1,957 to 2,335   chains 0, 2, 3, 7, 8, 10 and 11
+top    0 to 14  clk    1,956 to 2,336   chains 1, 2, 3, 8, 11, 13 and 14
 top    15       pclk   110              no
 ====== ======== ====== ================ ==================================
 
-The top's chain lengths in release 1.2 are 1,959, 1,960, 1,959, 1,959,
+Each top chain runs through its own flops first and through its lane
+pieces last. The top's chain lengths from release 1.3's second sign-off
+(layouts of commit ``5a6eb00``) are 1,958, 1,959, 1,959, 1,959, 1,960, 1,960,
+1,958, 2,336, 1,959, 1,968, 1,956, 1,957, 1,958, 1,959 and 2,335 for chains 0
+to 14, and chain 15 holds 110 flops and does not invert. These come from the
+scan shift simulation of the ECO's routed netlist (``make checks-eco1`` in the
+sixth crosstalk run), which shifted walking ones, walking zeros and random
+bits through every chain with no mismatch. In release 1.2 the pieces came
+first, and the lengths were 1,959, 1,960, 1,959, 1,959,
 1,960, 1,960, 1,958, 2,335, 1,959, 1,966, 1,957, 1,957, 1,958, 1,960 and
-2,334 for chains 0 to 14. These come from the scan shift simulation of the
-ECO's routed netlist (run r2 of the record "ECO run 1: step markers on the
-routed top", ``make checks``), which shifted walking ones, walking zeros and
-random bits through every chain with no mismatch. The ECO put its 20 new
-``clk`` flops into chains 1 to 6, 8 to 10 and 13 and its 3 new ``pclk`` flops
-into chain 15, each beside the nearest flop of its clock, so every chain that
-gained an odd number of flops changed its inversion. In releases 1.0 and 1.1
+2,334 for chains 0 to 14, with chains 0, 2, 3, 7, 8, 10 and 11 inverting
+(run r2 of the record "ECO run 1: step markers on the routed top"). The ECO
+puts its 20 new
+``clk`` flops and its 3 new ``pclk`` flops into the chains, each beside the
+nearest flop of its clock, so every chain that gains an odd number of flops
+changes its inversion. In releases 1.0 and 1.1
 the lengths were 1,959, 1,959, 1,958, 1,957, 1,959, 1,958, 1,957, 2,335,
 1,958, 1,958, 1,956, 1,957, 1,958, 1,958 and 2,334, chain 15 held 107 flops,
 and chains 0, 1, 3, 4, 6, 7, 11 and 15 inverted. The state after a shift is arbitrary, so you must apply both resets

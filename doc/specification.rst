@@ -644,6 +644,13 @@ top's own registers against the lanes' insertion delay. Every clock net from
 the root to the last buffer level is routed on M5 and above. Skew across the
 whole core domain, lanes included, is at most 100 ps, measured flat.
 
+The tree builder may spend skew on setup up to its bound, which is 20 ps in
+the lane and 25 ps at the top. At the top's earlier bound of 50 ps, the
+routed top took 2,110 cells in its hold repair after routing and came to
+26,203 placed cells, against 332 and 24,628 at 25 ps on the same netlist and
+chain order (record "Crosstalk run 6: scan chain order and the top's
+repair").
+
 The SRAM clock pins are taken off the tree before it is built and joined to
 it afterwards, because the tree builder would give the macros a tree of their
 own. In a lane, each macro has a BUFx12f of its own in front of its clock
@@ -766,6 +773,12 @@ top. The lane's scan inputs are repaired at 65% of the period, the latest
 that the top delivers them in func mode, where the lane's constraints give
 45%. The model is taken off before the database is written.
 
+At the top the setup step goes on with the ends that it can close where the
+worst one stays out of reach (``-close_reachable``). Without it the repair of
+the fifth crosstalk run stopped on ``u_sequencer.slot_phase[0]`` and left the
+crossbar outputs into the far lane on drivers of two to four fingers, with
+slews of 150 to 230 ps. The setting is taken off with the model.
+
 ECO 1 is applied again by its own stage on the new base top, and its
 ``[frozen]`` table starts from it. Its crosstalk step after routing repairs
 the ECO's own cells under the model with every base cell held, then swaps the
@@ -779,10 +792,14 @@ Clock trunks
 
 The clock trunks get no rule beyond the tree builder's. Every trunk net of
 the tree (134 nets at the top) already carries its non-default rule of double
-spacing on M1 to M7. On the release 1.3 layouts the trunk nets' coupling
+spacing on M1 to M7. On the layouts of release 1.3's first sign-off
+(``4f20018``) the trunk nets' coupling
 share is 11.7% at the median and 40.6% at most at the top (18.9% and 40.9% in
 the lane), and under the window-free bound (a) the flat late arrival spread
-over ``clk`` widens from 69.7 to 80.4 ps at SS, inside the limit of 100 ps. A
+over ``clk`` widens from 69.7 to 80.4 ps at SS, inside the limit of 100 ps.
+On the layouts of its second sign-off it reads 75.5 ps at factor 1 and
+75.1 ps under the bound for the base engine, and 79.2 and 77.1 ps for the
+ECO's (sixth crosstalk run). A
 wider rule or shields would take tracks on M5 to M7, where the channels into
 the lanes already bind, for a spread that stays in limit under the bound.
 What remains open is that reading (b) leaves clock arrivals as at factor 1, so
@@ -797,9 +814,15 @@ that they hang on, the groups are ordered in serpentine columns by their
 centres and each group in the same way inside, and the order is cut into
 chains. Each lane has eight chains of 778 or 779 flops. The top joins the
 lanes' 32 chains and its own flops into 16 chains, with their pins on the west
-edge. Chains 0 to 14 are on ``clk`` and hold 1,956 to 2,335 flops. Chain 15
-holds only the 107 ``pclk`` flops (110 from release 1.2), because no lockup latch joins them to
-``clk`` chains. ASAP7's scan flop drives only QN, so every stage inverts.
+edge. Chains 0 to 14 are on ``clk`` and hold 1,956 to 2,336 flops in the base
+top. Chain 15 holds only the 107 ``pclk`` flops (110 from release 1.2), because no lockup latch joins them to
+``clk`` chains. Each top chain runs from its ``scan_in`` through its own flops
+first and through its lane pieces last, and every chain with lane pieces holds
+at least one own flop. In ``func`` mode a scan path is timed from the flop or
+port that launches it, and a lane's gated ``scan_out`` launches nothing, so
+no timed scan path runs from the west edge into a far lane. Until release 1.3
+the pieces came first, and the path from ``scan_in[13]`` into ``u_lane3``
+missed setup under crosstalk by 40 ps at the top and 122 ps flat. ASAP7's scan flop drives only QN, so every stage inverts.
 Each ``scan_out`` is gated by ``scan_en``, so it is low in functional mode.
 A chain never ends on the first stage of a synchronizer.
 

@@ -233,7 +233,9 @@ SPEF without coupling capacitors, on a missing run, corner, mode or report
 section, when factor 1 strays more than 2 ps from sign-off's binding figures,
 and when the model at coupling 1 strays more than 2 ps from factor 1. It was
 seen to fail on a copy of the lane's SPEF with its couplings removed, and on
-a log without its hold section.
+a log without its hold section. Every reading times a gate's inputs one by
+one, as sign-off does (``tools/xtalk/timer.tcl``); a run stops where that file
+is missing, which was seen on a work copy without it.
 
 ``make -f tools/xtalk.mk xtalk-nets`` lists the sensitive nets of each level
 (clock nets from port to leaves, resets, ``scan_en``, clock-gate enables, the
@@ -253,15 +255,15 @@ own extraction, not sign-off's; the check then reads sign-off's.
 Not tested
 ----------
 
-Crosstalk is timed but not closed. ``make checks`` times every level and the
-flat engine under the three readings of the specification's section on
-crosstalk. With the repair stages of release 1.3 the lane meets its rule; the
-base top misses setup under (b) on 13 endpoints (worst -40.4 ps), the ECO top
-on 94 (-97.4 ps), the flat engines on 10 and 54 (-122.4 and -125.2 ps, func-mode
-scan-input paths into the far lanes first), and the flat ECO engine misses
-hold on two store registers (-3.7 ps), as the fifth crosstalk run record
-gives. ``make checks`` therefore fails on both crosstalk checks. No glitch or
-noise check is run at any receiver, and the router's noise cures stay off.
+Crosstalk is closed at the lane, the base top and the flat base engine and
+open at the ECO. ``make checks`` times every level and the flat engine under
+the three readings of the specification's section on crosstalk. In the sixth
+crosstalk run the lane, the base top and the flat base engine meet the rule
+(worst setup under (b) +21.4, +18.3 and +6.0 ps); the ECO top misses setup
+under (b) on 132 endpoints (-88.3 ps), the flat ECO engine on 76 (-73.2 ps)
+and hold on 24 (-6.6 ps). ``make checks`` therefore fails on the ECO's
+crosstalk check. No glitch or noise check is run at any receiver, and the
+router's noise cures stay off.
 
 In the framing check: a second marked beat during a drain (``spec_ready`` is
 low then, so it can only wait), an OVERFLOW[4] clear in the same cycle as a

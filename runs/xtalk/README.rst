@@ -21,3 +21,8 @@ model.
 xtalk-base`` and ``make xtalk-eco1`` on the working build of commit
 ``c5a8001``, with the repair stages of release 1.3, on the parasitics of
 ``signoff run ... --only slack`` of that build (fifth crosstalk run).
+
+``summary_base_run6.rpt`` and ``summary_eco1_run6.rpt`` come from ``make
+checks-base`` and ``make checks-eco1`` on the working build of commit
+``41b7eea`` (the layouts of ``5a6eb00``), on the parasitics of its ``make
+record`` runs (sixth crosstalk run).
