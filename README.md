@@ -132,7 +132,7 @@ Closed in release 1.3:
   (112 minutes), every GDS equal to the working build's; ECO 1 within its
   goals (998 cells added, none moved, engine 118,486).
   `signoff/pending` is empty.
-- CI (`.ci/run`, 13 steps) passed 13 of 13 on a clean clone of `90843d0`
+- CI (`.ci/run`, 13 steps) passed 13 of 13 on a clean clone of `3f5f895`
   with an empty `HOME`; later commits change only records and documents.
 
 Open and not met:
