@@ -2,6 +2,7 @@
 import argparse
 import gzip
 import hashlib
+import itertools
 import re
 import sys
 import zlib
@@ -12,6 +13,8 @@ import numpy as np
 REGISTER = re.compile(r"^(DFFHQN|SDFH)x(\d)_ASAP7_75t_([A-Z]+)$")
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+FOLLOWER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 PORT_CLOCKS = ("clk", "pclk")
 
 
@@ -34,6 +37,7 @@ def tcl_word(text):
 class Library:
     def __init__(self, paths):
         self.functions = defaultdict(dict)
+        self.texts = defaultdict(dict)
         self.inputs = defaultdict(list)
         self.sequential = set()
         self.clock_gates = set()
@@ -66,6 +70,7 @@ class Library:
                 match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
                 if match and pin is not None and direction == "output":
                     self.functions[cell][pin] = compile_function(cell, pin, match[1])
+                    self.texts[cell][pin] = match[1].replace(" ", "")
                     continue
                 if re.match(r"\s*ff\s*\(", line):
                     self.sequential.add(cell)
@@ -403,14 +408,14 @@ class Editor:
         self.count = 0
         self.reuse = self.reusable_nets()
 
-    def reusable_nets(self):
+    def reusable_nets(self, exclude=frozenset()):
         """Base nets that new logic may read, by signature."""
         base = self.base
         rank = {}
         by_key = {}
         ones = np.full(self.args.words, np.iinfo(np.uint64).max, dtype=np.uint64)
         for net, value in self.base_signatures.value.items():
-            if net in base.clock_nets or net in base.net_ports:
+            if net in base.clock_nets or net in base.net_ports or net in exclude:
                 continue
             if not value.any() or np.array_equal(value, ones):
                 continue
@@ -518,10 +523,53 @@ class Editor:
         disconnects = []
         reconnects = []
 
-        # Build the cones of every changed and new endpoint
+        # Mend the changed register cones in place where they keep their structure
+        # Where the base gate that drives a changed register has the same function as the new
+        # gate, and drives nothing else, it stays, with its placement, wires and the hold cells
+        # after it, and only the inputs whose signals changed are moved onto the new logic.
+        # Below a kept gate the same is tried on each changed input, and a moved input whose base
+        # net feeds only moved inputs of the same new signal moves up to the buffer that drives
+        # it, so that the base's buffer trees carry the new signals too.
+        done = set()
+        rewires = {}
+        for key in changed:
+            kind, _, rest = key.partition(":")
+            if kind != "reg" or rest not in base.registers:
+                continue
+            register = base.insts[base.registers[rest]]
+            found = self.mend(register["name"], "D", endpoints_cache(new)[key], 0)
+            if not found:
+                continue
+            rewires.update(found)
+            done.add(key)
+        # A changed register whose new gate differs from the base's may still be its base cone
+        # with old signals swapped for new ones: where the moves above took a base signal to one
+        # new signal in most places, and the base cone that serves the register alone computes
+        # the new function with those swaps, only its pins on those signals move.
+        votes = defaultdict(lambda: defaultdict(int))
+        for (inst_name, pin), new_net in rewires.items():
+            votes[self.base_signatures.key(base.insts[inst_name]["pins"][pin])][new_net] += 1
+        swaps = {key: max(counts.items(), key=lambda item: (item[1], item[0]))[0] for key, counts in votes.items()}
+        for key in changed:
+            kind, _, rest = key.partition(":")
+            if key in done or kind != "reg" or rest not in base.registers:
+                continue
+            found = self.mend_by_swaps(base.registers[rest], endpoints_cache(new)[key], swaps)
+            if found:
+                rewires.update(found)
+                done.add(key)
+        self.mended = len(done)
+        rewires = self.lift(rewires)
+        self.forget_changed(rewires)
+        for (inst_name, pin), new_net in sorted(rewires.items()):
+            db_net = self.map_net(new_net)
+            disconnects.append((inst_name, pin))
+            reconnects.append((inst_name, pin, db_net))
+        self.rewired = len(rewires)
+
+        # Build the cones of every other changed and new endpoint
         # A new register found inside a cone needs its own D cone, so the work list grows.
         work = list(changed) + list(added)
-        done = set()
         while work or self.pending_registers:
             if not work:
                 register = self.pending_registers.pop()
@@ -576,6 +624,230 @@ class Editor:
         removed, removed_nets, touched = self.sweep(disconnects, reconnects)
         self.write(changed, added, disconnects, reconnects, removed, removed_nets, touched)
 
+    def loads_of(self, net):
+        base = self.base
+        pins = [(name, pin) for name, pin in base.net_pins.get(net, []) if base.insts[name]["dirs"][pin] != "OUTPUT"]
+        if any(base.ports[port][0] == "OUTPUT" for port in base.net_ports.get(net, [])):
+            pins.append(("port", net))
+        return pins
+
+    def new_gate(self, net):
+        """The new netlist's logic gate that drives a net, or None."""
+        driver = self.new.driver.get(net)
+        if driver is None or driver[0] != "inst":
+            return None
+        inst = self.new.insts[driver[1]]
+        return inst if inst["kind"] == "logic" else None
+
+    def mend(self, inst_name, pin, new_net, depth):
+        """Pin moves that make the base net on inst_name/pin carry new_net, keeping its gate.
+
+        Returns {(inst, pin): new net} or None where the gate cannot stay. The base net and every
+        buffer between it and its gate must feed this pin alone.
+        """
+        base = self.base
+        library = self.new.library
+        net = base.insts[inst_name]["pins"].get(pin)
+        if net is None or net not in self.base_signatures.value:
+            return None
+        if self.base_signatures.key(net) == self.new_signatures.key(new_net):
+            return {}
+        if depth > 8:
+            return None
+        # Walk up the buffers that serve this pin alone
+        for _ in range(16):
+            if net in base.clock_nets or net in base.net_ports or len(self.loads_of(net)) != 1:
+                return None
+            driver = base.driver.get(net)
+            if driver is None or driver[0] != "inst":
+                return None
+            gate = base.insts[driver[1]]
+            if gate["kind"] != "logic" or gate["name"] in base.clock_cells or gate["name"].startswith("scan_out_gate_"):
+                return None
+            if FOLLOWER.match(gate["master"]) and len(library.inputs[gate["master"]]) == 1:
+                net = gate["pins"].get(library.inputs[gate["master"]][0])
+                if net is None:
+                    return None
+                continue
+            break
+        else:
+            return None
+        target = self.new_gate(new_net)
+        if target is None or sum(1 for d in gate["dirs"].values() if d == "OUTPUT") != 1:
+            return None
+        if library.texts.get(gate["master"]) != library.texts.get(target["master"]) \
+                or library.inputs[gate["master"]] != library.inputs[target["master"]]:
+            return None
+        # Pair the inputs under the pin swaps that keep the function, most signals kept first
+        inputs = library.inputs[target["master"]]
+        if any(gate["pins"].get(pin) is None or target["pins"].get(pin) is None for pin in inputs):
+            return None
+        best = None
+        for order in self.swaps(target["master"]):
+            kept = sum(1 for pin, base_pin in zip(inputs, order)
+                       if self.base_signatures.key(gate["pins"][base_pin]) == self.new_signatures.key(target["pins"][pin]))
+            if best is None or kept > best[0]:
+                best = (kept, order)
+        moves = {}
+        for new_pin, input_pin in zip(inputs, best[1]):
+            base_input = gate["pins"][input_pin]
+            new_input = target["pins"][new_pin]
+            if self.base_signatures.key(base_input) == self.new_signatures.key(new_input):
+                continue
+            deeper = self.mend(gate["name"], input_pin, new_input, depth + 1)
+            if deeper is None:
+                moves[(gate["name"], input_pin)] = new_input
+            else:
+                moves.update(deeper)
+        return moves
+
+    def mend_by_swaps(self, register_name, new_net, swaps):
+        """Pin moves that give a register's own base cone the new function by swapping signals."""
+        base = self.base
+        library = self.new.library
+        gates = []
+        leaves = []
+        stack = [(register_name, "D")]
+        while stack:
+            inst_name, pin = stack.pop()
+            net = base.insts[inst_name]["pins"].get(pin)
+            if net is None or net not in self.base_signatures.value:
+                return None
+            driver = base.driver.get(net)
+            gate = base.insts[driver[1]] if driver and driver[0] == "inst" else None
+            if gate is None or gate["kind"] != "logic" or gate["name"] in base.clock_cells \
+                    or net in base.clock_nets or net in base.net_ports or len(self.loads_of(net)) != 1 \
+                    or sum(1 for d in gate["dirs"].values() if d == "OUTPUT") != 1:
+                leaves.append((inst_name, pin, net))
+                continue
+            gates.append(gate)
+            if len(gates) > 64:
+                return None
+            stack.extend((gate["name"], input_pin) for input_pin in library.inputs[gate["master"]])
+        # Evaluate the cone from its leaves, with the swapped signals
+        value = {}
+        moves = {}
+        for inst_name, pin, net in leaves:
+            key = self.base_signatures.key(net)
+            if key in swaps:
+                moves[(inst_name, pin)] = swaps[key]
+        if not moves:
+            return None
+        ones = np.full(self.args.words, np.iinfo(np.uint64).max, dtype=np.uint64)
+        zeros = np.zeros(self.args.words, dtype=np.uint64)
+        leaf_value = {(inst_name, pin): (self.new_signatures.value[moves[(inst_name, pin)]] if (inst_name, pin) in moves
+                                         else self.base_signatures.value[net]) for inst_name, pin, net in leaves}
+        for gate in reversed(gates):
+            values = {"v": {}, "ONES": ones, "ZEROS": zeros}
+            for input_pin in library.inputs[gate["master"]]:
+                net = gate["pins"][input_pin]
+                values["v"][input_pin] = leaf_value[(gate["name"], input_pin)] if (gate["name"], input_pin) in leaf_value \
+                    else value[net]
+            for output_pin, code in library.functions[gate["master"]].items():
+                if output_pin in gate["pins"]:
+                    value[gate["pins"][output_pin]] = np.asarray(eval(code, {"__builtins__": {}}, values), dtype=np.uint64) & ones
+        top = base.insts[register_name]["pins"]["D"]
+        result = leaf_value[(register_name, "D")] if (register_name, "D") in leaf_value else value.get(top)
+        if result is None or not np.array_equal(result, self.new_signatures.value[new_net]):
+            return None
+        return moves
+
+    def swaps(self, master):
+        """Orders of a cell's inputs that leave its function unchanged, the given order first."""
+        if not hasattr(self, "_swaps"):
+            self._swaps = {}
+        if master not in self._swaps:
+            library = self.new.library
+            inputs = library.inputs[master]
+            orders = [tuple(inputs)]
+            if 1 < len(inputs) <= 6:
+                rows = np.arange(1 << len(inputs), dtype=np.uint64)
+                columns = {pin: ((rows >> np.uint64(i)) & np.uint64(1)) * np.uint64(np.iinfo(np.uint64).max)
+                           for i, pin in enumerate(inputs)}
+                ones = np.full(len(rows), np.iinfo(np.uint64).max, dtype=np.uint64)
+                zeros = np.zeros(len(rows), dtype=np.uint64)
+
+                def table(order):
+                    values = {"v": {pin: columns[source] for pin, source in zip(inputs, order)},
+                              "ONES": ones, "ZEROS": zeros}
+                    return [np.asarray(eval(code, {"__builtins__": {}}, values), dtype=np.uint64).tobytes()
+                            for code in library.functions[master].values()]
+                reference = table(inputs)
+                orders += [order for order in itertools.permutations(inputs)
+                           if order != tuple(inputs) and table(order) == reference]
+            self._swaps[master] = orders
+        return self._swaps[master]
+
+    def forget_changed(self, moves):
+        """Take the nets whose signal the pin moves change out of the nets that new logic may read."""
+        base = self.base
+        changed = set()
+        frontier = []
+        for inst_name, _ in moves:
+            inst = base.insts[inst_name]
+            frontier.extend(n for p, n in inst["pins"].items() if inst["dirs"][p] == "OUTPUT")
+        while frontier:
+            net = frontier.pop()
+            if net in changed:
+                continue
+            changed.add(net)
+            for name, pin in base.net_pins.get(net, []):
+                inst = base.insts[name]
+                if inst["dirs"][pin] == "OUTPUT" or inst["kind"] != "logic":
+                    continue
+                frontier.extend(n for p, n in inst["pins"].items() if inst["dirs"][p] == "OUTPUT")
+        self.reuse = self.reusable_nets(changed)
+        self.changed_nets = changed
+
+    def complement(self, new_net):
+        """A net of the new netlist that carries the inverse of new_net, or None."""
+        if not hasattr(self, "_complements"):
+            self._complements = {}
+            for net, value in self.new_signatures.value.items():
+                if self.new.driver.get(net, ("",))[0] == "inst":
+                    self._complements.setdefault(self.new_signatures.key(net), net)
+        ones = np.full(self.args.words, np.iinfo(np.uint64).max, dtype=np.uint64)
+        inverse = hashlib.blake2b((~self.new_signatures.value[new_net] & ones).tobytes(), digest_size=16).digest()
+        return self._complements.get(inverse)
+
+    def lift(self, moves):
+        """Move a set of pin moves up to the buffer or inverter whose every load they cover."""
+        base = self.base
+        library = self.new.library
+        changed = True
+        while changed:
+            changed = False
+            by_net = defaultdict(dict)
+            for (inst_name, pin), new_net in moves.items():
+                by_net[base.insts[inst_name]["pins"][pin]][(inst_name, pin)] = new_net
+            for net, pins in sorted(by_net.items()):
+                if len(set(pins.values())) != 1 or net in base.clock_nets or net in base.net_ports:
+                    continue
+                if set(self.loads_of(net)) != set(pins):
+                    continue
+                driver = base.driver.get(net)
+                if driver is None or driver[0] != "inst":
+                    continue
+                gate = base.insts[driver[1]]
+                if gate["kind"] != "logic" or gate["name"] in base.clock_cells or len(library.inputs[gate["master"]]) != 1:
+                    continue
+                if gate["pins"].get(library.inputs[gate["master"]][0]) in base.net_ports:
+                    continue
+                new_net = next(iter(pins.values()))
+                if FOLLOWER.match(gate["master"]):
+                    source = new_net
+                elif INVERTER.match(gate["master"]):
+                    source = self.complement(new_net)
+                    if source is None:
+                        continue
+                else:
+                    continue
+                for key in pins:
+                    del moves[key]
+                moves[(gate["name"], library.inputs[gate["master"]][0])] = source
+                changed = True
+        return moves
+
     def position_of(self, net, exclude=None):
         """Locations of the base instances and ports on a base net."""
         points = []
@@ -612,26 +884,41 @@ class Editor:
         for net in set(net for item in self.created_insts for net in item["pins"].values()):
             if net not in created_nets:
                 anchors[net].extend(self.position_of(net))
+        # Each net pulls a new cell with a weight of one in all, shared among its other pins (the
+        # clique model of quadratic placement), so that a wide base net does not outweigh the
+        # cell's own output wire to its register. Rounds update the cells in turn.
         position = {}
-        centre = (sum(i["x"] for i in base.insts.values()) // len(base.insts),
-                  sum(i["y"] for i in base.insts.values()) // len(base.insts))
+        centre = (sum(i["x"] for i in base.insts.values()) / len(base.insts),
+                  sum(i["y"] for i in base.insts.values()) / len(base.insts))
+        members = defaultdict(list)
         for item in self.created_insts:
             position[item["name"]] = centre
-        for _ in range(30):
-            net_points = defaultdict(list)
+            for net in set(item["pins"].values()):
+                members[net].append(item["name"])
+        for _ in range(200):
             for item in self.created_insts:
-                for net in item["pins"].values():
-                    net_points[net].append(position[item["name"]])
-            for item in self.created_insts:
-                points = []
-                for net in item["pins"].values():
-                    points.extend(anchors.get(net, []))
-                    points.extend(p for p in net_points[net])
-                if points:
-                    position[item["name"]] = (sum(p[0] for p in points) // len(points),
-                                              sum(p[1] for p in points) // len(points))
+                sum_x = sum_y = weight = 0.0
+                for net in set(item["pins"].values()):
+                    points = list(anchors.get(net, []))
+                    points.extend(position[other] for other in members[net] if other != item["name"])
+                    if not points:
+                        continue
+                    share = 1.0 / len(points)
+                    for x, y in points:
+                        sum_x += share * x
+                        sum_y += share * y
+                    weight += share * len(points)
+                if weight > 0:
+                    position[item["name"]] = (sum_x / weight, sum_y / weight)
+        wire = 0
+        for net, names in members.items():
+            points = list(anchors.get(net, [])) + [position[name] for name in names]
+            if len(points) > 1:
+                wire += max(p[0] for p in points) - min(p[0] for p in points) \
+                    + max(p[1] for p in points) - min(p[1] for p in points)
+        print(f"eco_cones: first placement of the new cells, {wire / 1000:.0f} um of net boxes")
         for item in self.created_insts:
-            item["x"], item["y"] = position[item["name"]]
+            item["x"], item["y"] = (int(round(c)) for c in position[item["name"]])
 
     def hook_registers(self):
         """Clock, scan enable and chain place of every new register."""
@@ -855,6 +1142,9 @@ class Editor:
         with open(f"{args.lists}/touched_nets.txt", "w") as out:
             for net in sorted(touched | set(self.created_nets)):
                 out.write(net + "\n")
+        with open(f"{args.lists}/changed_nets.txt", "w") as out:
+            for net in sorted(self.changed_nets - set(removed_nets)):
+                out.write(net + "\n")
         with open(f"{args.lists}/new_ports.txt", "w") as out:
             for port in self.new_ports:
                 out.write(f"{port['name']} {port['direction']} {port['beside']}\n")
@@ -873,11 +1163,15 @@ class Editor:
             out.write(f"cells added {len(self.created_insts)}\n")
             for kind, count in sorted(kinds.items()):
                 out.write(f"  {kind} {count}\n")
+            out.write(f"changed registers that keep their base gates {self.mended}\n")
+            out.write(f"base pins moved onto new signals {self.rewired}\n")
+            out.write(f"base nets whose signal changed {len(self.changed_nets - set(removed_nets))}\n")
             out.write(f"cells removed {len(removed)}\n")
             out.write(f"nets touched {len(touched | set(self.created_nets))}\n")
             out.write(f"base nets reused by new cells {len(set(self.mapped.values()) - set(self.created_nets))}\n")
             for successor_inst, successor_pin, net, register, chain in self.chain_inserts:
                 out.write(f"register {register} joins chain {chain}\n")
+        print(f"eco_cones: {self.mended} changed registers keep their base gates, {self.rewired} base pins moved")
         print(f"eco_cones: {len(self.created_insts)} cells added ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))}), "
               f"{len(removed)} removed, {len(reconnects)} endpoints moved, {len(self.new_ports)} ports added")
         for successor_inst, successor_pin, net, register, chain in self.chain_inserts:

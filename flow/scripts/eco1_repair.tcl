@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 
 # Time with the built tree
 # The constraints are sourced as the base flow does once the tree is built, with its own
-# additions: no setup from the test inputs, and the 10 ps hold guard on the stream ports,
-# which also covers the new marker ports.
+# additions: no setup from the test inputs, and a hold guard on the stream ports, which also
+# covers the new marker ports. The guard is 10 ps on the outputs and 25 ps on the inputs: the
+# engine's flat timing takes the stream inputs from a mean clock arrival about 12 ps earlier than
+# the top alone does, and the ECO's cells on those paths must hold there too.
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
@@ -19,7 +21,7 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {spec_valid spec_first spec_data[*] field_ready}]
+set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {spec_valid spec_first spec_data[*] field_ready}]
 set_output_delay {*}[at_mean_arrival clk] -min -10 [get_ports {spec_ready field_valid field_first field_data[*]}]
 write_sdc $eco_dir/eco1.sdc
 
@@ -34,11 +36,12 @@ proc read_names {file} {
   return $names
 }
 set added [read_names $eco_dir/added_cells.txt]
-set touched [read_names $eco_dir/touched_nets.txt]
+set touched [concat [read_names $eco_dir/touched_nets.txt] [read_names $eco_dir/changed_nets.txt]]
 
 # Hold every other cell and net as it is
-# Repair may then size the new cells and buffer the nets that they drive or read, and nothing
-# else. The clock tree stays untouched.
+# Repair may then size the new cells and buffer the nets that they drive or read, and the base
+# nets whose signal the ECO changed (those after a base gate that keeps its place but reads a new
+# signal), and nothing else. The clock tree stays untouched.
 set new_cells [dict create]
 foreach name $added {
   dict set new_cells $name 1
@@ -82,7 +85,12 @@ foreach inst [$block getInsts] {
   dict set base_locations [$inst getName] [$inst getLocation]
 }
 repair_design_helper
-repair_timing_helper -setup
+# Setup is repaired to 120 ps over the bar: this repair sees wires without coupling, and the
+# crosstalk step after routing (reading (b) of the specification) finds up to about 150 ps more
+# delay on the ECO's paths from the stream inputs, where it may only size and buffer the ECO's
+# own cells and nets. With a margin of 60 ps the ECO top read -1.8 ps under (b) on the router's
+# extraction, with 120 ps +5.9 ps (crosstalk run 7).
+repair_timing_helper -setup -setup_margin 120
 unset_dont_use $hold_delay_cells
 repair_timing_helper -hold
 set_dont_use $hold_delay_cells
