@@ -7,8 +7,8 @@
 #
 # The base layout is frozen: no base cell moves, and the clock tree stays as it is. Two steps
 # remain open. The cells that the ECO added (cone and repair cells) are sized and buffered, and
-# the nets that they drive or read may take buffers, with every base cell held. Then base logic
-# cells on the paths that still miss under the model are swapped from LVT to their SLVT twins,
+# the nets that they drive or read, and the base nets whose signal the ECO changed, may take
+# buffers, with every base cell held. Then base logic cells on the paths that still miss under the model are swapped from LVT to their SLVT twins,
 # which have the same footprint and pins, so that neither placement nor wiring changes and no
 # cell is added, and the ECO's cells are repaired once more for what the swaps moved. The kit's delay cells are offered to that step too, since one of them gives
 # the hold that takes two or three small buffers, and the ECO's budget counts cells. No round
@@ -73,6 +73,14 @@ dict for {name unused} $eco_cells {
       $net setDoNotTouch 0
       dict set open_nets [$net getName] 1
     }
+  }
+}
+# The base nets whose signal the ECO changed may take buffers too
+foreach name [xtalk_read_names $eco_dir/changed_nets.txt] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+    $net setDoNotTouch 0
+    dict set open_nets $name 1
   }
 }
 puts "xtalk_eco_repair: $open_cells cells and [dict size $open_nets] nets open to repair"
