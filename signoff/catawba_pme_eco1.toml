@@ -78,12 +78,10 @@ start = "build/catawba_pme/results/asap7/catawba_pme/base/6_final.def"
 keep = ["placement", "outline", "pins", "clock_tree"]
 reason = "functional ECO 1 adds the step markers and the wait for the last input plane on the routed top of release 1.1"
 # BEGIN frozen except, written by scripts/eco_frozen_except.py from the ECO's edit lists
-# 1529 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
+# 820 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
 except = [
   # new flops, under their RTL names, as new sinks of the clock tree (23)
   "u_apb_regs.framing$_DFFE_PP_",
-  "u_apb_regs.overflow\\[4\\]$_DFF_P_",
-  "u_sequencer.framing_error$_DFF_P_",
   "u_core_config.shadow\\[14\\]$_DFFE_PP_",
   "u_sequencer.drain_count\\[5\\]$_DFF_P_",
   "u_sequencer.drain_count\\[4\\]$_DFF_P_",
@@ -92,6 +90,8 @@ except = [
   "u_sequencer.drain_count\\[0\\]$_DFF_P_",
   "u_sequencer.drain_count\\[1\\]$_DFF_P_",
   "u_sequencer.abandon_pending$_DFFE_PP_",
+  "u_apb_regs.overflow\\[4\\]$_DFF_P_",
+  "u_sequencer.framing_error$_DFF_P_",
   "u_assembler.out_first$_DFF_P_",
   "u_apb_regs.cfg_data\\[14\\]$_DFFE_PP_",
   "u_core_config.sts_data\\[32\\]$_DFFE_PP_",
@@ -104,587 +104,22 @@ except = [
   "u_assembler.g_entry\\[6\\].first_q$_DFF_P_",
   "u_assembler.g_entry\\[7\\].first_q$_DFF_P_",
   "u_core_config.flags_unsent\\[4\\]$_DFF_P_",
-  # base cells of the replaced cones, removed from the placement (901)
-  "hold24813",
-  "hold24592",
-  "_33940_",
-  "hold24589",
-  "hold24797",
-  "hold24578",
-  "_22471_",
-  "hold24574",
-  "_23894_",
-  "_23893_",
-  "hold24815",
-  "hold24804",
-  "rebuffer23716",
-  "hold24391",
-  "hold24809",
-  "hold24438",
-  "hold22109",
-  "hold22108",
-  "_31628_",
-  "hold23428",
-  "_31627_",
-  "hold24433",
-  "hold22101",
-  "hold22100",
-  "_31632_",
-  "hold23437",
-  "_31631_",
-  "hold24424",
-  "hold23060",
-  "_31708_",
-  "_31707_",
-  "hold24417",
-  "hold23156",
-  "_31704_",
-  "_31703_",
-  "hold24416",
-  "hold23035",
-  "_31660_",
-  "_31659_",
-  "hold23595",
-  "hold22125",
-  "hold22124",
-  "_31548_",
-  "hold23569",
-  "hold23125",
-  "_31547_",
-  "hold23565",
-  "hold22103",
-  "hold22102",
-  "_31648_",
-  "hold23475",
-  "_31647_",
-  "hold23530",
-  "_31461_",
+  # base cells of the replaced cones, removed from the placement (133)
   "hold23529",
   "hold23124",
-  "hold23526",
-  "hold22769",
-  "_33825_",
-  "_29952_",
   "hold23525",
-  "hold23522",
-  "hold22205",
-  "_31692_",
-  "hold23550",
-  "_31691_",
-  "hold23519",
-  "_31585_",
-  "_31584_",
-  "hold22087",
-  "hold22086",
-  "hold23514",
-  "_31587_",
-  "_31586_",
-  "hold22077",
-  "hold22076",
-  "hold23511",
-  "_31573_",
-  "_31572_",
-  "hold22031",
-  "hold22030",
-  "hold23508",
-  "hold22201",
-  "_31662_",
-  "hold23564",
-  "_31661_",
-  "hold23507",
-  "hold22185",
-  "hold22184",
-  "_31652_",
-  "hold24427",
-  "_31651_",
-  "hold23502",
-  "_31670_",
-  "_31669_",
-  "hold23499",
-  "_31463_",
-  "_31462_",
-  "hold22035",
-  "hold22034",
-  "hold23498",
-  "_31575_",
-  "_31574_",
-  "hold22049",
-  "hold22048",
-  "hold23496",
-  "_31517_",
-  "_31516_",
-  "hold22433",
-  "hold22432",
-  "hold23494",
-  "_31527_",
-  "_31526_",
-  "hold22045",
-  "hold22044",
-  "hold23492",
-  "hold22768",
-  "_31471_",
-  "_31470_",
-  "input187",
-  "hold22091",
-  "rebuffer24379",
-  "hold23489",
-  "hold22751",
-  "_31571_",
-  "_31570_",
-  "input193",
-  "hold22089",
-  "hold23488",
-  "hold22725",
-  "_31614_",
-  "_31093_",
-  "hold23487",
-  "_31609_",
-  "_31608_",
-  "hold22009",
-  "hold22008",
-  "hold23486",
-  "_31690_",
-  "_31689_",
-  "hold23485",
-  "hold22724",
-  "_31644_",
-  "_31643_",
-  "hold23484",
-  "_31595_",
-  "_31594_",
-  "hold22039",
-  "hold22038",
-  "hold23483",
-  "_31558_",
-  "_31557_",
-  "hold22017",
-  "hold22016",
-  "hold23482",
-  "_31489_",
-  "_31488_",
-  "hold22033",
-  "hold22032",
-  "hold23481",
-  "hold22727",
-  "_31501_",
-  "_31500_",
-  "hold23480",
-  "_31597_",
-  "_31596_",
-  "hold22013",
-  "hold22012",
-  "hold23479",
-  "_31535_",
-  "_31534_",
-  "hold22113",
-  "hold22112",
-  "hold23478",
-  "_31603_",
-  "_31602_",
-  "hold22027",
-  "hold22026",
-  "hold23477",
-  "_31552_",
-  "_31551_",
-  "hold22041",
-  "hold22040",
-  "hold23476",
-  "_31495_",
-  "_31494_",
-  "hold22029",
-  "hold22028",
-  "hold23474",
-  "_31700_",
-  "_31699_",
-  "hold23473",
-  "hold22714",
-  "_31565_",
-  "_26341_",
-  "hold23472",
-  "_31521_",
-  "_31520_",
-  "hold22057",
-  "hold22056",
-  "hold23471",
-  "_31491_",
-  "_31490_",
-  "hold22011",
-  "hold22010",
-  "hold23470",
-  "hold22183",
-  "hold22182",
-  "_31658_",
-  "hold24418",
-  "_31657_",
-  "hold23468",
-  "_31593_",
-  "_31592_",
-  "hold22037",
-  "hold22036",
-  "hold23467",
-  "_31483_",
-  "_31482_",
-  "hold22067",
-  "hold22066",
-  "hold23464",
-  "_31564_",
-  "_31563_",
-  "hold22025",
-  "hold22024",
-  "hold23462",
-  "_31560_",
-  "_31559_",
-  "hold22043",
-  "hold22042",
-  "hold23454",
-  "_31519_",
-  "_31518_",
-  "hold22431",
-  "hold22430",
-  "hold23450",
-  "_31533_",
-  "_31532_",
-  "hold22435",
-  "hold22434",
-  "hold23449",
-  "_31676_",
-  "_31675_",
-  "hold23447",
-  "_31672_",
-  "_31671_",
-  "hold23444",
-  "_31542_",
-  "_31541_",
-  "hold22019",
-  "hold22018",
-  "hold23443",
-  "_31487_",
-  "_31486_",
-  "hold22007",
-  "hold22006",
-  "hold23442",
-  "_31529_",
-  "_31528_",
-  "hold22015",
-  "hold22014",
-  "hold23440",
-  "_31656_",
-  "_31655_",
-  "input240",
-  "hold22193",
-  "hold23432",
-  "_31569_",
-  "_31568_",
-  "hold22085",
-  "hold22084",
-  "hold23431",
-  "hold22199",
-  "_31710_",
-  "hold23559",
-  "_31709_",
-  "hold23424",
-  "hold22719",
-  "_31714_",
-  "_31713_",
-  "hold24449",
-  "input145",
-  "hold23416",
-  "_31666_",
-  "_31665_",
-  "input119",
-  "rebuffer24378",
-  "hold23414",
-  "hold22200",
-  "_31694_",
-  "hold23567",
-  "_31693_",
-  "hold23405",
-  "_31740_",
-  "hold23404",
-  "hold23072",
-  "_31682_",
-  "_31681_",
   "hold23401",
   "_33824_",
   "_25756_",
-  "hold23190",
-  "_31499_",
-  "_31498_",
-  "hold22021",
-  "hold22020",
-  "hold23170",
-  "_31712_",
-  "_31711_",
-  "hold23123",
-  "_31702_",
-  "hold24445",
-  "_31701_",
-  "hold23120",
-  "_31591_",
-  "_31590_",
-  "hold22097",
-  "hold22096",
-  "hold23119",
-  "_31531_",
-  "_31530_",
-  "hold22095",
-  "hold22094",
-  "hold23098",
-  "_31674_",
-  "hold24347",
-  "_31673_",
-  "hold23096",
-  "_31686_",
-  "_31685_",
-  "hold23090",
-  "_31664_",
-  "_31663_",
-  "input118",
-  "hold23056",
-  "_31579_",
-  "_31578_",
-  "hold22099",
-  "hold22098",
-  "hold22757",
-  "hold22127",
-  "hold22126",
-  "_31607_",
-  "_31606_",
-  "hold22742",
-  "_31544_",
-  "_31543_",
-  "hold22733",
-  "_31536_",
-  "_25809_",
-  "hold22723",
-  "_31654_",
-  "_31653_",
-  "hold22191",
-  "hold22190",
-  "_31688_",
-  "hold23551",
-  "_31687_",
-  "hold22189",
-  "hold22188",
-  "_31684_",
-  "hold23556",
-  "_31683_",
-  "hold22187",
-  "hold22186",
-  "_31668_",
-  "_31667_",
-  "hold22179",
-  "hold22178",
-  "_31515_",
-  "hold23557",
-  "hold23452",
-  "_31514_",
-  "hold22177",
-  "hold22176",
-  "_31538_",
-  "hold23562",
-  "hold23423",
-  "_31537_",
-  "hold22175",
-  "hold22174",
-  "_31465_",
-  "hold23186",
-  "_31464_",
-  "hold22173",
-  "hold22172",
-  "_31650_",
-  "hold23552",
-  "hold23438",
-  "_31649_",
-  "hold22171",
-  "hold22170",
-  "_31636_",
-  "hold23188",
-  "_31635_",
-  "hold22169",
-  "hold22168",
-  "_31511_",
-  "hold23549",
-  "hold23429",
-  "_31510_",
-  "hold22167",
-  "hold22166",
-  "_31620_",
-  "hold23561",
-  "hold23163",
-  "_31619_",
-  "hold23571",
-  "hold22165",
-  "hold22164",
-  "_31642_",
-  "hold23555",
-  "hold23427",
-  "_31641_",
-  "hold22163",
-  "hold22162",
-  "_31605_",
-  "hold23546",
-  "hold23162",
-  "_31604_",
-  "hold22161",
-  "hold22160",
-  "_31523_",
-  "hold23560",
-  "hold23107",
-  "_31522_",
-  "hold22159",
-  "hold22158",
-  "_31634_",
-  "hold23520",
-  "hold23146",
-  "_31633_",
-  "hold22157",
-  "hold22156",
-  "hold23572",
-  "_31630_",
-  "hold23128",
-  "_31629_",
-  "hold22155",
-  "hold22154",
-  "_31481_",
-  "hold23185",
-  "_31480_",
-  "hold22153",
-  "hold22152",
-  "_31479_",
-  "hold23065",
-  "_31478_",
-  "hold23497",
-  "hold22151",
-  "hold22150",
-  "_31475_",
-  "hold23553",
-  "hold23093",
-  "_31474_",
-  "hold22149",
-  "hold22148",
-  "_31477_",
-  "hold24462",
-  "hold23453",
-  "_31476_",
-  "hold22147",
-  "hold22146",
-  "_31638_",
-  "hold23547",
-  "hold23118",
-  "_31637_",
-  "hold22145",
-  "hold22144",
-  "_31509_",
-  "hold23545",
-  "hold23105",
-  "_31508_",
-  "hold22143",
-  "hold22142",
-  "_31616_",
-  "hold23563",
-  "hold23145",
-  "_31615_",
-  "hold22141",
-  "hold22140",
-  "_31626_",
-  "hold23115",
-  "_31625_",
-  "hold23517",
-  "hold22139",
-  "hold22138",
-  "_31613_",
-  "hold23548",
-  "hold23589",
-  "hold23134",
-  "_31612_",
-  "hold22137",
-  "hold22136",
-  "_31507_",
-  "hold23558",
-  "hold23164",
-  "_31506_",
-  "hold22135",
-  "hold22134",
-  "_31640_",
-  "hold23088",
-  "_31639_",
-  "hold23512",
-  "hold22133",
-  "hold22132",
-  "_31546_",
-  "hold23554",
-  "hold23135",
-  "_31545_",
-  "hold22131",
-  "hold22130",
-  "_31525_",
-  "hold22764",
-  "_31524_",
-  "hold23528",
-  "hold22129",
-  "hold22128",
-  "_31622_",
-  "hold23149",
-  "_31621_",
-  "hold22123",
-  "hold22122",
-  "_31556_",
-  "hold23187",
-  "_31555_",
-  "hold22121",
-  "hold22120",
-  "_31485_",
-  "hold23063",
-  "_31484_",
-  "hold22119",
-  "hold22118",
-  "_31467_",
-  "hold23143",
-  "_31466_",
-  "hold22117",
-  "hold22116",
-  "_31624_",
-  "hold23080",
-  "_31623_",
-  "hold22115",
-  "hold22114",
-  "_31505_",
-  "hold23087",
-  "_31504_",
-  "hold22111",
-  "hold22110",
-  "_31618_",
-  "hold23033",
-  "_31617_",
-  "hold22107",
-  "hold22106",
-  "_31497_",
-  "hold23068",
-  "_31496_",
-  "hold22105",
-  "hold22104",
-  "_31646_",
-  "hold23066",
-  "_31645_",
-  "hold22093",
-  "hold22092",
-  "_31540_",
-  "hold22756",
-  "_31539_",
-  "hold21817",
-  "_23897_",
-  "_23896_",
   "hold21816",
   "_25325_",
-  "hold21797",
-  "hold21796",
-  "hold21795",
-  "_25218_",
+  "load_slew20532",
+  "load_slew20531",
+  "load_slew20516",
+  "load_slew20514",
+  "input145",
   "_33941_",
   "load_slew21386",
-  "_33910_",
-  "_33909_",
   "_33908_",
   "_33907_",
   "_33906_",
@@ -702,6 +137,7 @@ except = [
   "_33899_",
   "_26552_",
   "_26547_",
+  "rebuffer23680",
   "_33886_",
   "hold21607",
   "hold21606",
@@ -710,8 +146,6 @@ except = [
   "hold21651",
   "_33885_",
   "_33877_",
-  "_33874_",
-  "_28592_",
   "_33873_",
   "_27251_",
   "hold21722",
@@ -719,170 +153,27 @@ except = [
   "hold21698",
   "hold21697",
   "_27249_",
-  "_27248_",
-  "_25077_",
-  "_33872_",
-  "_31773_",
-  "_31772_",
-  "_31771_",
-  "_31770_",
-  "_31769_",
-  "_25832_",
-  "_31768_",
-  "_31767_",
-  "_31766_",
-  "_31765_",
-  "_31763_",
-  "_31762_",
-  "_31761_",
   "_31759_",
-  "_31758_",
-  "_31757_",
-  "_31756_",
-  "_30473_",
-  "_31755_",
-  "_31753_",
-  "rebuffer23680",
-  "_31752_",
-  "_31751_",
-  "_25237_",
-  "_25236_",
-  "hold23422",
-  "_31750_",
-  "_25235_",
   "_31749_",
-  "_25234_",
   "_31747_",
-  "_31748_",
-  "_25233_",
   "_31746_",
   "_31745_",
   "_31743_",
-  "_31744_",
-  "_25232_",
-  "_31732_",
   "_31742_",
-  "rebuffer23843",
-  "_25231_",
   "_31741_",
   "hold23524",
   "hold22710",
   "rebuffer23778",
   "rebuffer24377",
-  "_31739_",
-  "_31738_",
   "_31737_",
   "_31736_",
-  "_31735_",
-  "_31734_",
-  "_31731_",
   "_31730_",
+  "_31717_",
   "_31729_",
   "_31728_",
   "_31727_",
-  "_31722_",
-  "_31721_",
-  "_31719_",
-  "_31718_",
-  "_31717_",
-  "_31706_",
-  "_31705_",
-  "input141",
-  "_31698_",
-  "_31697_",
-  "hold21769",
-  "hold21768",
-  "hold21767",
-  "hold21766",
-  "hold21765",
-  "hold21764",
-  "hold21763",
-  "hold21762",
-  "_31696_",
-  "_31695_",
-  "hold21517",
-  "hold21516",
-  "hold21515",
-  "hold21514",
-  "hold21513",
-  "hold21512",
-  "hold21511",
-  "hold21510",
-  "load_slew20514",
-  "_31680_",
-  "_31679_",
-  "hold22198",
-  "_31678_",
-  "_31677_",
-  "input125",
-  "hold22195",
-  "_31611_",
-  "_31610_",
-  "hold22023",
-  "hold22022",
-  "_31601_",
-  "_31600_",
-  "hold22005",
-  "hold22004",
-  "_31599_",
-  "_31598_",
-  "hold22071",
-  "hold22070",
-  "_31589_",
-  "_31588_",
-  "hold22047",
-  "hold22046",
-  "_31583_",
-  "_31582_",
-  "hold22069",
-  "hold22068",
-  "_31581_",
-  "_31580_",
-  "hold22063",
-  "hold22062",
-  "_31577_",
-  "_31576_",
-  "hold22051",
-  "hold22050",
-  "_31567_",
-  "_31566_",
-  "hold22061",
-  "hold22060",
-  "_31562_",
-  "_31561_",
-  "hold22053",
-  "hold22052",
-  "_31554_",
-  "_31553_",
-  "hold22065",
-  "hold22064",
-  "_31550_",
-  "_31549_",
-  "hold22055",
-  "hold22054",
-  "_31513_",
-  "_31512_",
-  "hold22001",
-  "hold22000",
-  "_31503_",
-  "_31502_",
-  "hold22003",
-  "hold22002",
-  "_31493_",
-  "_31492_",
-  "hold22075",
-  "hold22074",
-  "_31473_",
-  "_31472_",
-  "hold22079",
-  "hold22078",
-  "load_slew20531",
-  "_31469_",
-  "_31468_",
-  "hold22083",
-  "hold22082",
-  "load_slew20516",
-  "load_slew20532",
+  "_31732_",
+  "rebuffer23843",
   "_31460_",
   "_31458_",
   "_31457_",
@@ -900,8 +191,6 @@ except = [
   "hold21744",
   "_25806_",
   "_25805_",
-  "_30459_",
-  "_30458_",
   "_25328_",
   "_25327_",
   "rebuffer23715",
@@ -916,80 +205,25 @@ except = [
   "_25322_",
   "_25321_",
   "rebuffer23614",
-  "_25268_",
-  "_25266_",
-  "_25263_",
-  "_25259_",
-  "_25256_",
-  "_25253_",
-  "_25250_",
-  "_25219_",
-  "_25215_",
-  "_25214_",
-  "_25212_",
-  "_23903_",
-  "_23902_",
-  "_23900_",
-  "_23899_",
+  "_25237_",
+  "_25236_",
+  "_25235_",
+  "_25234_",
+  "_25233_",
+  "_25232_",
+  "_25231_",
   "_22478_",
   "_22477_",
   "_22476_",
   "_22475_",
-  "_22474_",
-  "load_slew20572",
-  "load_slew20571",
-  "rebuffer23886",
   "_22408_",
-  "_22473_",
   "_22407_",
   "_22263_",
-  "_22472_",
   "_22406_",
   "_22258_",
   "_22262_",
-  "_22328_",
-  "_22326_",
-  "_22317_",
-  "_22315_",
-  "_22313_",
-  "_22311_",
   "_22266_",
   "_22257_",
-  "_22230_",
-  "_22229_",
-  "_22227_",
-  "_22226_",
-  "hold21642",
-  "hold21641",
-  "rebuffer23652",
-  "_22224_",
-  "rebuffer24281",
-  "_22223_",
-  "_22221_",
-  "_22220_",
-  "rebuffer23650",
-  "_22218_",
-  "_22217_",
-  "_22215_",
-  "_22214_",
-  "hold21702",
-  "_22212_",
-  "_22211_",
-  "rebuffer23651",
-  "_22209_",
-  "_22208_",
-  "_22206_",
-  "_22205_",
-  "_22204_",
-  "_22203_",
-  "_22202_",
-  "_22201_",
-  "_22200_",
-  "_22199_",
-  "_22198_",
-  "_22197_",
-  "_22196_",
-  "_22192_",
   "_22191_",
   "load_slew20512",
   "_22190_",
@@ -1001,8 +235,6 @@ except = [
   "_22184_",
   "_21466_",
   "_21462_",
-  "_21448_",
-  "_21437_",
   "_21436_",
   "_21435_",
   "_21429_",
