@@ -87,6 +87,9 @@ puts "xtalk_eco_repair: $open_cells cells and [dict size $open_nets] nets open t
 
 # Model, padding and the repair's price of area
 set hold_delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# The database was read without the flow's loading step, so the flow's list of cells that repair
+# does not use is set here; the delay cells are freed below as in the flow's hold repair.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::env(XT_AIM_COUPLING) 2
 source [file join $xtalk_dir aim.tcl]
 source [file join [file dirname [info script]] .. .. flow scripts padding.tcl]
