@@ -14,20 +14,20 @@ catawba_pme,synth_cells,19151
 catawba_pme,timed_endpoints,29574
 catawba_pme,wire_length_um,471097
 catawba_pme_eco1,bench_step_cycles,2334
-catawba_pme_eco1,cell_area_um2,3929.95
+catawba_pme_eco1,cell_area_um2,3930.24
 catawba_pme_eco1,core_area_um2,109183
 catawba_pme_eco1,die_area_um2,109217
-catawba_pme_eco1,engine_placed_cells,118779
+catawba_pme_eco1,engine_placed_cells,118792
 catawba_pme_eco1,excepted_endpoints,240
 catawba_pme_eco1,exceptions,28
-catawba_pme_eco1,hold_slack_ns,0.008774
+catawba_pme_eco1,hold_slack_ns,0.008797
 catawba_pme_eco1,max_delays_ns,30.952
 catawba_pme_eco1,period_ns,0.952
-catawba_pme_eco1,power_mw,248.609
-catawba_pme_eco1,setup_slack_ns,0.078373
+catawba_pme_eco1,power_mw,248.611
+catawba_pme_eco1,setup_slack_ns,0.078392
 catawba_pme_eco1,synth_cells,19003
 catawba_pme_eco1,timed_endpoints,29691
-catawba_pme_eco1,wire_length_um,478665
+catawba_pme_eco1,wire_length_um,478656
 pme_lane,bench_step_cycles,2334
 pme_lane,cell_area_um2,4216.64
 pme_lane,core_area_um2,18002.7
