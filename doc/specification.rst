@@ -781,11 +781,16 @@ slews of 150 to 230 ps. The setting is taken off with the model.
 
 ECO 1 is applied again by its own stage on the new base top, and its
 ``[frozen]`` table starts from it. Its crosstalk step after routing repairs
-the ECO's own cells under the model with every base cell held, then swaps the
-base logic cells on the paths that still miss from LVT to their SLVT twins,
-which have the same footprint and pins, and repairs its own cells once more.
-No base cell moves, so the frozen placement and clock tree hold; the swaps
-count as resized cells, which no goal bounds.
+the ECO's own cells, and buffers the base nets whose signal the ECO changed,
+under the model with every base cell held, then swaps the base logic cells on
+the paths that still miss from LVT to their SLVT twins, which have the same
+footprint and pins, and repairs its own cells once more. No base cell moves,
+so the frozen placement and clock tree hold; the swaps count as resized
+cells, which no goal bounds. From the seventh crosstalk run the ECO keeps the
+base gates of its changed registers where they can stay (step 3 of the ECO
+stage below), so the store's write-data bits keep their base hold cells, and
+its repair before routing keeps 120 ps of setup margin for the delay that the
+model adds on its paths from the stream inputs.
 
 Clock trunks
 ~~~~~~~~~~~~
@@ -961,22 +966,40 @@ inputs changed.
    the outputs of macros and lanes, with the scan inputs free. Buffers and
    inverters of the base's repair and hold fixing drop out this way.
 3. An endpoint (a register input, clock-gate enable, output, macro or lane
-   input) whose driving function differs, or which is new, is changed. Its
-   cone is copied from the new netlist back to the first nets that the base
-   already has with an equal signature, under new names (``eco1_*``). Tree,
-   port and constant nets are never reused. Base cells left without loads
-   are removed, but never a register, a port buffer, a clock-tree cell or a
-   scan-out gate.
+   input) whose driving function differs, or which is new, is changed.
+   From release 1.3 a changed register first tries to keep its base cone.
+   Where the base gate that drives it has the same function as the new gate,
+   under the pin swaps that keep the function, and drives that register
+   alone (through buffers that serve it alone), the gate stays with its
+   place, wires and hold cells, and only its inputs whose signals differ move
+   onto new logic; each such input tries the same one level further up.
+   Where the new gate differs (synthesis may build one mux bit as an AO21 on
+   an OA21 and the next the other way round), the register's own base cone
+   stays if swapping the old signals for the new ones that the other moves
+   took them to gives the new function on every signature. Moves that cover
+   every load of a buffer or an inverter go up to its input. The base nets
+   whose signal changes this way are not reused for new logic, and the
+   repairs may buffer them. Every other changed endpoint has its cone copied
+   from the new netlist back to the first nets that the base already has with
+   an equal signature, under new names (``eco1_*``). Tree, port and constant
+   nets are never reused. Base cells left without loads are removed, but
+   never a register, a port buffer, a clock-tree cell or a scan-out gate.
+   The new cells start where each of their nets, weighing one in all, pulls
+   them (the clique model of quadratic placement).
 4. A new flop becomes an SDFH scan flop on the leaf clock net of the nearest
    flop of its clock and clock gate, and joins that flop's chain behind it.
 5. The edits are applied to the database. The two new pins are placed on M5
    beside the valid pin of their stream at their neighbours' spacing, and a
    port buffer stands on each. The new cells are legalized with padding and
    every base cell locked.
-6. Slew, setup and then hold are repaired on the new cells alone, on a
-   global route, with the margins of the base flow: 10 ps of hold margin and
-   the 10 ps guard on the stream inputs, ``spec_first`` included. The kit's
-   delay cells are offered to hold repair only.
+6. Slew, setup and then hold are repaired on the new cells and the nets
+   whose signal changed, on a global route, with 10 ps of hold margin, a
+   guard of 25 ps on the stream inputs (``spec_first`` included) and 10 ps
+   on the outputs, and 120 ps of setup margin. The margins stand for what
+   this step cannot see: flat timing takes the stream inputs from a mean
+   clock arrival about 12 ps earlier than the top alone, and the crosstalk
+   model after routing adds up to about 150 ps on the ECO's paths from the
+   stream inputs. The kit's delay cells are offered to hold repair only.
 7. The repaired database is compared with the new netlist again, endpoint by
    endpoint, before routing.
 8. The wires of every touched net are removed and routed again. The fill
@@ -998,3 +1021,9 @@ In the build recorded in "ECO run 1: step markers on the routed top", 249
 endpoints changed and 24 were new, 873 cells were added (593 copied logic
 cells, 23 flops, 2 port buffers and 255 repair cells) and 872 removed, and no
 base cell moved. The top holds 23,639 placed cells and the engine 116,459.
+In release 1.3, on the base top of its second sign-off, 212 of the 249
+changed registers keep their base gates and 506 base pins move (seventh
+crosstalk run): 536 cells are added (231 copied logic cells, 23 flops, 2 port
+buffers, 184 repair cells before routing and 96 in the crosstalk step), 133
+are removed, none moves and 150 are swapped to SLVT. The engine holds 118,792
+placed cells.

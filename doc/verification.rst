@@ -255,15 +255,16 @@ own extraction, not sign-off's; the check then reads sign-off's.
 Not tested
 ----------
 
-Crosstalk is closed at the lane, the base top and the flat base engine and
-open at the ECO. ``make checks`` times every level and the flat engine under
-the three readings of the specification's section on crosstalk. In the sixth
-crosstalk run the lane, the base top and the flat base engine meet the rule
-(worst setup under (b) +21.4, +18.3 and +6.0 ps); the ECO top misses setup
-under (b) on 132 endpoints (-88.3 ps), the flat ECO engine on 76 (-73.2 ps)
-and hold on 24 (-6.6 ps). ``make checks`` therefore fails on the ECO's
-crosstalk check. No glitch or noise check is run at any receiver, and the
-router's noise cures stay off.
+Crosstalk is closed at every level and flat. ``make checks`` times every
+level and the flat engine under the three readings of the specification's
+section on crosstalk. In the sixth crosstalk run the lane, the base top and
+the flat base engine met the rule (worst setup under (b) +21.4, +18.3 and
++6.0 ps), and in the seventh the ECO top and the flat ECO engine meet it too
+(setup +9.4 and +3.8 ps, hold +7.2 and +6.9 ps under (b)). The window-free bound (a) is not met in hold at any level and
+is not the rule; it is reported. The ECO's mending of its cones is checked by
+the stage's signature comparison and proved by sign-off's ``equiv`` and by
+``make equiv-eco1``; the signatures alone would not prove it. No glitch or
+noise check is run at any receiver, and the router's noise cures stay off.
 
 In the framing check: a second marked beat during a drain (``spec_ready`` is
 low then, so it can only wait), an OVERFLOW[4] clear in the same cycle as a

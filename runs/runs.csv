@@ -133,3 +133,20 @@ xtalk6_trial_skew50,catawba_pme,trial,10.8,0,9.3,,,109217,crosstalk run 6 trial:
 top13b_drc_s2,catawba_pme,drc,,,,,0,,further DRC draw --seed 2 on the GDS 5aba5dc8: PASS; 231 windows; 548690 stock markers
 eco13b_drc_s2,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 2 on the GDS 6c63df37: PASS; 231 windows; 552461 stock markers
 release13b,catawba_pme_eco1,release,52.3,0,8.5,,0,109217,second sign-off of release 1.3: make signoff at 41b7eea on a clean checkout; SIGNOFF PASS 29/30/31; GDS 3bf044e4 5aba5dc8 6c63df37 equal to the working build; own checks pass but xtalk-eco1
+xtalk7_trial_clique,catawba_pme_eco1,trial,-57.0,,7.0,,,109217,crosstalk run 7 trial: ECO new cells first placed with each net weighing one in all; router's extraction; flat (b) -37.1 ps (4) / +2.5 ps; 618+304+286 cells; not taken
+xtalk7_trial_kept,catawba_pme_eco1,trial,-93.2,,,,,109217,crosstalk run 7 trial: + base gates of changed registers kept where the new gate has their function (192 of 249); router's extraction; flat (b) setup -73.9 ps (12); 292+101+39 cells; not taken
+xtalk7_trial_m60,catawba_pme_eco1,trial,-34.6,,,,,109217,crosstalk run 7 trial: + setup margin 60 ps before routing; router's extraction; flat (b) setup -49.6 ps (3); 292+140+34 cells; not taken
+xtalk7_trial_m120,catawba_pme_eco1,trial,-41.3,,7.0,,,109217,crosstalk run 7 trial: + setup margin 120 ps; router's extraction; flat (b) -4.2 ps (1) / -7.0 ps (2); 292+182+31 cells; not taken
+xtalk7_trial_open60,catawba_pme_eco1,trial,-37.0,,7.5,,,109217,crosstalk run 7 trial: + changed base nets open to repair and 25 ps input hold guard at margin 60; router's extraction; flat (b) -50.8 ps (3) / +3.0 ps; 292+192+59 cells; not taken
+xtalk7_trial_open120,catawba_pme_eco1,trial,-35.3,,7.0,,,109217,crosstalk run 7 trial: same at margin 120; router's extraction; flat (b) +1.3 / +2.3 ps; 292+258+52 cells; not taken
+xtalk7_trial_swaps60,catawba_pme_eco1,trial,-1.8,,6.9,,,109217,crosstalk run 7 trial: + register cones kept under signal swaps (212 of 249) at margin 60; router's extraction; flat (b) +1.2 / +2.5 ps; 256+175+144 cells; not taken
+xtalk7_trial_swaps120,catawba_pme_eco1,trial,5.9,0,7.0,,,109217,crosstalk run 7 trial: same at margin 120 (first build of 2c681c5 and 70ae547); router's extraction; flat (b) +1.3 / +2.4 ps; 256+184+83 cells; three INVxp33 from the crosstalk step; superseded
+xtalk7_eco1,catawba_pme_eco1,xtalk,9.4,0,7.2,,,109217,crosstalk run 7 at 76e0fb2 (ECO layout of b7143e6 with the dont-use list in its crosstalk step): model (b) setup +9.4 ps hold FF +7.2 ps; flat ECO (b) +3.8/+6.9 ps; factor 1 +78.8/+8.8 ps; 536 cells added 133 removed 0 moved 150 swapped to SLVT; engine 118792; meets the rule
+eco1_16_record_a,catawba_pme_eco1,signoff,78.4,0,8.8,,0,109217,ECO's whole run of make record on the first build of this run (70ae547; three INVxp33 from the crosstalk step): SIGNOFF PASS 30 checks; 523 cells added; engine 118779; its release run at f47e4a6 was stopped for the dont-use fix
+eco1_16_record,catawba_pme_eco1,signoff,78.4,0,8.8,,0,109217,ECO's whole run of make record on the working build of b7143e6: SIGNOFF PASS 30 checks (record written); 536 cells added; engine 118792; 248.61 mW
+top13b_drc_s3,catawba_pme,drc,,,,,0,,further DRC draw --seed 3 on the GDS 5aba5dc8: PASS; 231 windows; 550100 stock markers
+top13b_drc_s4,catawba_pme,drc,,,,,0,,further DRC draw --seed 4 on the GDS 5aba5dc8: PASS; 231 windows; 549217 stock markers; 471 distinct windows of 1152 with the record run's draw and seeds 2 and 3
+ci17,catawba_pme,ci,,,,,,,CI (.ci/run) on a clean clone of 76e0fb2 with an empty HOME: 13 of 13 steps passed in 19 min beside the release run
+eco13c_drc_s2,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 2 on the GDS 5caeb969: PASS; 231 windows; 548764 stock markers
+eco13c_drc_s3,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 3 on the GDS 5caeb969: PASS; 231 windows; 550496 stock markers
+eco13c_drc_s4,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 4 on the GDS 5caeb969: PASS; 231 windows; 549692 stock markers; 471 distinct windows of 1152 with the record run's draw and seeds 2 and 3

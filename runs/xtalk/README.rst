@@ -26,3 +26,8 @@ xtalk-base`` and ``make xtalk-eco1`` on the working build of commit
 checks-base`` and ``make checks-eco1`` on the working build of commit
 ``41b7eea`` (the layouts of ``5a6eb00``), on the parasitics of its ``make
 record`` runs (sixth crosstalk run).
+
+``summary_eco1_run7.rpt`` comes from ``make xtalk-eco1`` on the working build
+of commit ``76e0fb2`` (the ECO layout of ``b7143e6``), on the parasitics of
+the ECO's whole run of ``make record``; the base levels are those of the
+sixth run (seventh crosstalk run).
