@@ -62,7 +62,12 @@ Fixes
 
 The mended netlist was compared with the patched synthesis endpoint by
 endpoint by the stage (``CHECK PASS``), and proved equivalent to the patched
-RTL by sign-off's ``equiv`` check in the ECO's whole run.
+RTL by sign-off's ``equiv`` check in the ECO's whole run and by ``make
+equiv-eco1`` ("EQUIVALENT", with ``scan_en`` at 0). The first work copy of
+the mending reused a base net by its old signature after a move had changed
+its signal, and tied an inverter's input to its own output; the stage's
+endpoint comparison stopped there ("50 gates never evaluated (a loop or an
+undriven input)"), and nets whose signal changes are now kept out of reuse.
 
 Trials
 ------
