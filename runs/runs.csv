@@ -150,3 +150,4 @@ ci17,catawba_pme,ci,,,,,,,CI (.ci/run) on a clean clone of 76e0fb2 with an empty
 eco13c_drc_s2,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 2 on the GDS 5caeb969: PASS; 231 windows; 548764 stock markers
 eco13c_drc_s3,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 3 on the GDS 5caeb969: PASS; 231 windows; 550496 stock markers
 eco13c_drc_s4,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 4 on the GDS 5caeb969: PASS; 231 windows; 549692 stock markers; 471 distinct windows of 1152 with the record run's draw and seeds 2 and 3
+release13c,catawba_pme_eco1,release,78.4,0,8.8,,0,109217,third sign-off of release 1.3: make signoff at 76e0fb2 on a clean checkout (98 min); SIGNOFF PASS 29/30/31; GDS 3bf044e4 5aba5dc8 5caeb969 equal to the working build; every own check passes including both crosstalk checks

@@ -18,12 +18,10 @@ the new base top as the level `catawba_pme_eco1`, the shipping layout.
 
 ![catawba_pme_eco1 routed](runs/catawba_pme_eco1_routed.png)
 
-Release 1.3 is signed off at all three levels (see Targets and results). Its
-crosstalk rule is met by the lane, the base top and the flat base engine, and
-not yet by the ECO top or the flat ECO engine, so `make checks`, and with it
-`make signoff`, end in a failed crosstalk check of the ECO; what remains is
+Release 1.3 is signed off at all three levels, and its crosstalk rule is met
+at every level and flat (see Targets and results); what remains open is
 listed under What is closed and what is open. The figures below come from
-commit `41b7eea`, the second sign-off of release 1.3.
+commit `76e0fb2`, the third sign-off of release 1.3, and its working build.
 
 ## Fault of releases 1.0 and 1.1
 
@@ -39,35 +37,38 @@ framing check is on. The testbench's `last_plane` run fails on the release
 
 ## Targets and results
 
-Release 1.3 is commit `41b7eea`, its second sign-off. One `make signoff
+Release 1.3 is commit `76e0fb2`, its third sign-off. One `make signoff
 THREADS=8` of it on a clean checkout with an empty `build/` signed off all
-three levels with the release bars, as the [Release 1.3 record, second
-sign-off](runs/release_1_3_second.rst) gives, and rebuilt every GDS byte for
-byte as the working build of the [sixth crosstalk run](runs/xtalk_6_chains.rst)
-(lane `3bf044e4...`, the lane of the first sign-off; base top `5aba5dc8...`;
-ECO `6c63df37...`). Its own checks pass but for the ECO's crosstalk check.
-The first sign-off of release 1.3 (`4f20018`) is in the [Release 1.3
-record](runs/release_1_3.rst), and release 1.2's figures come from the
+three levels with the release bars and passed every own check, the crosstalk
+checks included, as the [Release 1.3 record, third
+sign-off](runs/release_1_3_third.rst) gives, in 98 minutes. It rebuilt
+every GDS byte for byte as the working build (lane `3bf044e4...`, base top
+`5aba5dc8...`, ECO `5caeb969...`). The lane and the base top are those of
+the second sign-off (`41b7eea`); ECO 1 is applied by
+its mended stage of the [seventh crosstalk run](runs/xtalk_7_mend.rst). The
+first and second sign-offs of release 1.3 are in the [Release 1.3
+record](runs/release_1_3.rst) and the [second
+record](runs/release_1_3_second.rst), and release 1.2's figures come from the
 release run of `ef227e6`.
 
 | target | limit | lane 1.2 | lane 1.3 | base top 1.3 | ECO top 1.2 | ECO top 1.3 |
 |---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks |
 | step_cycles, streams held high | at most 3,200 | 2,334 | 2,334 | 2,334 | 2,334 | 2,334 |
-| setup slack at SS, func | 0 ps or more | +37.3 ps | +50.2 ps | +78.4 ps | +26.4 ps | +52.3 ps |
-| hold slack, worst corner | 0 ps or more | +8.3 ps | +10.0 ps | +10.5 ps | +5.8 ps | +8.5 ps |
-| crosstalk rule: setup SS / hold FF under (b) | 0 ps or more | +10.9 / -3.3 ps | +21.4 / +9.5 ps | +18.3 / +7.2 ps | -257.1 / -3.2 ps | -88.3 / +5.5 ps |
-| flat engine under (b), setup / hold | 0 ps or more | | | +6.0 / +7.1 ps | -180.1 / -2.1 ps | -73.2 / -6.6 ps |
-| clock skew over the core domain, flat | at most 100 ps | | | 69.9 ps at SS, 53.2 ps at FF | 60.5 ps at SS | 73.5 ps at SS, 55.7 ps at FF |
+| setup slack at SS, func | 0 ps or more | +37.3 ps | +50.2 ps | +78.4 ps | +26.4 ps | +78.4 ps |
+| hold slack, worst corner | 0 ps or more | +8.3 ps | +10.0 ps | +10.5 ps | +5.8 ps | +8.8 ps |
+| crosstalk rule: setup SS / hold FF under (b) | 0 ps or more | +10.9 / -3.3 ps | +21.4 / +9.5 ps | +18.3 / +7.2 ps | -257.1 / -3.2 ps | +9.4 / +7.2 ps |
+| flat engine under (b), setup / hold | 0 ps or more | | | +6.0 / +7.1 ps | -180.1 / -2.1 ps | +3.8 / +6.9 ps |
+| clock skew over the core domain, flat | at most 100 ps | | | 69.9 ps at SS, 53.2 ps at FF | 60.5 ps at SS | 71.6 ps at SS, 54.3 ps at FF |
 | static IR drop, worst rail | 0.8% lane, 1.2% top | 0.47% | 0.47% | 0.92% | 0.92% | 0.92% |
 | die area (locked goal) | 19,750 / 112,900 um2 | 18,587.8 um2 | 18,587.8 um2 | 109,216.7 um2 | 109,216.7 um2 | 109,216.7 um2 |
-| cells added by the ECO (ECO goal) | at most 1,000 | | | | 873 | 998 (901 removed, 0 moved, 179 swapped to SLVT) |
-| placed cells, engine | at most 120,000 | | | 118,389 | 116,459 | 118,486 |
-| placed cells (requirements estimate) | 24,000 / 16,000 / 112,000 | 23,205 | 23,442 | 24,621 | 23,639 | 24,718 |
+| cells added by the ECO (ECO goal) | at most 1,000 | | | | 873 | 536 (133 removed, 0 moved, 150 swapped to SLVT) |
+| placed cells, engine | at most 120,000 | | | 118,389 | 116,459 | 118,792 |
+| placed cells (requirements estimate) | 24,000 / 16,000 / 112,000 | 23,205 | 23,442 | 24,621 | 23,639 | 25,024 |
 | DRC markers beyond a stock block's | none | 0 | 0 | 0 | 0 | 0 |
-| DRC windows sampled | | | 85 of 195, four draws | up to 462 of 1,152, two draws | 472 of 1,152 | up to 462 of 1,152, two draws |
+| DRC windows sampled | | | 85 of 195, four draws | 471 of 1,152, four draws | 472 of 1,152 | 471 of 1,152, four draws |
 | mutants caught, all / control | 85% / 70% | 96.7% / 70% | 96.7% / 70% | 96.7% / 80% | 100% / 80% | 100% / 80% |
-| power, workload, with the lanes | | 53.1 mW | 53.1 mW | 248.5 mW | 248.2 mW | 248.7 mW |
+| power, workload, with the lanes | | 53.1 mW | 53.1 mW | 248.5 mW | 248.2 mW | 248.6 mW |
 
 The engine count of the base top is its own placed cells and four lanes.
 SRAM paths, power and IR drop rest on the kit's typical-only SRAM views and
@@ -79,9 +80,11 @@ at SS, hold at FF. Factor 1 grounds every coupling, as sign-off does; (a) is
 the window-free bound (late x2, early x0); (b) is the router's window-aware
 model at coupling 2, an estimate and not sign-off's, which the rule takes.
 Release 1.2 from the [first crosstalk run](runs/xtalk_1_measure.rst) (commit
-`e1a8a3c`, on the release run of `ef227e6`), release 1.3 from the
-[sixth](runs/xtalk_6_chains.rst) (`make checks` on the working build of
-`41b7eea`, equal to the release build):
+`e1a8a3c`, on the release run of `ef227e6`); release 1.3's lane, base top and
+flat base engine from the [sixth](runs/xtalk_6_chains.rst) (`make checks` on
+the working build of `41b7eea`), and its ECO top and flat ECO engine from the
+[seventh](runs/xtalk_7_mend.rst) (`make xtalk-eco1` on the working build of
+`76e0fb2`); both working builds have the release build's GDS:
 
 | level and check | factor 1, 1.2 | factor 1, 1.3 | (a), 1.2 | (a), 1.3 | (b), 1.2 | (b), 1.3 |
 |---|---|---|---|---|---|---|
@@ -89,24 +92,24 @@ Release 1.2 from the [first crosstalk run](runs/xtalk_1_measure.rst) (commit
 | lane hold | +8.7 | +10.0 | -25.3 (197) | -15.4 (130) | -3.3 (2) | +9.5 |
 | base top setup | +50.2 | +78.9 | -22.5 (21) | +16.3 | -156.7 (131) | +18.3 |
 | base top hold | +8.7 | +10.5 | -22.1 (30) | -27.6 (56) | -2.4 (12) | +7.2 |
-| ECO top setup | +27.7 | +52.1 | -142.1 (191) | -58.2 (93) | -257.1 (563) | -88.3 (132) |
-| ECO top hold | +5.7 | +8.5 | -33.1 (127) | -29.4 (112) | -3.2 (6) | +5.5 |
+| ECO top setup | +27.7 | +78.8 | -142.1 (191) | +17.7 | -257.1 (563) | +9.4 |
+| ECO top hold | +5.7 | +8.8 | -33.1 (127) | -31.1 (28) | -3.2 (6) | +7.2 |
 | flat base setup | +37.0 | +50.1 | -56.1 (51) | +12.7 | -148.4 (77) | +6.0 |
 | flat base hold | +8.7 | +10.0 | -19.4 (69) | -50.7 (387) | -2.4 (12) | +7.1 |
-| flat ECO setup | +21.1 | +50.1 | -154.4 (226) | -59.0 (94) | -180.1 (385) | -73.2 (76) |
-| flat ECO hold | +5.7 | +8.5 | -32.4 (172) | -49.8 (456) | -2.1 (4) | -6.6 (24) |
+| flat ECO setup | +21.1 | +50.1 | -154.4 (226) | +18.2 | -180.1 (385) | +3.8 |
+| flat ECO hold | +5.7 | +8.8 | -32.4 (172) | -51.3 (377) | -2.1 (4) | +6.9 |
 
-Own checks of release 1.3, from `make checks-base` and `make checks-eco1` on
-the working build:
+Own checks of release 1.3, from `make checks` of the release run (Release 1.3
+record, third sign-off):
 
 | check | result | figure |
 |---|---|---|
 | crosstalk, base levels and flat (`xtalk-base`) | PASS | lane +21.4 / +9.5 ps, base top +18.3 / +7.2 ps, flat +6.0 / +7.1 ps under (b) |
-| crosstalk, ECO and flat (`xtalk-eco1`) | FAIL | ECO top -88.3 ps (132) in setup, flat -73.2 ps (76) in setup and -6.6 ps (24) in hold under (b) |
+| crosstalk, ECO and flat (`xtalk-eco1`) | PASS | ECO top +9.4 / +7.2 ps, flat +3.8 / +6.9 ps under (b) |
 | flat timing, base engine | PASS | +50.1 ps at SS, +10.0 ps at FF (func) |
-| flat timing, ECO engine | PASS | +50.1 ps at SS, +8.5 ps at FF (func) |
-| flat clock skew | PASS | base 69.9 / 53.2 ps, ECO 73.5 / 55.7 ps at SS / FF (limit 100 ps) |
-| yield rules, placed-cell breakdown, lane views, four-state reset, scan shift, floorplan, released testbench on the ECO | PASS | scan shift: 16 chains of the ECO, 1,956 to 2,336 and 110 flops, no mismatch |
+| flat timing, ECO engine | PASS | +50.1 ps at SS, +8.8 ps at FF (func) |
+| flat clock skew | PASS | base 69.9 / 53.2 ps, ECO 71.6 / 54.3 ps at SS / FF (limit 100 ps) |
+| yield rules, placed-cell breakdown, lane views, four-state reset, scan shift, floorplan, hand-off SDC, released testbench on the ECO | PASS | scan shift: 16 chains of the ECO, 1,956 to 2,336 and 110 flops, no mismatch |
 
 ## What is closed and what is open
 
@@ -117,46 +120,41 @@ Closed in release 1.3:
   router's window-aware model; the check is part of `make checks` and was
   seen to fail on bad inputs. Its factor 1 gives sign-off's slack within
   0.5 ps at all three levels.
-- The crosstalk rule is met at the lane, the base top and the flat base
-  engine. The repair stages repair the lane and the base top under the model
-  after detailed routing. Each top chain takes its lane pieces after its own
-  flops, so no func-mode scan path runs from the west edge into a far lane,
-  and the top's repair goes on with the ends it can close. Hold meets the rule
-  at every level but the flat ECO engine.
+- The crosstalk rule (setup at SS and hold at FF under the model, both
+  modes) is met at the lane, the base top, the ECO top and both flat engines.
+  The repair stages repair the lane and the base top under the model after
+  detailed routing. Each top chain takes its lane pieces after its own flops,
+  so no func-mode scan path runs from the west edge into a far lane, and the
+  top's repair goes on with the ends it can close.
+- ECO 1 mends its changed registers in place where their base gates can
+  stay (212 of 249), so the store's write-data bits keep their base hold
+  cells; it adds 536 cells (998 at the second sign-off), removes 133, moves
+  none, and its repair before routing keeps a setup margin for the model.
+  Its crosstalk step now keeps the flow's dont-use list. The mended netlist
+  is proved equivalent to the patched RTL by sign-off and by `make
+  equiv-eco1`.
 - The top's tree is bounded at 25 ps of skew; the base top has 24,621 placed
   cells (25,985 at the first sign-off) and its tree step 1,729 hold buffers
   (3,274).
 - The clock trunks keep the tree builder's double-spacing rule and get no
   wider one, for the reasons in the specification's section on crosstalk.
-- All three levels signed off with the release bars from a clean checkout
-  (112 minutes), every GDS equal to the working build's; ECO 1 within its
-  goals (998 cells added, none moved, engine 118,486).
+- All three levels signed off with the release bars from a clean checkout,
+  every GDS equal to the working build's, and every own check passed.
   `signoff/pending` is empty.
-- CI (`.ci/run`, 13 steps) passed 13 of 13 on a clean clone of `3f5f895`
+- CI (`.ci/run`, 13 steps) passed 13 of 13 on a clean clone of `76e0fb2`
   with an empty `HOME`; later commits change only records and documents.
 
 Open and not met:
 
-- Crosstalk at the ECO: the ECO top misses setup under the model on 132
-  endpoints (-88.3 ps, the sequencer's counters and the store's write data,
-  on paths from `spec_valid` and `spec_first` through cone cells that the ECO
-  placed in free rows away from their loads), the flat ECO engine on 76
-  (-73.2 ps) and hold on 24 (-6.6 ps, stream-input paths, whose flat port
-  reference lies 12 ps earlier than at the top alone). The window-free bound
-  misses at every level but in the base top's and the flat base engine's
-  setup. `make checks`, and so `make signoff`, fail on the ECO's crosstalk
-  check.
-- The ECO's own cells cannot close its rule within its goal of 1,000 added
-  cells, which it meets with two to spare: a repair before routing under the
-  model reached -87.8 ps with 1,352 (fifth crosstalk run), and none of four
-  settings of its crosstalk step tried in the sixth run gained more than
-  3 ps.
-- The engine's 118,486 placed cells are 6,486 over the requirements'
+- The window-free bound (a) misses hold at every level (the ECO top by
+  31.1 ps on 28 endpoints, the flat ECO engine by 51.3 ps on 377). It is a
+  bound and not the rule, and is reported only.
+- The engine's 118,792 placed cells are 6,792 over the requirements'
   estimate of 112,000.
 - No glitch or noise check at any receiver, and the model gives no reading
   of clock crosstalk.
-- DRC ran on sampled windows only (figures above): two draws at each new
-  top, whose overlap was not counted.
+- DRC ran on sampled windows only: 471 of each top's 1,152 windows and 85 of
+  the lane's 195, in four draws each (the record run's and three further).
 - 570 of the lane's 19,541 equivalence compare points rest on random cycles.
 - Untested framing cases and the surviving mutants are listed in the
   verification notes. The restart assertion cannot see the lanes' internal
@@ -188,6 +186,11 @@ Open and not met:
   record, second sign-off](runs/release_1_3_second.rst). Its lane is the
   first sign-off's, byte for byte; its base top and ECO differ. Release
   1.2's layouts stay buildable from `ef227e6` as above.
+- Release 1.3, third sign-off: commit `76e0fb2`, signed off with the release
+  bars by `make signoff` on a clean checkout, recorded in the [Release 1.3
+  record, third sign-off](runs/release_1_3_third.rst). Its lane and base top
+  are the second sign-off's, byte for byte; its ECO differs. To rebuild it,
+  check out `76e0fb2` and run `make signoff` with an empty `build/`.
 - Views: `make views` writes GDS, LEF, netlist, SPEF, SDC for each mode and
   Liberty at SS, TT and FF for both base levels into `build/<level>/views/`
   and for the ECO level into `build/catawba_pme_eco1/views/`. They are
