@@ -215,6 +215,7 @@ step each one runs are described in [tools/README.rst](tools/README.rst).
 | `make views` | routes both base levels, builds the ECO level, and writes the hand-off views of all three |
 | `make eco1-src` | applies the patches of `eco/` to a copy of the released RTL, constraints, testbench and model |
 | `make eco1`, `make views-eco1` | builds the ECO level on the routed base top, and its hand-off views |
+| `make equiv-eco1` | proves the ECO's routed netlist equal to the patched RTL, with `scan_en` at 0 |
 | `make signoff` | rebuilds every level from a clean checkout, signs off the lane, the top and the ECO with the release bars, and runs the project's own checks |
 | `make record` | writes the sign-off figures of all three present layouts into `runs/signoff.csv`, in whole runs of their own |
 | `make checks` | the own checks of the base levels and of the ECO, side by side |
