@@ -391,7 +391,7 @@ build/catawba_pme/ci/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 # The released RTL, constraints, testbench and model stay as they are, so that the base top
 # rebuilds byte for byte. The ECO's changes are patches in eco/, applied here to a copy.
 ECO1_SRC := build/catawba_pme_eco1/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := $(filter-out eco/eco2_%,$(sort $(wildcard eco/*.patch)))
 ECO1_COPIED := rtl constraints tb model
 
 .PHONY: eco1-src
@@ -413,6 +413,31 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv constraints/*.sdc tb/*.
 	  echo "eco1-src: unchanged"; rm -rf $(ECO1_SRC).new; \
 	else \
 	  rm -rf $(ECO1_SRC); mv $(ECO1_SRC).new $(ECO1_SRC); \
+	fi
+
+# Sources of ECO 2
+# ECO 2's patches go on top of ECO 1's, in a copy of their own.
+ECO2_SRC := build/catawba_pme_eco2/src
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
+ECO2_COPIED := $(ECO1_COPIED) tests
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/applied
+
+$(ECO2_SRC)/applied: $(ECO2_PATCHES) $(wildcard rtl/*.sv constraints/*.sdc tb/*.sv tb/macros/*.v model/*.py tests/cases/*/*)
+	rm -rf $(ECO2_SRC).new
+	@mkdir -p $(ECO2_SRC).new
+	cp -r $(ECO2_COPIED) $(ECO2_SRC).new/
+	@for patch in $(ECO2_PATCHES); do \
+	  echo "eco2-src: applying $$patch"; \
+	  patch -p1 -s -d $(ECO2_SRC).new < $$patch || exit 1; \
+	done
+	@find $(ECO2_SRC).new -name '*.orig' -delete
+	@echo "$(ECO2_PATCHES)" > $(ECO2_SRC).new/applied
+	@if [ -f $@ ] && diff -r -q $(ECO2_SRC).new $(ECO2_SRC) > /dev/null; then \
+	  echo "eco2-src: unchanged"; rm -rf $(ECO2_SRC).new; \
+	else \
+	  rm -rf $(ECO2_SRC); mv $(ECO2_SRC).new $(ECO2_SRC); \
 	fi
 
 # Functional ECO 1 layout

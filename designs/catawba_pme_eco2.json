@@ -1,0 +1,101 @@
+{
+  "top": "catawba_pme",
+  "files": [
+    "rtl/pme_pkg.sv",
+    "rtl/pme_clock_gate.sv",
+    "rtl/pme_sram_256x128.sv",
+    "rtl/pme_regfile_128x64.sv",
+    "rtl/pme_fft_butterfly.sv",
+    "rtl/pme_fft_round.sv",
+    "rtl/pme_fft_twiddle.sv",
+    "rtl/pme_fft_corner_turn.sv",
+    "rtl/pme_fft.sv",
+    "rtl/pme_lane_input.sv",
+    "rtl/pme_lane_transpose.sv",
+    "rtl/pme_lane_field_store.sv",
+    "rtl/pme_lane_depth.sv",
+    "rtl/pme_lane_output.sv",
+    "rtl/pme_lane.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_sync2.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_reset_sync.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_apb_regs.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_core_config.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_spectrum_store.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_ik_stage.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_crossbar.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_output_assembler.sv",
+    "build/catawba_pme_eco2/src/rtl/pme_sequencer.sv",
+    "build/catawba_pme_eco2/src/rtl/catawba_pme.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "catawba_pme_tb",
+    "files": [
+      "build/catawba_pme_eco2/src/tb/catawba_pme_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=apb",
+      "+test=saturate",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_cdc",
+      "+test=impulse",
+      "+test=framing",
+      "+test=last_plane"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/catawba_pme_eco2/src/model/pme_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "pme_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/catawba_pme_eco1/config.mk",
+    "sdc": [
+      "build/catawba_pme_eco2/src/constraints/catawba_pme_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
