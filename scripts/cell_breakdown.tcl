@@ -133,7 +133,7 @@ set class_order {
   scan_stitch
   hold_scan_si hold_sram hold_lane_port hold_functional hold_unresolved
   repair_port_buffers repair_repeaters repair_remapped tie_cells
-  eco_cones clock_tree
+  eco_cones clock_tree spare_cells
   taps fill decap unclassified
 }
 set uncounted {macros partitions taps fill decap}
@@ -142,6 +142,7 @@ foreach class $class_order {
   dict set area $class 0.0
 }
 set class_of [dict create]
+set spare_kinds [dict create]
 set hold_buffers {}
 set unknown_prefixes [dict create]
 set unplaced 0
@@ -161,6 +162,9 @@ foreach inst $instances {
     set class decap
   } elseif {[regexp {^TAPCELL} $master_name] || [$master getType] eq "CORE_WELLTAP"} {
     set class taps
+  } elseif {[regexp {^spare_[0-9]+_([a-z0-9]+(_[a-z]+)?)$} $name -> spare_kind]} {
+    set class spare_cells
+    dict incr spare_kinds $spare_kind
   } elseif {[regexp {^hold[0-9]+$} $name]} {
     set class hold
     lappend hold_buffers $inst
@@ -491,6 +495,13 @@ foreach class $class_order {
 }
 say [format "%-22s %8d" "placed cells" $placed_cells]
 say [format "%-22s %8d" "instances" $total]
+
+# List the spare cells by kind
+set spare_line {}
+foreach kind [lsort [dict keys $spare_kinds]] {
+  lappend spare_line "$kind [dict get $spare_kinds $kind]"
+}
+say "spare cells of $level by kind: [expr {[llength $spare_line] ? [join $spare_line {, }] : {none}}]"
 
 if {$csv_file ne ""} {
   set out [open $csv_file w]

@@ -52,7 +52,11 @@ if {$block eq "NULL"} {
 }
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
-say "yield rules: level $level, stage $stage, [llength [$block getInsts]] instances"
+set spare_count 0
+foreach inst [$block getInsts] {
+  incr spare_count [string match spare_* [$inst getName]]
+}
+say "yield rules: level $level, stage $stage, [llength [$block getInsts]] instances, $spare_count of them spare cells"
 
 set violations 0
 set not_run 0
@@ -220,6 +224,8 @@ if {[llength $rows] == 0} {
   }
   set checked 0
   set bad 0
+  set spare_checked 0
+  set spare_bad 0
   dict for {y cells} $by_row {
     set cells [lsort -integer -index 0 $cells]
     set count [llength $cells]
@@ -230,6 +236,8 @@ if {[llength $rows] == 0} {
         continue
       }
       incr checked
+      set spare [string match spare_* [$inst getName]]
+      incr spare_checked $spare
       foreach side {left right} {
         set lo [expr {$side eq "left" ? $x0 - $site_width : $x1}]
         set hi [expr {$side eq "left" ? $x0 : $x1 + $site_width}]
@@ -244,6 +252,7 @@ if {[llength $rows] == 0} {
           set filler [expr {[dict get $pin_counts [$omaster getName]] == 0 && ([$omaster getType] eq "CORE_SPACER" || [regexp -nocase {DECAP|FILL} [$omaster getName]])}]
           if {!$filler} {
             incr bad
+            incr spare_bad $spare
             if {$bad <= 10} {
               say "  [$inst getName] ([$master getName]) has [$oinst getName] ([$omaster getName]) in its $side padding site"
             }
@@ -255,6 +264,7 @@ if {[llength $rows] == 0} {
     }
   }
   say "rule padding: $checked cells with five or more signal pins, $bad padding sites taken"
+  say "rule padding: $spare_checked of them spare cells, $spare_bad of their padding sites taken"
   if {$checked == 0} {
     say "rule padding: NOT RUN, no cell with five or more signal pins is placed"
     incr not_run

@@ -22,6 +22,11 @@ def fail(message):
     sys.exit(f"eco_cones: {message}")
 
 
+def is_spare(name):
+    """Spare cells of the base, which ECO 1 neither reads, rewires nor removes."""
+    return name.startswith("spare_")
+
+
 def register_key(name):
     """A register's RTL name, without the cell type that synthesis appends."""
     return re.sub(r"\$_[A-Z0-9_]*_$", "", name)
@@ -300,13 +305,18 @@ class Signatures:
 
 # Endpoints
 def endpoints(netlist):
-    """Every compared sink, keyed alike in both netlists, with the net that feeds it."""
+    """Every compared sink, keyed alike in both netlists, with the net that feeds it.
+
+    Spare cells have no counterpart in a synthesized netlist and feed nothing, so they are left out.
+    """
     result = {}
     for name, (direction, net) in netlist.ports.items():
         if direction == "OUTPUT" and not name.startswith("scan_out"):
             result["port:" + name] = net
     for inst in netlist.insts.values():
         kind = inst["kind"]
+        if is_spare(inst["name"]):
+            continue
         if kind == "register":
             result["reg:" + register_key(inst["name"])] = inst["pins"].get("D", "-")
         elif kind == "clock_gate":
@@ -423,6 +433,8 @@ class Editor:
             if driver is None or driver[0] != "inst":
                 continue
             inst = base.insts[driver[1]]
+            if is_spare(inst["name"]):
+                continue
             master = inst["master"]
             score = 2 if master.startswith("HB") else 1 if REPEATER.match(master) else 0
             key = self.base_signatures.key(net)
@@ -940,8 +952,10 @@ class Editor:
             candidates = sorted(sources[source], key=lambda inst: abs(inst["x"] - item["x"]) + abs(inst["y"] - item["y"]))
             neighbour = None
             for inst in candidates:
+                if is_spare(inst["name"]):
+                    continue
                 successor = self.chain_successor(inst)
-                if successor is not None and inst["name"] not in taken:
+                if successor is not None and inst["name"] not in taken and not is_spare(successor[0]):
                     neighbour = inst
                     break
             if neighbour is None:
@@ -1040,7 +1054,7 @@ class Editor:
             inst = base.insts[driver[1]]
             if inst["kind"] != "logic" or inst["name"] in base.clock_cells or inst["name"] in removed:
                 continue
-            if inst["name"].startswith("scan_out_gate_"):
+            if inst["name"].startswith("scan_out_gate_") or is_spare(inst["name"]):
                 continue
             if any(base.ports.get(port, ("",))[0] == "INPUT" for pin_net in inst["pins"].values()
                    for port in base.net_ports.get(pin_net, [])):

@@ -41,9 +41,16 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/m7_reserve.tcl
 
 # Scan
 export SCAN_CHAINS = 16
-export SCAN_BLOCK_CHAIN_LENGTH = 779
+export SCAN_BLOCK_CHAIN_LENGTH = 780
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io_post.tcl
+
+# Spare cells
+# Two clusters beside the APB register file and two beside the core's configuration and status
+# handshake carry a flop of each clock. The specification derives the contents and the count.
+export SPARE_CLUSTERS = 44
+export SPARE_CLOCKS = clk pclk
+export SPARE_BOTH_CLOCK_MODULES = u_apb_regs u_core_config
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -58,7 +65,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_place_pre.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # Each output's buffer is moved onto its pin, so that the level's timing view holds the wire
 # from the logic to the pin.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 

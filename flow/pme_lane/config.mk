@@ -40,7 +40,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_lane.tcl
 # Scan
 export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/global_place_skip_io_post.tcl
+
+# Spare cells
+# Ten clusters put a spare flop within 37 um of every register of the lane. The specification
+# derives the contents and the count.
+export SPARE_CLUSTERS = 10
+export SPARE_CLOCKS = clk
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -55,7 +61,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # Each output's buffer is moved onto its pin, so that the level's timing view holds the wire
 # from the logic to the pin.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 

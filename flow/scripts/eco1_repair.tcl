@@ -46,6 +46,11 @@ set new_cells [dict create]
 foreach name $added {
   dict set new_cells $name 1
 }
+
+# Note what the base already holds (spare cells, their tie nets and the port buffers)
+set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+puts "eco1_repair: [llength $held_insts] cells and [llength $held_nets] nets held by the base"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch [expr {![dict exists $new_cells [$inst getName]]}]
 }
@@ -145,12 +150,18 @@ foreach name $repair_cells {
 close $out
 puts "eco1_repair: [llength $repair_cells] repair cells added"
 
-# Free the holds again
+# Free the holds again, except the base's own
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 global_connect
 write_db $eco_dir/eco1_2_repair.odb
