@@ -46,6 +46,8 @@ foreach name [concat [xtalk_read_names $eco_dir/added_cells.txt] [xtalk_read_nam
 set before [dict create]
 set before_masters [dict create]
 set locked {}
+set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
@@ -121,7 +123,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         continue
       }
       set name [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_L$} $name -> stem] || [regexp {^(SDF|DFF|ICG)} $name]} {
+      if {![regexp {^(.*)_ASAP7_75t_L$} $name -> stem] || [regexp {^(SDF|DFF|ICG)} $name] || [string match spare_* $inst_name]} {
         continue
       }
       set clock 0
@@ -184,6 +186,12 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 set out [open $eco_dir/xtalk_cells.txt w]
 foreach inst $added {
