@@ -454,6 +454,82 @@ namespace eval :: {
     global_connect
   }
 
+  # Move each spare flop in its chain next to the nearest register of its clock net
+  # The chains were stitched at the first placement, so a moved flop would otherwise keep scan
+  # hops to its old neighbours, up to 220 um long in the lane. The flop leaves its place in the
+  # chain, which closes behind it, and enters after the nearest register that hangs on the same
+  # clock net, so no hop crosses between branches. A synchronizer's first stage keeps its
+  # second stage as successor.
+  if {$spare_moving} {
+    set spliced 0
+    set hop_total 0
+    foreach clock [dict keys $spare_flops] {
+      set clock_net [dict get $spare_clock_nets $clock]
+      set neighbours {}
+      foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+            && ![regexp {stage1} [$inst getName]] && [[$inst findITerm QN] getNet] ne "NULL"} {
+          set box [$inst getBBox]
+          lappend neighbours [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      if {[llength $neighbours] == 0} {
+        error "spare_cells: no register on the clock net of $clock to chain the spare flops beside"
+      }
+      set taken [dict create]
+      foreach flop [dict get $spare_flops $clock] {
+        lassign $flop name x y
+        set inst [$spare_block findInst $name]
+        set feed [[$inst findITerm SI] getNet]
+        set out [[$inst findITerm QN] getNet]
+        if {$feed eq "NULL" || $out eq "NULL"} {
+          error "spare_cells: $name is not in a scan chain"
+        }
+
+        # Close the chain behind the flop
+        foreach iterm [$out getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm connect $feed
+          }
+        }
+        foreach bterm [$out getBTerms] {
+          $bterm connect $feed
+        }
+
+        # Enter after the nearest free register of the same clock net
+        set best ""
+        set best_distance 0
+        foreach neighbour $neighbours {
+          lassign $neighbour other other_x other_y
+          if {[dict exists $taken [$other getName]]} {
+            continue
+          }
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        dict set taken [$best getName] 1
+        set before [[$best findITerm QN] getNet]
+        foreach iterm [$before getITerms] {
+          if {[$iterm getInst] ne $best} {
+            $iterm connect $out
+          }
+        }
+        foreach bterm [$before getBTerms] {
+          $bterm connect $out
+        }
+        [$inst findITerm SI] connect $before
+        incr spliced
+        set hop_total [expr {$hop_total + $best_distance}]
+      }
+    }
+    lappend spare_report [format "%d spare flops moved in their chains, %.1f um on average from the register before them" \
+      $spliced [expr {$spliced ? double($hop_total) / $spliced / $spare_dbu : 0.0}]]
+  }
+
   # Report the distance from each register to its nearest spare flop of any clock
   set worst 0
   set worst_placed 0
