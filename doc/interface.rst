@@ -139,7 +139,8 @@ address name       access reset        fields
 0x008   STATUS     RO     0x00000000   [0] configuration transfer pending, [1] core alive as seen by pclk
 0x00C   STEPS      RO     0x00000000   [15:0] steps completed since the core reset, as last returned
 0x010   OVERFLOW   RW1C   0x00000000   [0] ik stage, [1] column pass, [2] row pass, [3] depth pass,
-                                       [4] framing error (release 1.2)
+                                       [4] framing error (release 1.2),
+                                       [5] step over budget (release 1.4)
 0x014   CYCLES     RO     0x00000000   [11:0] step_cycles of the last completed step, saturating at 4095
 0x020   FRAMING    RW     0x00000000   [0] framing check enable (release 1.2)
 ======= ========== ====== ============ =====================================================================
@@ -170,6 +171,31 @@ After every step the core returns a status with the step count, the
 ``step_cycles`` of that step and its overflow flags. STEPS and CYCLES show the
 last status received. OVERFLOW is sticky. Each status sets the flags that it
 carries, and a write of 1 clears a bit.
+
+Step over budget
+----------------
+
+OVERFLOW[5] tells you that a step has run over the bound of 3,200 cycles,
+even if you read CYCLES less often than once a step. It is set by the status
+of every completed step whose ``step_cycles`` is greater than 3,200. The
+count is the one that CYCLES shows, so a step of exactly 3,200 cycles leaves
+the bit clear and a step of 3,201 cycles sets it. A step of 4,095 cycles or
+more shows the saturated count of 4,095 and sets it as well. With
+``spec_valid`` and ``field_ready`` held high no step sets it.
+
+Only the status of a completed step can set the bit. The core also sends a
+status of zeros after a core reset, its latest status again after an APB
+reset, and a status of its own with every framing error. These carry no new
+step, so they never set OVERFLOW[5], even where CYCLES reads more than 3,200.
+A step that the framing check abandons is not completed and sets nothing. The
+step that restarts from its marked beat is judged by its own count, which
+includes the drain.
+
+The flag travels in the same transfer as the step count and cycles of its
+step. OVERFLOW[5] is therefore set in the same ``pclk`` cycle in which STEPS
+and CYCLES take that step's status, or the status of a later step where
+several statuses meet one transfer. While both domains are out of reset it
+reaches OVERFLOW within 1 us of the step's last field beat.
 
 Where requests meet
 -------------------
@@ -204,6 +230,25 @@ FRAMING turned off during a drain              The drain ends as it began, and t
 Framing error and a step's status together     Every flag reaches OVERFLOW, with the next transfer at the
                                                latest.
 OVERFLOW[4] clear and a new framing error      The new flag stays set.
+OVERFLOW[5] clear and an over-budget status    The new flag stays set.
+Several step statuses before one transfer      OVERFLOW[5] is set if any of those steps ran over 3,200
+                                               cycles, although CYCLES shows only the latest count. A step
+                                               within the budget never clears the bit. This is the case
+                                               when the APB side is held in reset over two steps.
+Framing error after OVERFLOW[5] is cleared     Only OVERFLOW[4] is set. The status of the framing error
+                                               repeats the count of the last completed step and never sets
+                                               OVERFLOW[5].
+APB reset with an over-budget flag on its way  If the APB side had not taken the status when its
+                                               synchronized reset asserted, the core keeps the flag and
+                                               sends it with its latest status after the release, and
+                                               OVERFLOW[5] is set when that status arrives. A flag that had
+                                               reached OVERFLOW is lost with the reset.
+Core reset with an over-budget flag on its way A flag that no transfer has carried to the APB side is lost,
+                                               like every flag. A flag held in the core while the APB side
+                                               is in reset is lost in this way when the core is reset
+                                               before the APB side is released. The status of zeros that
+                                               follows never sets the bit, and a bit already in OVERFLOW
+                                               is kept.
 ============================================== ============================================================
 
 Resets
@@ -284,8 +329,9 @@ Test mode and scan
 
 The engine has 16 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 hold every ``clk`` flop, lanes included, and
-shift on ``clk``. Chain 15 holds only the 110 ``pclk`` flops of the APB side
-and shifts on ``pclk``, because no lockup latch joins the two clock domains.
+shift on ``clk``. Chain 15 holds only ``pclk`` flops, those of the APB side
+and the spare flops beside it, and shifts on ``pclk``, because no lockup latch
+joins the two clock domains.
 Both clocks run at 10 ns in shift. Every scan flop drives only its inverted
 output, so a chain of odd length returns its input inverted. The chain lengths
 are given in the document Catawba-PME integration, section Scan.
@@ -336,3 +382,19 @@ With FRAMING at its reset value and ``spec_first`` low, the engine behaves
 as release 1.1 apart from the wait for the last input plane, and
 ``step_cycles`` of a step with ``spec_valid`` and ``field_ready`` held high
 is unchanged.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds spare cells to the layout and uses a few of them for
+OVERFLOW[5], the step over budget flag. The flag is added by rewiring spare
+cells in metal alone, so the ports are those of release 1.2 and every other
+register behaves as before. The spare flops are scan flops on the chains of
+their clock, which makes the chains longer. The chain lengths are given in
+the document Catawba-PME integration, section Scan.
+
+With both streams held high a step takes 2,334 cycles, as before, and never
+sets OVERFLOW[5]. A step that ran over 3,200 cycles in release 1.3 left
+OVERFLOW unchanged and now sets bit 5. This is the case, for example, when
+``spec_valid`` pauses for 2,000 cycles after beat 511, which gives a step of
+about 4,000 cycles.
