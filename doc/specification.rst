@@ -773,8 +773,9 @@ top. The lane's scan inputs are repaired at 65% of the period, the latest
 that the top delivers them in func mode, where the lane's constraints give
 45%. The model is taken off before the database is written.
 
-At the top the setup step goes on with the ends that it can close where the
-worst one stays out of reach (``-close_reachable``). Without it the repair of
+At the top the setup step does not stop where the worst end stays out of
+reach. It goes on to close every end within reach, keeps the ends that already
+meet, and lets the worst slack get no worse. Without that setting the repair of
 the fifth crosstalk run stopped on ``u_sequencer.slot_phase[0]`` and left the
 crossbar outputs into the far lane on drivers of two to four fingers, with
 slews of 150 to 230 ps. The setting is taken off with the model.

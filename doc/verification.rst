@@ -246,6 +246,36 @@ the top's wires and the lanes' from the extraction rules and the routed
 geometry, since neither level's extraction sees the other, and times the
 bound flat.
 
+Results
+~~~~~~~
+
+The table gives the worst slack in ps in func mode, setup at SS and hold at
+FF, with the failing endpoints in brackets. Release 1.2 was read by the first
+crosstalk run (commit ``e1a8a3c``, on the release build of ``ef227e6``). The
+lane, the base top and the flat base engine of release 1.3 were read by the
+sixth crosstalk run (``make checks`` on the working build of ``41b7eea``), and
+its ECO top and flat ECO engine by the seventh (``make xtalk-eco1`` on the
+working build of ``76e0fb2``). Both working builds have the GDS of the release
+build, whose own ``make checks`` gave the same figures.
+
+================ ============= ============= ============ ============ ============ ========
+level and check  factor 1, 1.2 factor 1, 1.3 (a), 1.2     (a), 1.3     (b), 1.2     (b), 1.3
+================ ============= ============= ============ ============ ============ ========
+lane setup       +37.0         +50.1         +13.2        +23.1        +10.9        +21.4
+lane hold        +8.7          +10.0         -25.3 (197)  -15.4 (130)  -3.3 (2)     +9.5
+base top setup   +50.2         +78.9         -22.5 (21)   +16.3        -156.7 (131) +18.3
+base top hold    +8.7          +10.5         -22.1 (30)   -27.6 (56)   -2.4 (12)    +7.2
+ECO top setup    +27.7         +78.8         -142.1 (191) +17.7        -257.1 (563) +9.4
+ECO top hold     +5.7          +8.8          -33.1 (127)  -31.1 (28)   -3.2 (6)     +7.2
+flat base setup  +37.0         +50.1         -56.1 (51)   +12.7        -148.4 (77)  +6.0
+flat base hold   +8.7          +10.0         -19.4 (69)   -50.7 (387)  -2.4 (12)    +7.1
+flat ECO setup   +21.1         +50.1         -154.4 (226) +18.2        -180.1 (385) +3.8
+flat ECO hold    +5.7          +8.8          -32.4 (172)  -51.3 (377)  -2.1 (4)     +6.9
+================ ============= ============= ============ ============ ============ ========
+
+Release 1.3 meets the rule at every level and flat. The window-free bound (a)
+misses hold at every level, by up to 51.3 ps flat, and is reported only.
+
 Left out: glitches and noise at receivers, a second RC corner (the kit has
 one), couplings under 0.1 fF (grounded by the extraction), clock crosstalk
 under (b), whose model leaves clock arrivals as they are, and shift mode in

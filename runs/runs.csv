@@ -127,7 +127,7 @@ eco13_drc_s2,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 2 on the GDS f9
 eco13_drc_s3,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 3 on the GDS f9d8c180: PASS; 231 clips on 220 distinct windows; 553374 stock markers
 eco13_drc_s4,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 4 on the GDS f9d8c180: PASS; 231 clips on 222 distinct windows; 552368 stock markers
 xtalk6_lane,pme_lane,xtalk,21.4,0,9.5,,,18588,crosstalk run 6 at 41b7eea: lane rebuilt with the new scripts gives the release 1.3 GDS 3bf044e4; model (b) setup +21.4 ps hold FF +9.5 ps; factor 1 +50.1/+10.0 ps; meets the rule
-xtalk6_top,catawba_pme,xtalk,18.3,0,7.2,,,109217,crosstalk run 6 at 41b7eea: top chains take lane pieces after own flops; post-route repair with -close_reachable; tree -max_skew 25; model (b) setup +18.3 ps hold FF +7.2 ps; flat (b) +6.0/+7.1 ps; factor 1 +78.9/+10.5 ps; 24621 placed; meets the rule
+xtalk6_top,catawba_pme,xtalk,18.3,0,7.2,,,109217,crosstalk run 6 at 41b7eea: top chains take lane pieces after own flops; post-route setup repair goes on past an unreachable worst end; tree -max_skew 25; model (b) setup +18.3 ps hold FF +7.2 ps; flat (b) +6.0/+7.1 ps; factor 1 +78.9/+10.5 ps; 24621 placed; meets the rule
 xtalk6_eco1,catawba_pme_eco1,xtalk,-88.3,-5203.1,5.5,,,109217,crosstalk run 6 at 41b7eea: ECO 1 applied again on the new base top; model (b) setup -88.3 ps (132) hold FF +5.5 ps; flat ECO (b) -73.2 ps (76) / -6.6 ps (24); 998 cells added 901 removed 0 moved 179 swapped to SLVT; engine 118486; fails the rule
 xtalk6_trial_skew50,catawba_pme,trial,10.8,0,9.3,,,109217,crosstalk run 6 trial: same scripts with -max_skew 50; router's extraction; 1406 hold buffers at the tree step and 2110 cells in the hold repair after routing; 26203 placed; not taken
 top13b_drc_s2,catawba_pme,drc,,,,,0,,further DRC draw --seed 2 on the GDS 5aba5dc8: PASS; 231 windows; 548690 stock markers

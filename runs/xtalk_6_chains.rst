@@ -38,10 +38,10 @@ Fixes
   west edge launches nothing, and the hop into a lane starts at a register in
   the centre. Chains 7 and 14, with three pieces, had no own flop in the first
   trial and still missed flat (-69.6 ps into ``u_lane3``).
-* The top's setup repair after routing takes ``set_opt_config
-  -close_reachable 1``, so that it goes on with the ends it can close where
-  the worst stays out of reach. The setting is taken off before the database
-  is written, so ECO 1's repairs run as before.
+* The top's setup repair after routing no longer stops where the worst end
+  stays out of reach. It goes on to close the ends within reach, keeps those
+  that already meet, and lets the worst slack get no worse. The setting is
+  taken off before the database is written, so ECO 1's repairs run as before.
 * The top's tree builder takes ``-max_skew 25`` in place of 50.
 * The crosstalk timing sets ``set_joint_inputs 0``. The router's timer takes
   two inputs of one gate that carry one signal as switching together, and
@@ -82,8 +82,8 @@ ECO trials on the top of "one own flop per chain" (router's extraction):
 ECO crosstalk step                                (b) setup  added    note
 ================================================= ========== ======== ==============
 as in release 1.3                                 -125.0     998      taken, 179 swaps
-with ``-close_reachable 1`` in both ECO repairs   -172.9     1,138    over the goal
-with ``-close_reachable 1`` after routing only    -125.0     998      233 swaps
+going on past the worst end, both ECO repairs     -172.9     1,138    over the goal
+going on past the worst end, after routing only   -125.0     998      233 swaps
 without ``-skip_cell_moves``                      -125.0     998      179 swaps
 at ``-area_per_period 81``                        -122.2     1,001    over the goal
 ================================================= ========== ======== ==============

@@ -68,15 +68,16 @@ name = ["clk", "pclk", "rst_n", "preset_n"]
 driver = "BUFx4_ASAP7_75t_L"
 
 # ECO start
-# The ECO keeps release 1.1's placement, outline, pins and clock tree. The excepted names are the
-# base cells that it removes because their cones were replaced, the two new pins, and the new
-# flops, which join the tree at its leaves. The cells that it adds change nothing that the table
-# keeps, so they are not listed (the check fails a name that matches no change) and are counted
-# by the goal on cells_added instead.
+# The start is the routed base top of this release (release 1.4) with its spare cells, which the
+# ECO leaves unused and in place. The ECO keeps that top's placement, outline, pins and clock
+# tree. The excepted names are the base cells that it removes because their cones were replaced,
+# the two new pins, and the new flops, which join the tree at its leaves. The cells that it adds
+# change nothing that the table keeps, so they are not listed (the check fails a name that matches
+# no change) and are counted by the goal on cells_added instead.
 [frozen]
 start = "build/catawba_pme/results/asap7/catawba_pme/base/6_final.def"
 keep = ["placement", "outline", "pins", "clock_tree"]
-reason = "functional ECO 1 adds the step markers and the wait for the last input plane on the routed top of release 1.1"
+reason = "functional ECO 1 adds the step markers and the wait for the last input plane on the routed base top of this release (release 1.4), whose spare cells it leaves unused and in place"
 # BEGIN frozen except, written by scripts/eco_frozen_except.py from the ECO's edit lists
 # 820 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
 except = [
