@@ -454,6 +454,13 @@ namespace eval :: {
     global_connect
   }
 
+  # Tell a chain's next scan input from a register's functional loads
+  proc spare_chain_load {iterm} {
+    set pin [[$iterm getMTerm] getName]
+    set name [[$iterm getInst] getName]
+    return [expr {$pin eq "SI" || [string match "scan_in*" $pin] || ([string match scan_out_gate_* $name] && $pin eq "A")}]
+  }
+
   # Move each spare flop in its chain next to the nearest register of its clock net
   # The chains were stitched at the first placement, so a moved flop would otherwise keep scan
   # hops to its old neighbours, up to 220 um long in the lane. The flop leaves its place in the
@@ -488,13 +495,18 @@ namespace eval :: {
         }
 
         # Close the chain behind the flop
+        # A spare flop drives nothing but the next scan input.
         foreach iterm [$out getITerms] {
-          if {[$iterm getInst] ne $inst} {
-            $iterm connect $feed
+          if {[$iterm getInst] eq $inst} {
+            continue
           }
+          if {![spare_chain_load $iterm]} {
+            error "spare_cells: $name drives [[$iterm getInst] getName] outside its chain"
+          }
+          $iterm connect $feed
         }
-        foreach bterm [$out getBTerms] {
-          $bterm connect $feed
+        if {[llength [$out getBTerms]] > 0} {
+          error "spare_cells: $name drives a port"
         }
 
         # Enter after the nearest free register of the same clock net
@@ -514,12 +526,9 @@ namespace eval :: {
         dict set taken [$best getName] 1
         set before [[$best findITerm QN] getNet]
         foreach iterm [$before getITerms] {
-          if {[$iterm getInst] ne $best} {
+          if {[spare_chain_load $iterm]} {
             $iterm connect $out
           }
-        }
-        foreach bterm [$before getBTerms] {
-          $bterm connect $out
         }
         [$inst findITerm SI] connect $before
         incr spliced
