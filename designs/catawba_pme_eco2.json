@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/catawba_pme_eco2/src/tests/cases"
     ],
     "plusargs": [
       "+test=workload",
@@ -73,7 +73,7 @@
       "+test=reset_cdc",
       "+test=impulse",
       "+test=framing",
-      "+test=last_plane"
+      "+test=last_plane,budget"
     ]
   },
   "spec": "doc/specification.rst",
@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/catawba_pme_eco1/config.mk",
+    "config": "flow/catawba_pme_eco2/config.mk",
     "sdc": [
       "build/catawba_pme_eco2/src/constraints/catawba_pme_func.sdc"
     ]
