@@ -1,6 +1,6 @@
 # Crosstalk timing on the router's timer
 #
-# Every level is timed in each mode and corner under four readings of its coupling capacitance
+# Every level is timed in each mode and corner under five readings of its coupling capacitance
 # (scripts/xtalk_timing.tcl), and scripts/xtalk_summary.py judges the rule. The router's timer
 # serves every reading: the installed OpenROAD's read_spef leaves -coupling_reduction_factor
 # without effect (a net's load stays the same at factor 2), while the router's applies it, and
@@ -84,7 +84,7 @@ xt_lefs_flat_eco1 = none
 
 XT_MODES := func shift
 XT_CORNERS := slow fast
-XT_READINGS := factor1 bound aim1 aim2
+XT_READINGS := factor1 bound aim1 aim2 clockbound
 
 # One run: xtalk-run-LEVEL.MODE.CORNER.READING
 .PHONY: xtalk-run-%
@@ -109,13 +109,15 @@ xt_runs = $(foreach mode,$(XT_MODES),$(foreach corner,$(XT_CORNERS),$(foreach re
 # Runs go on where one fails, and the summary then fails on the missing log.
 XT_LEVELS ?= pme_lane catawba_pme flat
 XT_TAG ?= base
+XT_JOBS ?= 3
 .PHONY: xtalk
 xtalk:
 	@rm -rf $(foreach level,$(XT_LEVELS),$(XT_WORK)/$(level))
-	@-$(MAKE) --no-print-directory -k -j 3 -f tools/xtalk.mk $(foreach level,$(XT_LEVELS),$(call xt_runs,$(level)))
+	@-$(MAKE) --no-print-directory -k -j $(XT_JOBS) -f tools/xtalk.mk $(foreach level,$(XT_LEVELS),$(call xt_runs,$(level)))
 	$(PYTHON) scripts/xtalk_summary.py --work $(XT_WORK) \
 	  $(foreach level,$(XT_LEVELS),--level $(level)$(if $(call xt_report,$(level)),=$(call xt_report,$(level)))) \
-	  --report $(XT_WORK)/summary_$(XT_TAG).rpt --csv $(XT_WORK)/summary_$(XT_TAG).csv
+	  --report $(XT_WORK)/summary_$(XT_TAG).rpt --csv $(XT_WORK)/summary_$(XT_TAG).csv \
+	  --misses $(XT_WORK)/clock_misses_$(XT_TAG).tsv
 
 # Sensitive nets and the noise-cure trial of one level: xtalk-nets-LEVEL
 # The trial is undone inside the router's session, and nothing is written back.
