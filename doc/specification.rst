@@ -736,6 +736,8 @@ factor 1     grounded, as sign-off reads it
 (b) model    the router's window-aware model at factor 2: a neighbour counts
              only where its timing window meets the victim's, and the delay
              grows with the victim's edge against a sharper neighbour
+(c) clocks   (b) on every data net, and every net of the ``clk`` and
+             ``pclk`` trees, from the port to the sinks, under (a)
 ============ ==============================================================
 
 An endpoint passes crosstalk when it meets setup at SS and hold at FF under
@@ -744,9 +746,9 @@ and 8 ps (hold) kept. This holds at the lane, the base top and the ECO top on
 each level's own constraints, and on the flat engine. The rule takes (b)
 because a production sign-off of crosstalk counts timing windows, and
 because the fixed factor of (a) is no bound for a slow victim beside a sharp
-neighbour, which (b) prices. (a) is reported beside it for every level, and
-its clock readings are the project's only view of coupling on the clock tree,
-since (b) leaves clock arrivals as at factor 1.
+neighbour, which (b) prices. (a) and (c) are reported beside it for every
+level. Reading (b) leaves clock arrivals as at factor 1, so coupling on the
+clock trees is read under (c) (see Clock trees under the bound).
 
 Before it judges, ``make checks`` shows that factor 1 gives sign-off's
 slack within 2 ps, and that (b) at factor 1 gives factor 1's. Repairs that
@@ -793,6 +795,101 @@ stage below), so the store's write-data bits keep their base hold cells, and
 its repair before routing keeps 120 ps of setup margin for the delay that the
 model adds on its paths from the stream inputs.
 
+Clock trees under the bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reading (b) leaves every clock arrival as at factor 1, so the rule judges no
+coupling on the clock trees. Reading (c) adds it: the clock tree nets are
+traced from the clock ports through buffers, inverters and the clock pins of
+the clock gates, and are read with their couplings doubled on the late side
+and left out on the early side, while every other net stays under the model
+of (b). Its clock arrivals equal those of (a) at every sink, and with the
+clock trees read again at factor 1 it gives the slack of (b) on every path.
+Reading (c) is reported beside the rule and is not part of it.
+
+On the layouts of release 1.3 (third sign-off), worst slack in ps in func
+mode, with failing endpoints in brackets; setup at SS, hold at FF:
+
+=========== ============ =========== ============== ============== ==================
+level       (b) setup    (b) hold    (c) setup      (c) hold       (c) hold, reference
+                                                                   paths as in (b)
+=========== ============ =========== ============== ============== ==================
+lane        +21.4        +9.5        +10.2          -9.4 (157)     -0.7 (1)
+base top    +18.3        +7.2        -43.0 (199)    -24.0 (80)     -8.2 (19)
+ECO top     +9.4         +7.2        -56.3 (199)    -29.8 (45)     -7.8 (19)
+flat base   +6.0         +7.1        -47.4 (372)    -41.1 (483)    -26.4 (116)
+flat ECO    +3.8         +6.9        -49.8 (449)    -45.8 (491)    -26.7 (80)
+=========== ============ =========== ============== ============== ==================
+
+Shift mode misses hold on the same endpoints (one fewer on the flat ECO
+engine), and its setup keeps at least 486 ps at every level. Each miss of (c)
+is taken apart against (b) on the same path. A clock net's part is the change
+in the delay of its stages (the cell that drives it and its wire) on the
+launch and capture paths, counted where it costs the check, and its share is
+that part over the sum for all clock nets named on the path. Nets above the
+point where the launch and capture paths part are named only where the timer's
+pessimism removal does not take them back, which is the case on the port
+paths.
+
+Most of the hold misses are port paths. A port's budget counts from a
+reference register of the level, and under (c) that register's clock path
+moves with the crosstalk of this tree, by up to 24 ps at the top and 28 ps
+flat. The neighbour that launches or captures the data is clocked by a tree of
+its own, so that movement cannot occur at the port. With the reference path as
+in (b), 156 of the lane's 157 misses, 61 of the base top's 80 and 367 of the
+flat engine's 483 pass. The lane's port misses do not occur flat either, where
+the top's registers launch the data: the lane's input registers keep at least
++10.7 ps under (c). No fix is made for these misses.
+
+The rest can occur. They are to be fixed by hold repair at the endpoint in
+the base, with the guard below in the crosstalk repair's hold step. The guard
+is the miss with the reference path as in (b) plus the repair margin of 5 ps.
+The guards are not yet in the flow of release 1.4, so these misses are open.
+Every endpoint listed has at least 45 ps of setup under (b).
+
+=============================================== ================================== ======= ==================================
+endpoint                                        from                               guard   largest clock nets (share)
+=============================================== ================================== ======= ==================================
+lane ``u_depth.g_result_pair[1].g_result_beat   ``u_output.lo_data[0]``            6 ps    ``clknet_1_0_0_clk`` (25%),
+[2].word[50]`` (SI), each lane                                                             ``clknet_0__06751_`` (24%)
+``u_store.g_macro[1,2].u_sram.u_macro/wd_in``   ``u_store.write_data``             13 ps   ``clknet_3_0_0_clk`` (27%),
+(17 pins)                                                                                  ``clknet_8_11_0_clk`` (16%)
+``u_sequencer.row_rot[0]`` (SI)                 ``scan_in[9]``                     24 ps   ``clknet_0_clk`` (14%),
+                                                                                           ``clknet_1_0_0_clk`` (11%)
+``u_crossbar.g_source[0].data_q[103]`` (SI)     ``scan_in[0]``                     13 ps   ``clknet_1_0_0_clk``, ``clknet_0_clk``
+``u_ik.out_data[89]`` (SI)                      ``u_crossbar.li_tag[40]``          7 ps    ``clknet_3_0_0_clk`` (27%)
+``u_store.write_data`` (51 bits)                ``spec_data``                      11 ps   ``clknet_0_clk``, ``clknet_1_0_0_clk``
+``u_assembler.count[3]``                        ``field_ready``                    8 ps    ``clknet_1_0_0_clk``, ``clknet_0_clk``
+``u_crossbar.source_tag``, ``source_valid``     ``u_lane1``, ``u_lane2``           32 ps   ``clknet_0_clk`` (16%),
+and ``g_source[*].data_q`` (37 registers)       ``u_output.lo_*``                          ``clknet_1_0_0_clk`` (13%)
+``u_sequencer.status_word[17:19]``              lane ``ctl_overflow``              17 ps   ``clknet_0_clk`` (15%)
+``u_apb_regs.slverr_q`` (ECO 1)                 ``apb_addr[1]``                    10 ps   ``clknet_1_0_0_pclk``,
+                                                                                           ``clknet_0_pclk``
+=============================================== ================================== ======= ==================================
+
+The guards on the crossbar and ``status_word`` registers and on the stream
+inputs come from flat timing, because the top's repair sees the lanes only
+through their timing models. ``u_apb_regs.slverr_q`` is in ECO 1's cone and is
+repaired by ECO 1's own crosstalk step. The causes are spread over many nets:
+the write data of the store loses 4.1 ps on ``clknet_3_0_0_clk`` and 1 to
+2.4 ps on each of five more nets. Read at factor 1, as a shield would leave
+them, the 15 upper nets of the top's trees (``clk`` and ``pclk`` down to level
+3, 1.5 mm of M5 and M6) and the 7 trunk nets of each lane (0.46 mm) take the
+flat hold of (c) to -9.7 ps on 10 endpoints, the store's write data and
+``scan_in[9]`` among them, so shields alone would not close hold and would
+take tracks from the channels into the lanes. Hold is met under (c) when
+every miss that remains passes with its reference path as in (b).
+
+Setup under (c) is open. The base top misses on 199 endpoints, 88 of them
+with the reference paths as in (b) (down to -18.0 ps, ``spec_valid`` and
+``field_ready`` into the store's write data and the sequencer). Flat, 210
+register paths miss, down to -47.4 ps between the crossbar and the far lanes,
+whose launch and capture part at the root, and down to -17.9 ps inside the
+lanes' FFT pipelines, where the launching flop's clock-to-output and the data
+path under the model take about 15 ps beside the clock. With the upper nets
+above at factor 1, the base top's setup misses only on paths through the
+reference register and the flat engine by -5.8 ps on 17 FFT paths.
+
 Clock trunks
 ~~~~~~~~~~~~
 
@@ -808,8 +905,8 @@ On the layouts of its second sign-off it reads 75.5 ps at factor 1 and
 ECO's (sixth crosstalk run). A
 wider rule or shields would take tracks on M5 to M7, where the channels into
 the lanes already bind, for a spread that stays in limit under the bound.
-What remains open is that reading (b) leaves clock arrivals as at factor 1, so
-the rule judges no clock crosstalk; (a) is the only reading of it.
+Reading (c) reads the clock trees under the bound, as described in Clock
+trees under the bound.
 
 Scan
 ----
@@ -840,6 +937,73 @@ the 10 ns shift period at every scan flop, clock-gate test enable and
 period before the first ``scan_out`` strobe, which gives the path from
 ``scan_en`` through the gates to ``scan_out`` two periods. Chain 15 is timed
 against ``pclk`` in both modes.
+
+Spare cells
+-----------
+
+From release 1.4 both base levels carry spare cells, so that a small fix can
+be made in metal alone. A cluster holds the kinds that such a fix needs, in
+one row, with inputs tied to the cluster's own tie cells and outputs open.
+
+================= ============================= =========================================
+kind              cell                          use
+================= ============================= =========================================
+``tiehi``         ``TIEHIx1_ASAP7_75t_L``       unused inputs of a used gate
+``tielo``         ``TIELOx1_ASAP7_75t_L``       every input of an unused spare
+``nand2``         ``NAND2x1_ASAP7_75t_L``       decode and compare
+``nor2``          ``NOR2x1_ASAP7_75t_L``        decode and compare
+``inv``           ``INVx1_ASAP7_75t_L``         polarity
+``xor2``          ``XOR2x1_ASAP7_75t_L``        compare, parity
+``aoi21``         ``AOI21x1_ASAP7_75t_L``       set and hold terms of a flag
+``oai21``         ``OAI21x1_ASAP7_75t_L``       set and hold terms of a flag
+``buf``           ``BUFx2_ASAP7_75t_L``         setup repair of a rewired net
+``delay``         ``HB1xp67_ASAP7_75t_L``       hold repair of a rewired net
+``flop_clk``      ``SDFHx1_ASAP7_75t_L``        a new ``clk`` register
+``flop_pclk``     ``SDFHx1_ASAP7_75t_L``        a new ``pclk`` register (four top clusters)
+================= ============================= =========================================
+
+The contents follow from the changes that this block has needed. ECO 1 added
+246 gates, 23 flops and two ports across the sequencer, the store, the output
+assembler and the APB side, which no set of spares can serve, so it is made
+on base layers. ECO 2 (OVERFLOW[5]) is the kind of change that spares serve:
+a compare, a sticky flag and a payload bit, about 25 two-input gates and three
+flops, two on ``clk`` beside the core's status logic and one on ``pclk``
+beside the APB register file. Such a fix needs the two-input gates, an
+inverter, the AOI and OAI forms of a flag's set and hold terms, and a buffer
+and a delay cell for the timing of the rewired nets. The flop is the scan
+flop that every register of the design uses, so a used spare flop is timed,
+tested and scanned like the others.
+
+The count fits the engine goal. Release 1.3's engine has 118,792 placed
+cells against the goal of 120,000, which leaves 1,208, and the spares take
+928 of them: 44 clusters at the top (488 cells, about 2% of the top) and ten
+in each lane (110 cells, 0.5% of a lane). The top holds the sequencer and the
+handshake, where every change so far has been made. The lane has needed no
+functional change, and its clusters are insurance for a fix in its pipeline.
+
+The stage (``flow/scripts/spare_cells.tcl``) runs after the first global
+placement and before the scan chains are stitched. It finds the registers by
+query and places two clusters at the register medoids of each module that
+needs flops of both clocks (``u_apb_regs`` and ``u_core_config`` at the top),
+then each further cluster at the register farthest from every cluster so far,
+which bounds the distance from any register to its nearest cluster. Each
+cluster takes the nearest free stretch of one row that no fixed cell,
+blockage or earlier cluster covers. Because the first placement has no pins,
+the registers move once the second placement draws them to their pins. The
+stage runs again after the second placement, moves each cluster whole to the
+centre found there, and moves each spare flop in its chain to the nearest
+register on the same clock net. Legalization then moves the few cells that
+the clusters cover.
+
+Spare gates and tie cells are fixed and ``dont_touch``, and so are the tie
+nets, so that no later stage sizes, removes or buffers them. ECO 1's stage
+keeps these marks and neither reads, rewires nor removes a spare cell. Spare
+flops are fixed but not ``dont_touch``, because the tree builder must hang
+them on the clock. Each is a sink of its domain's ungated clock net, its data
+input is tied low and its scan enable is ``scan_en``. A flop that a
+metal-only change uses is therefore clocked and scanned with no change to the
+tree or the chains. Each flop stands between free sites, which the padding
+rule asks for cells with five signal pins.
 
 RTL freeze
 ----------

@@ -71,6 +71,14 @@ CI placed-design check                  missing output delays, a port that does 
                                         synthesis                                       netlist``, exit 1
 ``tools/equiv_eco1.sh``                 the base top's routed netlist                   ``REJECTED (exit 3)``, the port ``spec_first`` is missing
 ``scripts/cell_breakdown.tcl``          ECO top with only the ECO's synthesis           867 instances unclassified, ``CELL BREAKDOWN FAIL``
+``scripts/xtalk_summary.py``            clock net list of a ``clockbound`` run removed  ``reading (c): missing clock net list ...``,
+                                                                                        ``CROSSTALK FAIL``, exit 1
+``scripts/xtalk_summary.py``            ``clockbound`` log without its (b) figure       ``no xt_hold_worst_clock1_ps in the shift fast log``,
+                                                                                        ``CROSSTALK FAIL``, exit 1
+``scripts/xtalk_summary.py``            (b) path report of a run cut to one path        ``... has no path ctl_row_y[1] to u_input.row_y[1]...``,
+                                                                                        ``CROSSTALK FAIL``, exit 1
+``scripts/xtalk_timing.tcl``            lane SPEF without the section of                ``1 clock tree nets have no section in ..., such as
+                                        ``clknet_1_0_0_clk`` (``clockbound``)           clknet_1_0_0_clk``, ``XTALK TIMING FAIL``, exit 1
 ======================================= =============================================== ==========================================================
 
 The yield-rule inputs were made from the current routed lane and top by
