@@ -850,8 +850,8 @@ Every endpoint listed has at least 45 ps of setup under (b).
 =============================================== ================================== ======= ==================================
 endpoint                                        from                               guard   largest clock nets (share)
 =============================================== ================================== ======= ==================================
-lane ``u_depth.g_result_pair[1].g_result_beat   ``u_output.lo_data[0]``            6 ps    ``clknet_1_0_0_clk`` (25%),
-[2].word[50]`` (SI), each lane                                                             ``clknet_0__06751_`` (24%)
+``g_result_beat[2].word[50]`` (SI) of           ``u_output.lo_data[0]``            6 ps    ``clknet_1_0_0_clk`` (25%),
+``u_depth.g_result_pair[1]``, each lane                                                    ``clknet_0__06751_`` (24%)
 ``u_store.g_macro[1,2].u_sram.u_macro/wd_in``   ``u_store.write_data``             13 ps   ``clknet_3_0_0_clk`` (27%),
 (17 pins)                                                                                  ``clknet_8_11_0_clk`` (16%)
 ``u_sequencer.row_rot[0]`` (SI)                 ``scan_in[9]``                     24 ps   ``clknet_0_clk`` (14%),
