@@ -117,6 +117,164 @@ synthesized and routed netlists, with the check off. It does not connect
 of a neighbour without the marker. Left open, the input read as unknown in the
 netlists' four-state runs and every run failed on the lanes' FFT assertion.
 
+Step over budget (release 1.4)
+------------------------------
+
+Release 1.4 adds OVERFLOW[5], which the status of every completed step whose
+``step_cycles`` exceeds 3,200 sets. ECO 2's model patch gives the rule
+(``step_flags`` in ``model/pme_model.py``) and a model of the status path
+(``status_registers``). The latter replays steps, framing errors, clears and
+both resets in order and returns STEPS, CYCLES and OVERFLOW as the APB side
+shows them. Only a completed step is compared with the budget. The core
+collects the flags of every status that has not reached the APB side, an APB
+reset makes the core send a status on its way again with its flags, and a
+core reset loses every flag not yet delivered. The model, testbench and case
+changes are the patches ``eco/eco2_model.patch``, ``eco/eco2_tb.patch`` and
+``eco/eco2_cases.patch``, which ``make eco2-src`` applies on top of ECO 1's.
+
+The patched testbench adds the run ``budget``, driven from the table that the
+patched generator writes into ``tests/cases/budget`` of the patched copy. The
+testbench gives each step of the run its exact length by holding the last
+field beat until the step has taken the planned number of cycles. At each
+checkpoint it waits until STEPS and CYCLES show the status, waits 1 us more,
+and then reads OVERFLOW, STEPS and CYCLES. The run shares the twelfth entry of
+the design file with ECO 1's ``last_plane`` (``+test=last_plane,budget``),
+because sign-off allows twelve runs of a bench. ``+scenario=N`` runs one
+scenario of the table alone.
+
+Timed steps start on a multiple of both clock periods (1,190 ns), so that
+each of them meets the same phase of ``pclk``. The testbench fails a timed
+step that takes its first beat, or meets its first counted ``pclk`` edge, at
+another time than the first timed step. The arrival scenario reads OVERFLOW on
+every ``pclk`` edge around the end of two such steps and finds the edge on
+which the flag arrives, about 20 ns after the last field beat in the simulator
+and 30 ns in Verilator. The clear and APB reset scenarios place their write or
+reset at an edge counted from that arrival.
+
+No ECO of release 1.4 uses a lane's spare cells. ECO 1 leaves every spare
+cell of the base top unused and in place, and ECO 2 rewires spares of the
+top alone, so the lanes' netlists and GDS are those of the base.
+
+ECO 2 cases
+~~~~~~~~~~~
+
+=================== ============================================================ =================
+case                what it checks                                               OVERFLOW[5]
+=================== ============================================================ =================
+exact_3200          a step of exactly 3,200 cycles, by ``field_ready`` at 70%    clear
+                    and a held last field beat
+exact_3201          the same with 3,201 cycles, then a write of every other bit  set, then clear
+                    and a write of bit 5
+saturated           a step of 4,500 cycles with ``spec_valid`` at 50%, CYCLES    set
+                    4,095
+arrival             the edge on which the flag arrives, within 1 us of the end   set
+clear_before        a clear one ``pclk`` edge before the arrival                 set
+clear_same_edge     a clear in the edge in which the flag arrives                set
+clear_after         a clear one edge after the arrival                           clear
+held_over_over      ``preset_n`` held over steps of 3,300 and 3,250 cycles, so   set
+                    that both statuses meet one transfer after the release
+held_over_under     the same with steps of 3,300 and 2,600 cycles                set
+held_under_over     the same with steps of 2,600 and 3,250 cycles                set
+apb_reset_early     a ``preset_n`` pulse three edges before the arrival, so the  set
+                    APB side is in reset before the status can arrive
+apb_reset_earlier   the same five edges before the arrival, before the step      set
+                    ends
+apb_reset_late      a ``preset_n`` pulse 20 edges after the arrival. The latest  clear
+                    status returned after the release repeats CYCLES 3,201
+framing_after_clear a flagged step, a clear, a framing error whose status        clear, with
+                    repeats CYCLES 3,300, and a marked step of 2,600 cycles      OVERFLOW[4] set
+restart_3200        a step paused past the budget and abandoned by a marked      clear, with
+                    beat, and a new step of 3,200 cycles with its drain          OVERFLOW[4] set
+restart_3201        the same with a new step of 3,201 cycles                     set
+core_reset_in_step  ``rst_n`` in a step that has run 3,300 cycles with its       clear, then set
+                    readout stopped, then a step of 3,201 cycles
+core_reset_pending  ``preset_n`` held over a step of 3,300 cycles, and ``rst_n`` clear
+                    before the APB side is released
+core_reset_after    ``rst_n`` after the flag has arrived, STEPS and CYCLES 0     set, kept
+=================== ============================================================ =================
+
+ECO 1 rows
+~~~~~~~~~~
+
+ECO 1's runs keep their stimulus. These expectations change:
+
+=============================== ============================================================================
+run and row                     change
+=============================== ============================================================================
+``last_plane``, ``pause_2000``  OVERFLOW 0x00 becomes 0x20. The step takes at least 576 + 2,000 + 768 =
+                                3,344 cycles, because the readout waits for beat 575, and 4,022 on the RTL
+                                (review row M2).
+``stalls``, seeds 1 and 2       A read of OVERFLOW is added at the end, which expects bit 5 because steps
+                                of both seeds run over 3,200 cycles.
+every ``framing`` and           The testbench compares bit 5 of the table's OVERFLOW with the longest
+``last_plane`` row              measured step of the row.
+``workload``                    The read of OVERFLOW covers bit 5, which its steps of 2,334 cycles leave
+                                clear.
+=============================== ============================================================================
+
+The generator sets bit 5 of an ECO 1 row only where the fewest cycles that
+its step can take exceed the budget, which decides ``pause_2000`` alone. The
+other rows rest on the measured lengths. The nearest to the budget are
+``pause_1000`` (3,022 cycles) and the restart at beat 540 with ``field_ready``
+at 60% (2,883 and 2,801 cycles).
+
+Results
+~~~~~~~
+
+================================================== ============================================
+run                                                result
+================================================== ============================================
+released testbench, unchanged, on the ECO 2 RTL    10 of 10 passed (``scripts/released_bench.py``)
+ECO 2's testbench on the ECO 2 RTL, simulator      12 of 12 passed
+ECO 2's testbench on the ECO 2 RTL, Verilator      12 of 12 passed
+ECO 1's testbench as released, on the ECO 2 RTL    11 of 12, ``last_plane`` fails on ``pause_2000``
+``budget``, ``exact_3201`` alone, on the ECO 1 RTL fails
+``gen_cases.py --check`` on ECO 1's case folder    fails on ``last_plane`` and ``budget``
+================================================== ============================================
+
+On the RTL of ECO 1 the step of 3,201 cycles stops at::
+
+   [3394.8 ns] budget: step 0 (random_b) checked, 3201 cycles
+   [4498.3 ns] budget: OVERFLOW reads 0x00000000, expected 0x00000020
+   BENCH FAIL
+
+ECO 1's testbench as released stops on the ECO 2 RTL at::
+
+   [7077.2 ns] last_plane: step 0 (random_b) checked, 4022 cycles
+   [8358.3 ns] last_plane: OVERFLOW reads 0x00000020 after 40 reads, expected 0x00000000
+   BENCH FAIL
+
+Eight edits of the ECO 2 RTL, made one at a time, each fail the ``budget`` run
+in the scenario written for them:
+
+=================================================== ==================
+edit                                                first failing case
+=================================================== ==================
+the count compared with at least 3,200              exact_3200
+a clear that wins over a flag in the same edge      clear_same_edge
+the flags of a waiting status not collected         held_over_over
+bit 5 dropped from a transfer cut by an APB reset   apb_reset_early
+bit 5 of OVERFLOW kept through the APB reset        apb_reset_late
+the status of a framing error compared              framing_after_clear
+the status returned after an APB reset compared     apb_reset_late
+the core's waiting bit 5 kept through a core reset  core_reset_pending
+=================================================== ==================
+
+Not tested
+~~~~~~~~~~
+
+An APB reset from two edges before the arrival to eleven edges after it is
+not run, because the outcome there depends on how far the transfer has come.
+From the ports the testbench cannot make sure that a reset meets the transfer
+itself. On the ECO 2 RTL the reset of ``apb_reset_early`` does, since the edit
+that drops bit 5 from a cut transfer fails there. The timed scenarios rely on
+identical timed steps. The testbench checks the first beat and the first
+counted edge of each, and the two arrival steps agree, but the clear and reset
+steps are not read at the arrival edge. The budget flag of the ECO 1 rows
+other than ``pause_2000`` rests on the measured step lengths, not on a bound
+of the model. The run has not been made on the ECO 2 netlists, and sign-off's
+mutants have not run with it.
+
 Equivalence
 -----------
 
