@@ -585,3 +585,125 @@ views-eco1: eco1
 
 clean:
 	rm -rf build/pme_lane build/catawba_pme build/catawba_pme_eco1
+
+# Metal-only ECO 2 layout
+# The stage starts from the routed ECO 1 top and never writes into it. Synthesis of the patched
+# top gives the new cones, the cut finds the existing signals that bound them, synthesis maps what
+# lies between onto the spare kinds, and the assignment takes the nearest free spares. The router
+# rewires them, puts spare buffers and delay cells into paths that miss, and routes the changed
+# nets. No cell is added, removed, moved or resized. The flow's final report and merge then write
+# the level's results.
+ECO2 ?= build/catawba_pme_eco2
+ECO2_DIR := $(ECO2)/eco
+ECO2_RESULTS := $(ECO2)/results/asap7/catawba_pme/eco2
+ECO2_BASE ?= $(ECO1_RESULTS)/6_final.odb
+ECO2_THREADS ?= 4
+ECO2_RTL = $(subst build/catawba_pme_eco2/src,$(ECO2_SRC),$(call rtl_of,designs/catawba_pme_eco2.json))
+ECO2_SPARES = $(PYTHON) scripts/eco2_spares.py $(1) --lib $(ECO1_LIBS)
+
+define eco2_flow
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIGS)/catawba_pme_eco2/config.mk \
+	  WORK_HOME=$(abspath $(ECO2)) \
+	  FLOW_VARIANT=eco2 \
+	  NUM_CORES=$(ECO2_THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  SYNTH_NETLIST_FILES=$(abspath $(ECO2))/synth/catawba_pme.v \
+	  ECO2_SRC=$(abspath $(ECO2_SRC)) ECO2_DIR=$(abspath $(ECO2_DIR)) ECO2_BASE_DB=$(abspath $(ECO2_BASE)) \
+	  $(FLOW_TOOLS) $(FLOW_TOOLS_catawba_pme) $(ECO2_FLOW_TOOLS) \
+	  $(1)
+endef
+
+include tools/eco2.mk
+
+.PHONY: eco2 eco2-synth eco2-timing eco2-names
+eco2-synth: $(ECO2)/synth/catawba_pme.v
+
+# Netlist listings of the routed ECO 1 top and of the patched synthesis
+$(ECO2_DIR)/base.txt: $(ECO2_BASE) flow/scripts/eco1_netlist.tcl
+	@mkdir -p $(@D)
+	ECO1_DB=$(ECO2_BASE) ECO1_LIST=$@ $(PNR_RUN) flow/scripts/eco1_netlist.tcl > $(@D)/base_list.log 2>&1 \
+	  || (tail -20 $(@D)/base_list.log; false)
+
+$(ECO2_DIR)/new.txt: $(ECO2)/synth/catawba_pme.v flow/scripts/eco1_netlist.tcl
+	@mkdir -p $(@D)
+	ECO1_LEFS="$(TOP_LEFS)" ECO1_VERILOG=$< ECO1_LIST=$@ $(PNR_RUN) flow/scripts/eco1_netlist.tcl > $(@D)/new_list.log 2>&1 \
+	  || (tail -20 $(@D)/new_list.log; false)
+
+# Cut of the changed cones at existing signals
+$(ECO2_DIR)/patch.v: $(ECO2_DIR)/base.txt $(ECO2_DIR)/new.txt scripts/eco2_spares.py scripts/eco_cones.py
+	@echo "eco2: cutting the changed cones"
+	$(call ECO2_SPARES,cut) --base $(ECO2_DIR)/base.txt --new $(ECO2_DIR)/new.txt --out $(ECO2_DIR) \
+	  > $(ECO2_DIR)/cut.log 2>&1 || (tail -20 $(ECO2_DIR)/cut.log; false)
+	@grep -E "endpoints|changed|new reg|existing signals|gates of" $(ECO2_DIR)/cut.log
+
+# Spares for the mapped patch
+$(ECO2_DIR)/rewire.tcl: $(ECO2_DIR)/mapped.v $(ECO2_DIR)/base.txt scripts/eco2_spares.py
+	@echo "eco2: taking the nearest free spares"
+	$(call ECO2_SPARES,assign) --base $(ECO2_DIR)/base.txt --mapped $< --out $(ECO2_DIR) \
+	  > $(ECO2_DIR)/assign.log 2>&1 || (tail -20 $(ECO2_DIR)/assign.log; false)
+	@grep -E "takes|spares used" $(ECO2_DIR)/assign.log
+
+# Rewiring and repair on the router, one saved database each
+$(ECO2_DIR)/eco2_1_rewire.odb: $(ECO2_DIR)/rewire.tcl flow/scripts/eco2_rewire.tcl $(ECO2_BASE)
+	@echo "eco2: rewiring the spares"
+	$(call eco2_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_rewire.tcl RUN_LOG_NAME_STEM=eco2_1_rewire) \
+	  > $(ECO2_DIR)/rewire.log 2>&1 || (tail -20 $(ECO2_DIR)/rewire.log; false)
+	@grep -E "^eco2" $(ECO2_DIR)/rewire.log
+
+$(ECO2_DIR)/eco2_2_repair.odb: $(ECO2_DIR)/eco2_1_rewire.odb flow/scripts/eco2_repair.tcl $(ECO2_SRC)/applied
+	@echo "eco2: repairing the changed endpoints with spare buffers and delay cells"
+	$(call eco2_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_repair.tcl RUN_LOG_NAME_STEM=eco2_2_repair) \
+	  > $(ECO2_DIR)/repair.log 2>&1 || (tail -20 $(ECO2_DIR)/repair.log; false)
+	@grep -E "^eco2_repair" $(ECO2_DIR)/repair.log
+
+# Logic of the repaired database against the patched synthesis, endpoint by endpoint
+# The comparison draws its own patterns, apart from the cut's, and also holds the cell table to
+# the start's.
+$(ECO2_DIR)/check.rpt: $(ECO2_DIR)/eco2_2_repair.odb $(ECO2_DIR)/new.txt scripts/eco2_spares.py
+	ECO1_DB=$< ECO1_LIST=$(ECO2_DIR)/repaired.txt $(PNR_RUN) flow/scripts/eco1_netlist.tcl > $(ECO2_DIR)/repaired_list.log 2>&1 \
+	  || (tail -20 $(ECO2_DIR)/repaired_list.log; false)
+	$(call ECO2_SPARES,check) --base $(ECO2_DIR)/repaired.txt --start $(ECO2_DIR)/base.txt --new $(ECO2_DIR)/new.txt \
+	  --mapping $(ECO2_DIR)/mapping.txt --repairs $(ECO2_DIR)/repair_spares.txt --seed 7 --words 1024 \
+	  --report $@.new > $(ECO2_DIR)/check.log 2>&1 || (tail -20 $(ECO2_DIR)/check.log; false)
+	@tail -1 $(ECO2_DIR)/check.log
+	mv $@.new $@
+
+# Metal-only routing of the changed nets
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_DIR)/eco2_2_repair.odb $(ECO2_DIR)/check.rpt flow/scripts/eco2_route.tcl tools/eco2_wiring.tcl
+	@echo "eco2: routing the changed nets"
+	@mkdir -p $(@D)
+	$(call eco2_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_3_route) \
+	  > $(ECO2_DIR)/route.log 2>&1 || (tail -20 $(ECO2_DIR)/route.log; false)
+	@grep -E "^eco2_route|^eco2_wiring|DRT-" $(ECO2_DIR)/route.log | tail -5
+	cp $(ECO2_DIR)/eco2.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cp $(ECO2_DIR)/eco2.sdc $(ECO2_RESULTS)/5_route.sdc
+
+# Final report, extraction and merge of the stock flow
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	@echo "eco2: extracting and merging"
+	$(call eco2_flow,do-6_final.sdc do-6_report do-gds) > $(ECO2_DIR)/final.log 2>&1 || (tail -20 $(ECO2_DIR)/final.log; false)
+	$(PYTHON) scripts/gds_timestamp.py $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_1_merged.gds
+
+$(ECO2_RESULTS)/6_final.v $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.spef: $(ECO2_RESULTS)/6_final.gds
+
+# Setup and hold of the changed endpoints in both modes, on the extracted wires
+eco2-timing: $(ECO2_RESULTS)/6_final.gds
+	@failed=""; \
+	for mode in func shift; do \
+	  $(call eco2_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_timing.tcl RUN_LOG_NAME_STEM=eco2_4_timing_$$mode \
+	    ECO2_MODE=$$mode) > $(ECO2_DIR)/timing_$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	  grep -E "^eco2_timing|^worst" $(ECO2_DIR)/timing_$$mode.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2: changed endpoints miss in:$$failed"; exit 1; fi
+
+# Used spare flops in the patched constraints and the sign-off configuration
+# A metal-only change keeps the spares' names, so the payload exceptions and the qualified crossing
+# must name each spare flop that stands for a payload register. The check runs once the spares are
+# chosen, ahead of the layout steps, and names each pattern that leaves one out.
+eco2-names: $(ECO2_DIR)/rewire.tcl $(ECO2_SRC)/applied signoff/catawba_pme_eco2.toml
+	$(call ECO2_SPARES,names) --base $(ECO2_DIR)/base.txt --mapping $(ECO2_DIR)/mapping.txt \
+	  --sdc $(ECO2_SRC)/constraints/catawba_pme_func.sdc $(ECO2_SRC)/constraints/catawba_pme_shift.sdc \
+	  --config signoff/catawba_pme_eco2.toml
+
+eco2: eco2-names $(ECO2_RESULTS)/6_final.gds eco2-timing

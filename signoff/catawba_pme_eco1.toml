@@ -254,11 +254,11 @@ max = 1000
 figure = "cells_moved"
 max = 0
 
-# Placed cells of the engine: the top's own and four lanes of 23,442 placed cells each, the
-# count of the lane that the ECO leaves as it is.
+# Placed cells of the engine: the top's own and four lanes of 23,754 placed cells each (spare
+# cells included), the count of the lane that the ECO leaves as it is.
 [[goal]]
 figure = "engine_placed_cells"
-value = "placed_cells + 93768"
+value = "placed_cells + 95016"
 max = 120000
 
 [[macro]]

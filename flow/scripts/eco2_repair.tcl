@@ -1,0 +1,306 @@
+# ECO 2 timing repair with spare buffers and delay cells
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set eco_dir $::env(ECO2_DIR)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $eco_dir/eco2_1_rewire.odb
+set block [ord::get_db_block]
+
+# Time with the built tree
+# The patched constraints are read as ECO 1's repair reads them, in the flow's view, with no
+# setup from the test inputs and with the hold guards on the stream ports.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {spec_valid spec_first spec_data[*] field_ready}]
+set_output_delay {*}[at_mean_arrival clk] -min -10 [get_ports {spec_ready field_valid field_first field_data[*]}]
+write_sdc $eco_dir/eco2.sdc
+
+# Estimate the wires on a global route of every net
+source_env_var_if_exists FASTROUTE_TCL
+source [file join [file dirname [info script]] top_route_pre_grt.tcl]
+global_route -congestion_report_file $eco_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Read the changed endpoints
+# Setup is aimed at ECO 1's margin, which leaves room for the coupling that the crosstalk
+# readings add after routing, and hold at the flow's margin.
+set setup_margin [expr {[info exists ::env(ECO2_SETUP_MARGIN)] ? $::env(ECO2_SETUP_MARGIN) : 120}]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set endpoints {}
+set in [open $eco_dir/endpoints.txt]
+while {[gets $in line] >= 0} {
+  lassign $line inst_name pin_name key
+  lappend endpoints [list "$inst_name/$pin_name" $key]
+}
+close $in
+
+proc endpoint_slack {pin delay} {
+  set corner [expr {$delay eq "max" ? "slow" : "fast"}]
+  set ends [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc slack_text {slack} {
+  return [expr {$slack eq "" ? "untimed" : [format %.1f $slack]}]
+}
+
+proc report_endpoints {title} {
+  global endpoints
+  puts "eco2_repair: $title"
+  foreach entry $endpoints {
+    lassign $entry pin key
+    puts [format "eco2_repair:   %-44s setup %9s  hold %9s" $key [slack_text [endpoint_slack $pin max]] \
+      [slack_text [endpoint_slack $pin min]]]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+report_endpoints "changed endpoints before repair, SS setup and FF hold in ps"
+
+# Free spare buffers and delay cells
+proc free_spares {kind} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![regexp "^spare_(\\d\\d)_${kind}(_\\d+)?$" [$inst getName] -> cluster]} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${cluster}_zero")} {
+        set free 0
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc nearest_spare {kind x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [free_spares $kind] {
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_held
+  }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $net_held
+  $inst setDoNotTouch $held
+}
+
+# Put a spare in front of one load pin
+# The spare's input joins the load's net and its output drives the load alone, on a new net.
+# Taking it out again puts every pin back on its old net.
+set inserted {}
+proc insert_spare {spare load} {
+  global inserted
+  set block [ord::get_db_block]
+  set net [$load getNet]
+  set name "eco2_[string map {spare_ {}} [$spare getName]]"
+  set input [$spare findITerm A]
+  set tie [$input getNet]
+  global_route -start_incremental
+  set new_net [odb::dbNet_create $block $name]
+  move_pin $input $net
+  move_pin [$spare findITerm Y] $new_net
+  move_pin $load $new_net
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  lappend inserted [list [$spare getName] [[$spare getMaster] getName] [$net getName] $name $tie $load]
+}
+
+proc remove_spare {} {
+  global inserted
+  lassign [lindex $inserted end] spare_name master net_name new_name tie load
+  set block [ord::get_db_block]
+  set spare [$block findInst $spare_name]
+  global_route -start_incremental
+  move_pin $load [$block findNet $net_name]
+  move_pin [$spare findITerm A] $tie
+  set output [$spare findITerm Y]
+  set held [$spare isDoNotTouch]
+  $spare setDoNotTouch 0
+  $output disconnect
+  $spare setDoNotTouch $held
+  odb::dbNet_destroy [$block findNet $new_name]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set inserted [lrange $inserted 0 end-1]
+}
+
+# Repair hold with delay cells, then buffers
+# A spare goes in front of the failing endpoint pin, the nearest first, where it raises hold
+# without taking setup below its margin. The spares of an endpoint that still fails its check
+# are taken out again, so that none is spent on a path that the stage cannot close.
+foreach entry $endpoints {
+  lassign $entry pin key
+  set first [llength $inserted]
+  for {set tries 0} {$tries < 6} {incr tries} {
+    set hold [endpoint_slack $pin min]
+    if {$hold eq "" || $hold >= $hold_margin} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [[$iterm getInst] getLocation] x y
+    set kept 0
+    foreach kind {delay buf} {
+      set spare [nearest_spare $kind $x $y]
+      if {$spare eq ""} {
+        continue
+      }
+      insert_spare $spare $iterm
+      set new_hold [endpoint_slack $pin min]
+      set new_setup [endpoint_slack $pin max]
+      if {$new_hold > $hold + 1 && ($new_setup eq "" || $new_setup >= $setup_margin)} {
+        puts "eco2_repair: [$spare getName] before $key, hold $hold to $new_hold ps, setup $new_setup ps"
+        set kept 1
+        break
+      }
+      remove_spare
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  set hold [endpoint_slack $pin min]
+  if {$hold ne "" && $hold < 0} {
+    while {[llength $inserted] > $first} {
+      remove_spare
+    }
+    puts "eco2_repair: no spare closes the hold of $key, [endpoint_slack $pin min] ps"
+  }
+}
+
+# Repair setup with buffers
+# On the worst path to a failing endpoint, a load pin on a net of the ECO may get the spare buffer
+# nearest the middle of its wire, where the endpoint gains. As for hold, the buffers of an
+# endpoint that still fails are taken out again.
+set touched [dict create]
+set in [open $eco_dir/touched_nets.txt]
+while {[gets $in line] >= 0} {
+  dict set touched [lindex $line 0] 1
+}
+close $in
+foreach entry $endpoints {
+  lassign $entry pin key
+  set first [llength $inserted]
+  for {set tries 0} {$tries < 4} {incr tries} {
+    set setup [endpoint_slack $pin max]
+    if {$setup eq "" || $setup >= $setup_margin} {
+      break
+    }
+    set ends [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow -sort_by_slack]
+    set gained 0
+    foreach path_pin [[[lindex $ends 0] path] pins] {
+      set iterm [sta::sta_to_db_pin $path_pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $touched [$net getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      lassign [[$iterm getInst] getLocation] lx ly
+      set spare [nearest_spare buf [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+      if {$spare eq ""} {
+        break
+      }
+      set hold [endpoint_slack $pin min]
+      insert_spare $spare $iterm
+      set new_setup [endpoint_slack $pin max]
+      set new_hold [endpoint_slack $pin min]
+      if {$new_setup > $setup + 2 && ($new_hold eq "" || $new_hold >= min($hold, $hold_margin))} {
+        puts "eco2_repair: [$spare getName] on [$net getName] before $key, setup $setup to $new_setup ps"
+        set gained 1
+        break
+      }
+      remove_spare
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  set setup [endpoint_slack $pin max]
+  if {$setup ne "" && $setup < 0} {
+    while {[llength $inserted] > $first} {
+      remove_spare
+    }
+    puts "eco2_repair: no spare buffer closes the setup of $key, [endpoint_slack $pin max] ps"
+  }
+}
+report_endpoints "changed endpoints after repair, SS setup and FF hold in ps"
+
+# Record the repair spares
+set out [open $eco_dir/repair_spares.txt w]
+foreach entry $inserted {
+  puts $out [join [lrange $entry 0 3] " "]
+}
+close $out
+puts "eco2_repair: [llength $inserted] spare buffers and delay cells rewired into paths"
+
+# Worst paths through the nets that the ECO changed
+set worst_setup ""
+set worst_hold ""
+foreach name [dict keys $touched] {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    continue
+  }
+  foreach {delay corner} {max slow min fast} {
+    set ends [find_timing_paths -through $net -path_delay $delay -corner $corner -sort_by_slack]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    if {$delay eq "max" && ($worst_setup eq "" || $slack < $worst_setup)} {
+      set worst_setup $slack
+    }
+    if {$delay eq "min" && ($worst_hold eq "" || $slack < $worst_hold)} {
+      set worst_hold $slack
+    }
+  }
+}
+puts "eco2_repair: worst path through a changed net, setup [slack_text $worst_setup] ps, hold [slack_text $worst_hold] ps"
+
+write_db $eco_dir/eco2_2_repair.odb
