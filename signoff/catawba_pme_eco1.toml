@@ -79,7 +79,7 @@ start = "build/catawba_pme/results/asap7/catawba_pme/base/6_final.def"
 keep = ["placement", "outline", "pins", "clock_tree"]
 reason = "functional ECO 1 adds the step markers and the wait for the last input plane on the routed base top of this release (release 1.4), whose spare cells it leaves unused and in place"
 # BEGIN frozen except, written by scripts/eco_frozen_except.py from the ECO's edit lists
-# 820 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
+# 1106 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
 except = [
   # new flops, under their RTL names, as new sinks of the clock tree (23)
   "u_apb_regs.framing$_DFFE_PP_",
@@ -105,22 +105,24 @@ except = [
   "u_assembler.g_entry\\[6\\].first_q$_DFF_P_",
   "u_assembler.g_entry\\[7\\].first_q$_DFF_P_",
   "u_core_config.flags_unsent\\[4\\]$_DFF_P_",
-  # base cells of the replaced cones, removed from the placement (133)
-  "hold23529",
-  "hold23124",
-  "hold23525",
-  "hold23401",
-  "_33824_",
-  "_25756_",
-  "hold21816",
-  "_25325_",
-  "load_slew20532",
-  "load_slew20531",
-  "load_slew20516",
-  "load_slew20514",
-  "input145",
-  "_33941_",
-  "load_slew21386",
+  # base cells of the replaced cones, removed from the placement (153)
+  "hold19714",
+  "rebuffer19078",
+  "rebuffer19077",
+  "rebuffer19076",
+  "load_slew14116",
+  "rebuffer19073",
+  "rebuffer19072",
+  "load_slew14115",
+  "rebuffer19034",
+  "rebuffer19071",
+  "rebuffer19032",
+  "rebuffer19030",
+  "rebuffer19029",
+  "rebuffer19028",
+  "hold17369",
+  "hold17089",
+  "hold16302",
   "_33908_",
   "_33907_",
   "_33906_",
@@ -138,22 +140,35 @@ except = [
   "_33899_",
   "_26552_",
   "_26547_",
-  "rebuffer23680",
+  "rebuffer18691",
+  "hold15503",
+  "hold15502",
+  "load_slew14099",
+  "load_slew14098",
+  "rebuffer18957",
+  "rebuffer18956",
+  "_33941_",
   "_33886_",
-  "hold21607",
-  "hold21606",
-  "hold21605",
-  "hold21652",
-  "hold21651",
   "_33885_",
   "_33877_",
   "_33873_",
   "_27251_",
-  "hold21722",
-  "hold21721",
-  "hold21698",
-  "hold21697",
+  "hold15263",
+  "hold15258",
   "_27249_",
+  "_33824_",
+  "_25756_",
+  "rebuffer18696",
+  "_31772_",
+  "_31771_",
+  "_31770_",
+  "_31769_",
+  "_25832_",
+  "_31768_",
+  "_31767_",
+  "_31766_",
+  "_31763_",
+  "_31762_",
   "_31759_",
   "_31749_",
   "_31747_",
@@ -162,10 +177,8 @@ except = [
   "_31743_",
   "_31742_",
   "_31741_",
-  "hold23524",
-  "hold22710",
-  "rebuffer23778",
-  "rebuffer24377",
+  "rebuffer18685",
+  "hold15738",
   "_31737_",
   "_31736_",
   "_31730_",
@@ -174,7 +187,7 @@ except = [
   "_31728_",
   "_31727_",
   "_31732_",
-  "rebuffer23843",
+  "rebuffer18798",
   "_31460_",
   "_31458_",
   "_31457_",
@@ -185,27 +198,34 @@ except = [
   "_31452_",
   "_31450_",
   "_31448_",
-  "load_slew20533",
+  "rebuffer19070",
+  "load_slew14101",
+  "load_slew14100",
+  "load_slew14097",
+  "rebuffer19081",
+  "load_slew14118",
+  "load_slew14114",
   "_25808_",
-  "load_slew20515",
   "_25807_",
-  "hold21744",
   "_25806_",
   "_25805_",
   "_25328_",
   "_25327_",
-  "rebuffer23715",
+  "rebuffer18924",
   "_22185_",
-  "hold21733",
-  "hold21694",
-  "hold21693",
+  "hold15253",
+  "hold15252",
   "_25326_",
-  "rebuffer23637",
+  "rebuffer17960",
+  "_25325_",
+  "rebuffer17970",
+  "rebuffer17969",
   "_25324_",
   "_25323_",
   "_25322_",
   "_25321_",
-  "rebuffer23614",
+  "rebuffer18695",
+  "rebuffer18694",
   "_25237_",
   "_25236_",
   "_25235_",
@@ -226,19 +246,19 @@ except = [
   "_22266_",
   "_22257_",
   "_22191_",
-  "load_slew20512",
   "_22190_",
-  "rebuffer23613",
+  "rebuffer18693",
+  "rebuffer18692",
   "_22188_",
   "_22187_",
   "_22186_",
-  "load_slew20511",
   "_22184_",
   "_21466_",
   "_21462_",
   "_21436_",
   "_21435_",
   "_21429_",
+  "load_slew14478",
   # new ports (2)
   "spec_first",
   "field_first",
