@@ -305,41 +305,43 @@ shift period (10 ns) before the first ``scan_out`` strobe. The constraints
 give that path two shift periods on this rule.
 
 Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``. Chain 15 holds only
-the 110 APB flops, and its ports are timed against ``pclk``. No lockup latch
-joins the ``pclk`` flops to a ``clk`` chain, so the chains are not of nearly
-equal length. Chains 0 to 14 hold the 32 lane chains as whole pieces and the
-top's 5,225 ``clk`` flops. ASAP7 scan flops drive only QN, so every stage
-inverts, and a chain of odd length returns its input inverted.
+``pclk`` flops: the 110 APB flops and the four spare ``pclk`` flops of the
+top, and its ports are timed against ``pclk``. No lockup latch joins the
+``pclk`` flops to a ``clk`` chain, so the chains are not of nearly equal
+length. Chains 0 to 14 hold the 32 lane chains as whole pieces and the top's
+own ``clk`` flops, the 44 spare ``clk`` flops among them. Each lane's ten
+spare flops are in its chain 2. A spare flop is a scan flop like any other,
+and a metal-only ECO that uses one leaves the chains as they are. ASAP7 scan
+flops drive only QN, so every stage inverts, and a chain of odd length
+returns its input inverted.
 
-====== ======== ====== ================ ==================================
-level  chains   clock  length (flops)   inverting
-====== ======== ====== ================ ==================================
-lane   0 to 4   clk    779              yes
-lane   5 to 7   clk    778              no
-top    0 to 14  clk    1,956 to 2,336   chains 1, 2, 3, 8, 11, 13 and 14
-top    15       pclk   110              no
-====== ======== ====== ================ ==================================
+The lengths below are those of release 1.4's working build (run s3 of the
+record "Spare cells run 1"), from the scan shift simulation of each routed
+netlist, which shifted walking ones, walking zeros and random bits through
+every chain with no mismatch. The shipping top is ``catawba_pme_eco2``, whose
+chains are those of ``catawba_pme_eco1``, because ECO 2 changes metal alone.
 
-Each top chain runs through its own flops first and through its lane
-pieces last. The top's chain lengths from release 1.3's second sign-off
-(layouts of commit ``5a6eb00``) are 1,958, 1,959, 1,959, 1,959, 1,960, 1,960,
-1,958, 2,336, 1,959, 1,968, 1,956, 1,957, 1,958, 1,959 and 2,335 for chains 0
-to 14, and chain 15 holds 110 flops and does not invert. These come from the
-scan shift simulation of the ECO's routed netlist (``make checks-eco1`` in the
-sixth crosstalk run), which shifted walking ones, walking zeros and random
-bits through every chain with no mismatch. In release 1.2 the pieces came
-first, and the lengths were 1,959, 1,960, 1,959, 1,959,
-1,960, 1,960, 1,958, 2,335, 1,959, 1,966, 1,957, 1,957, 1,958, 1,960 and
-2,334 for chains 0 to 14, with chains 0, 2, 3, 7, 8, 10 and 11 inverting
-(run r2 of the record "ECO run 1: step markers on the routed top"). The ECO
-puts its 20 new
-``clk`` flops and its 3 new ``pclk`` flops into the chains, each beside the
-nearest flop of its clock, so every chain that gains an odd number of flops
-changes its inversion. In releases 1.0 and 1.1
-the lengths were 1,959, 1,959, 1,958, 1,957, 1,959, 1,958, 1,957, 2,335,
-1,958, 1,958, 1,956, 1,957, 1,958, 1,958 and 2,334, chain 15 held 107 flops,
-and chains 0, 1, 3, 4, 6, 7, 11 and 15 inverted. The state after a shift is arbitrary, so you must apply both resets
-before you start a step.
+========== ======== ====== ================================================ ==================================
+level      chains   clock  length (flops)                                   inverting
+========== ======== ====== ================================================ ==================================
+lane       0 to 7   clk    780 (chains 0 to 6), 779 (chain 7)               chain 7
+base top   0 to 14  clk    1,963, 1,963, 1,964, 1,963, 1,964, 1,964,        chains 0, 1, 3, 9, 10, 12 and 13
+                           1,964, 2,340, 1,964, 1,959, 1,965, 1,962,
+                           1,969, 1,961, 2,340
+base top   15       pclk   111                                              yes
+ECO top    0 to 14  clk    1,963, 1,964, 1,965, 1,965, 1,965, 1,966,        chains 0, 2, 3, 4, 6, 8, 9, 10
+                           1,965, 2,340, 1,965, 1,967, 1,965, 1,962,        and 12
+                           1,969, 1,964, 2,340
+ECO top    15       pclk   114                                              no
+========== ======== ====== ================================================ ==================================
+
+ECO 1 puts its 20 new ``clk`` flops and its 3 new ``pclk`` flops into the
+chains, each beside the nearest flop of its clock, so every chain that gains
+an odd number of flops changes its inversion. Release 1.3's lengths are in
+the run records of its sign-offs.
+
+The state after a shift is arbitrary, so you must apply both resets before
+you start a step.
 
 SRAM views
 ----------
