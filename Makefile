@@ -185,7 +185,7 @@ views-top: route-top
 	$(PYTHON) scripts/lef_reserved_tracks.py --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	  --def $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/catawba_pme.lef build/catawba_pme/views/catawba_pme.lef
 
-views: views-lane views-top views-eco1
+views: views-lane views-top views-eco1 views-eco2
 
 # Sign-off of every level from a clean build
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -226,19 +226,22 @@ yield-top:
 # by side, each in turn.
 OWN_CHECKS_BASE := yield-lane yield-top cells check-lane-views figures-flat tool-checks xtalk-base
 OWN_CHECKS_ECO1 := yield-eco1 cells-eco1 figures-flat-eco1 tool-checks-eco1 released-bench-eco1 xtalk-eco1
-OWN_CHECKS := $(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO1)
+OWN_CHECKS_ECO2 := yield-eco2 cells-eco2 figures-flat-eco2 tool-checks-eco2 xcheck-eco2 released-bench-eco2 xtalk-eco2 \
+  equiv-eco2
+OWN_CHECKS := $(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_ECO2)
 
-.PHONY: $(OWN_CHECKS) figures-flat tool-checks checks-base checks-eco1
+.PHONY: $(OWN_CHECKS) figures-flat tool-checks checks-base checks-eco1 checks-eco2
 checks:
-	$(MAKE) --no-print-directory -j 2 checks-base checks-eco1
+	$(MAKE) --no-print-directory -j 3 checks-base checks-eco1 checks-eco2
 
-checks-base checks-eco1:
+own_checks_of = $(if $(filter checks-base,$(1)),$(OWN_CHECKS_BASE),$(if $(filter checks-eco1,$(1)),$(OWN_CHECKS_ECO1),$(OWN_CHECKS_ECO2)))
+checks-base checks-eco1 checks-eco2:
 	@failed=""; \
-	for check in $(if $(filter checks-base,$@),$(OWN_CHECKS_BASE),$(OWN_CHECKS_ECO1)); do \
+	for check in $(call own_checks_of,$@); do \
 	  $(MAKE) -j 1 --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(if $(filter checks-base,$@),$(OWN_CHECKS_BASE),$(OWN_CHECKS_ECO1))"
+	echo "own checks passed: $(call own_checks_of,$@)"
 
 figures-flat:
 	$(MAKE) -f tools/figures.mk flat-timing figures
@@ -256,6 +259,10 @@ xtalk-base:
 
 xtalk-eco1: eco1-src
 	$(MAKE) -f tools/xtalk.mk xtalk XT_LEVELS="catawba_pme_eco1 flat_eco1" XT_TAG=eco1 XT_ECO1_SRC=$(ECO1_SRC)
+
+.PHONY: xtalk-eco2
+xtalk-eco2: eco2-src
+	$(MAKE) -f tools/xtalk.mk xtalk XT_LEVELS="catawba_pme_eco2 flat_eco2" XT_TAG=eco2 XT_ECO2_SRC=$(ECO2_SRC)
 
 # Coupling across the lane boundary
 # Bounds the coupling between the top's wires and the lanes' that neither level's extraction
@@ -340,12 +347,13 @@ check-lane-views:
 signoff:
 	rm -rf build/pme_lane/results build/pme_lane/logs build/pme_lane/objects build/pme_lane/reports
 	rm -rf build/catawba_pme/results build/catawba_pme/logs build/catawba_pme/objects build/catawba_pme/reports
-	rm -rf build/catawba_pme_eco1
+	rm -rf build/catawba_pme_eco1 build/catawba_pme_eco2
 	$(MAKE) views
 	signoff run signoff/pme_lane.toml -j $(THREADS) --release --out build/signoff/pme_lane
 	signoff run signoff/catawba_pme.toml -j $(THREADS) --release --out build/signoff/catawba_pme
 	$(PYTHON) scripts/eco_frozen_except.py $(ECO1_DIR) --check signoff/catawba_pme_eco1.toml
 	signoff run signoff/catawba_pme_eco1.toml -j $(THREADS) --release --out build/signoff/catawba_pme_eco1
+	signoff run signoff/catawba_pme_eco2.toml -j $(THREADS) --release --out build/signoff/catawba_pme_eco2
 	$(MAKE) checks
 
 # Renew the recorded figures
@@ -356,6 +364,7 @@ record:
 	signoff run signoff/pme_lane.toml -j $(THREADS) --record --out build/signoff/pme_lane
 	signoff run signoff/catawba_pme.toml -j $(THREADS) --record --out build/signoff/catawba_pme
 	signoff run signoff/catawba_pme_eco1.toml -j $(THREADS) --record --out build/signoff/catawba_pme_eco1
+	signoff run signoff/catawba_pme_eco2.toml -j $(THREADS) --record --out build/signoff/catawba_pme_eco2
 
 # Pictures of the routed levels
 # The ECO's picture of its central region marks the added cells, which needs the viewer's
@@ -381,6 +390,7 @@ pictures:
 power-sources: build/catawba_pme/ci/floorplan.def
 	$(PYTHON) signoff/power_sources.py $< signoff/catawba_pme.toml
 	$(PYTHON) signoff/power_sources.py $< signoff/catawba_pme_eco1.toml
+	$(PYTHON) signoff/power_sources.py $< signoff/catawba_pme_eco2.toml
 
 build/catawba_pme/ci/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 	@mkdir -p $(@D)
@@ -584,7 +594,7 @@ views-eco1: eco1
 	done
 
 clean:
-	rm -rf build/pme_lane build/catawba_pme build/catawba_pme_eco1
+	rm -rf build/pme_lane build/catawba_pme build/catawba_pme_eco1 build/catawba_pme_eco2
 
 # Metal-only ECO 2 layout
 # The stage starts from the routed ECO 1 top and never writes into it. Synthesis of the patched
@@ -707,3 +717,86 @@ eco2-names: $(ECO2_DIR)/rewire.tcl $(ECO2_SRC)/applied signoff/catawba_pme_eco2.
 	  --config signoff/catawba_pme_eco2.toml
 
 eco2: eco2-names $(ECO2_RESULTS)/6_final.gds eco2-timing
+
+# Own checks of ECO 2
+# The same scripts as for ECO 1 run on the metal-only top, with ECO 2's patched constraints and
+# RTL. Flat timing takes the level's sign-off netlist and parasitics where its run has left them.
+ECO2_SIGNOFF := build/signoff/catawba_pme_eco2
+ECO2_FLAT_NETLIST = $(if $(wildcard $(ECO2_SIGNOFF)/layout/final.v),$(ECO2_SIGNOFF)/layout/final.v,$(ECO2_RESULTS)/6_final.v)
+eco2_spef = $(if $(wildcard $(ECO2_SIGNOFF)/parasitics/$(1).spef),$(ECO2_SIGNOFF)/parasitics/$(1).spef,$(ECO2_RESULTS)/6_final.spef)
+
+.PHONY: yield-eco2 cells-eco2 figures-flat-eco2 tool-checks-eco2 released-bench-eco2 views-eco2
+$(ECO2)/yield_rules.rpt: $(ECO2_RESULTS)/6_final.gds
+	YIELD_DEF=$(ECO2_RESULTS)/6_final.def YIELD_LEFS="$(TOP_LEFS)" YIELD_LEVEL=catawba_pme_eco2 YIELD_STAGE=routed \
+	YIELD_REPORT=$@.new openroad -exit -no_init scripts/check_yield_rules.tcl > $(ECO2_DIR)/yield.log 2>&1 \
+	  || (tail -8 $(ECO2_DIR)/yield.log; false)
+	@tail -4 $(ECO2_DIR)/yield.log
+	mv $@.new $@
+
+yield-eco2: $(ECO2)/yield_rules.rpt
+
+cells-eco2:
+	CELLS_DEF=$(ECO2_RESULTS)/6_final.def CELLS_LEFS="$(TOP_LEFS)" \
+	CELLS_NETLIST="build/catawba_pme/synth/catawba_pme.v build/catawba_pme_eco1/synth/catawba_pme.v $(ECO2)/synth/catawba_pme.v" \
+	CELLS_LEVEL=catawba_pme_eco2 CELLS_REPORT=$(ECO2)/cells.rpt CELLS_CSV=$(ECO2)/cells.csv \
+	openroad -exit -no_init -threads 4 scripts/cell_breakdown.tcl
+
+figures-flat-eco2:
+	$(MAKE) -f tools/figures.mk flat-timing figures FLAT_WORK=build/flat_eco2 TOP_BASE=$(ECO2_RESULTS) \
+	  FLAT_TOP_NETLIST=$(ECO2_FLAT_NETLIST) FLAT_TOP_SPEF_slow=$(call eco2_spef,SS) FLAT_TOP_SPEF_fast=$(call eco2_spef,FF) \
+	  FLAT_SDC_DIR=$(ECO2_SRC)/constraints
+
+tool-checks-eco2:
+	$(MAKE) -f tools/checks.mk xcheck scan-shift-top floorplan-routed CHECKS=build/checks_eco2 \
+	  XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_TB=$(ECO2_SRC)/tb/pme_reset_x_tb.sv TOP_ROUTED=$(ECO2_RESULTS)/6_final.odb
+
+# Reset X check of the routed ECO 2
+# The four-state reset run also goes through the routed netlist, where the used spare flops
+# stand for the new registers and the idle ones hold their tied data.
+.PHONY: xcheck-eco2
+xcheck-eco2: eco2-src
+	$(PYTHON) scripts/xcheck_netlist.py --netlist $(ECO2_RESULTS)/6_final.v --tb $(ECO2_SRC)/tb/pme_reset_x_tb.sv \
+	  --work build/checks_eco2/xcheck_netlist --simulator "$(XCHECK_NETLIST_SIM)"
+
+# Released testbench on ECO 2
+# As for ECO 1, the testbench of release 1.1 runs unchanged, with spec_first tied low, on the
+# patched RTL and on the synthesized and routed netlists of ECO 2.
+RELEASED_BENCH_ECO2 = $(PYTHON) scripts/released_bench.py --released design.json --design designs/catawba_pme_eco2.json \
+  --tie spec_first=1\'b0 --ports $(ECO2)/synth/catawba_pme.v
+released-bench-eco2: eco2-src
+	@failed=""; \
+	$(RELEASED_BENCH_ECO2) --work build/checks_eco2/released/rtl --simulator "$(BENCH_SIM)" || failed="$$failed rtl"; \
+	$(RELEASED_BENCH_ECO2) --netlist $(ECO2)/synth/catawba_pme.v --work build/checks_eco2/released/synth \
+	  --simulator "$(BENCH_NETLIST_SIM)" || failed="$$failed synth"; \
+	$(RELEASED_BENCH_ECO2) --netlist $(ECO2_RESULTS)/6_final.v --work build/checks_eco2/released/final \
+	  --simulator "$(BENCH_NETLIST_SIM)" || failed="$$failed final"; \
+	if [ -n "$$failed" ]; then echo "released testbench failed on:$$failed"; exit 1; fi
+
+# Hand-off views of ECO 2, the shipping top
+# As for ECO 1, each corner's Liberty comes from a session of its own, from constraints without
+# the driving cells, and the stand-alone constraints are written from ECO 2's patched copies.
+ECO2_VIEWS := $(ECO2)/views
+ECO2_HANDOFF = HANDOFF_LEVEL=catawba_pme HANDOFF_MODE=$(1) HANDOFF_NETLIST=$(CURDIR)/$(ECO2_RESULTS)/6_final.v \
+  HANDOFF_SPEF=$(CURDIR)/$(ECO2_RESULTS)/6_final.spef \
+  HANDOFF_LIBS="$(abspath $(LANE_LIBS) build/pme_lane/views/pme_lane_slow.lib)" HANDOFF_OUT=$(CURDIR)/$(ECO2_VIEWS)/catawba_pme_$(1).sdc
+
+views-eco2: eco2
+	@mkdir -p $(ECO2_VIEWS)
+	sed -i '/set_driving_cell/d' $(ECO2_RESULTS)/6_final.sdc
+	$(call eco2_flow,CORNERS= CORNER=WC do-generate_abstract) > $(ECO2_DIR)/views_slow.log 2>&1 || (tail -20 $(ECO2_DIR)/views_slow.log; false)
+	cp $(ECO2_RESULTS)/catawba_pme_typ.lib $(ECO2_VIEWS)/catawba_pme_slow.lib
+	$(call eco2_flow,CORNERS= CORNER=TC do-generate_abstract) > $(ECO2_DIR)/views_typical.log 2>&1 || (tail -20 $(ECO2_DIR)/views_typical.log; false)
+	cp $(ECO2_RESULTS)/catawba_pme_typ.lib $(ECO2_VIEWS)/catawba_pme_typical.lib
+	$(call eco2_flow,CORNERS= CORNER=BC do-generate_abstract) > $(ECO2_DIR)/views_fast.log 2>&1 || (tail -20 $(ECO2_DIR)/views_fast.log; false)
+	cp $(ECO2_RESULTS)/catawba_pme_typ.lib $(ECO2_VIEWS)/catawba_pme_fast.lib
+	$(PYTHON) scripts/lef_reserved_tracks.py --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	  --def $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/catawba_pme.lef $(ECO2_VIEWS)/catawba_pme.lef
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_VIEWS)/catawba_pme.gds
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_VIEWS)/catawba_pme.v
+	cp $(ECO2_RESULTS)/6_final.spef $(ECO2_VIEWS)/catawba_pme.spef
+	for mode in func shift; do \
+	  (cd $(ECO2_SRC) && $(call ECO2_HANDOFF,$$mode) HANDOFF_LEFS="$(abspath $(TOP_LEFS))" \
+	    openroad -no_splash -no_init -threads 4 -exit $(CURDIR)/scripts/handoff_sdc.tcl) || exit 1; \
+	  (cd $(ECO2_SRC) && $(call ECO2_HANDOFF,$$mode) HANDOFF_CHECK=1 \
+	    sta -no_splash -threads 4 -exit $(CURDIR)/scripts/handoff_sdc.tcl) || exit 1; \
+	done

@@ -79,6 +79,8 @@ CI placed-design check                  missing output delays, a port that does 
                                                                                         ``CROSSTALK FAIL``, exit 1
 ``scripts/xtalk_timing.tcl``            lane SPEF without the section of                ``1 clock tree nets have no section in ..., such as
                                         ``clknet_1_0_0_clk`` (``clockbound``)           clknet_1_0_0_clk``, ``XTALK TIMING FAIL``, exit 1
+``scripts/xcheck_netlist.py``           routed ECO 2 netlist with the data input of     ``apb_rdata is ...``, ``control outputs unknown
+                                        ``spare_00_flop_pclk`` set to ``1'bx``          after reset``, ``RESET X FAIL``, exit 1
 ======================================= =============================================== ==========================================================
 
 The yield-rule inputs were made from the current routed lane and top by
