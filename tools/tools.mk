@@ -62,6 +62,7 @@ sim:
 # Netlists run without delays, with cell models written from Liberty.
 BENCH_SIM := $(SIM_TOOL) sim --threads 4 --top catawba_pme_tb -f {files}
 BENCH_NETLIST_SIM := $(SIM_TOOL) sim --threads 4 --top catawba_pme_tb -nospecify -f {files}
+XCHECK_NETLIST_SIM := $(SIM_TOOL) sim --threads 4 --top pme_reset_x_tb -nospecify -f {files}
 
 # Scan shift simulation of the stitched netlists
 SCAN_SIM := $(SIM_TOOL) sim -f {files} --top scan_shift_tb -nospecify --threads $(THREADS)

@@ -30,9 +30,11 @@ XT_LANE_LIB_fast := build/pme_lane/views/pme_lane_fast.lib
 XT_CORNER_slow := SS
 XT_CORNER_fast := FF
 XT_ECO1_SRC ?= build/catawba_pme_eco1/src
+XT_ECO2_SRC ?= build/catawba_pme_eco2/src
 LEVEL_RESULTS_pme_lane := build/pme_lane/results/asap7/pme_lane/base
 LEVEL_RESULTS_catawba_pme := build/catawba_pme/results/asap7/catawba_pme/base
 LEVEL_RESULTS_catawba_pme_eco1 := build/catawba_pme_eco1/results/asap7/catawba_pme/eco1
+LEVEL_RESULTS_catawba_pme_eco2 := build/catawba_pme_eco2/results/asap7/catawba_pme/eco2
 
 # Netlist and parasitics of a level
 # Sign-off's are taken where its run has left them, else the flow's final netlist and SPEF.
@@ -73,6 +75,22 @@ xt_lane_spef_flat = $(call xt_spef,pme_lane,$(1))
 xt_sdc_flat = constraints/catawba_pme_$(2).sdc
 xt_libs_flat = $(XT_LIBS_$(1))
 xt_lefs_flat = none
+
+xt_top_catawba_pme_eco2 = catawba_pme
+xt_netlists_catawba_pme_eco2 = $(call xt_netlist,catawba_pme_eco2)
+xt_spef_catawba_pme_eco2 = $(call xt_spef,catawba_pme_eco2,$(1))
+xt_lane_spef_catawba_pme_eco2 = none
+xt_sdc_catawba_pme_eco2 = $(XT_ECO2_SRC)/constraints/catawba_pme_$(2).sdc
+xt_libs_catawba_pme_eco2 = $(XT_LIBS_$(1)) $(XT_LANE_LIB_$(1))
+xt_lefs_catawba_pme_eco2 = $(XT_LEFS) $(XT_LANE_LEF)
+
+xt_top_flat_eco2 = catawba_pme
+xt_netlists_flat_eco2 = $(call xt_netlist,pme_lane) $(call xt_netlist,catawba_pme_eco2)
+xt_spef_flat_eco2 = $(call xt_spef,catawba_pme_eco2,$(1))
+xt_lane_spef_flat_eco2 = $(call xt_spef,pme_lane,$(1))
+xt_sdc_flat_eco2 = $(XT_ECO2_SRC)/constraints/catawba_pme_$(2).sdc
+xt_libs_flat_eco2 = $(XT_LIBS_$(1))
+xt_lefs_flat_eco2 = none
 
 xt_top_flat_eco1 = catawba_pme
 xt_netlists_flat_eco1 = $(call xt_netlist,pme_lane) $(call xt_netlist,catawba_pme_eco1)
