@@ -407,6 +407,18 @@ case analyses on the test inputs among them, and 232 excepted endpoints, 108
 in ``func`` and 124 in ``shift``. The lane's constraints have no path
 exception, only the case analysis on ``scan_en`` in ``func``.
 
+The ECO levels widen the status payload. ECO 1 adds bit 32 (the framing
+error), which the patterns already cover, and the audit of ``catawba_pme_eco1``
+counts 240 excepted endpoints. ECO 2 adds bit 33 (step over budget) on spare
+flops that keep their spare names, ``spare_00_flop_clk`` for
+``sts_data[33]`` and ``spare_00_flop_pclk`` for ``overflow[5]``. The register
+patterns of the payload pair do not reach them, so ECO 2's constraint patch
+names both flops in both commands of the pair in both modes, and the row
+counts 34 start and 34 end points. The audit of ``catawba_pme_eco2`` counts
+28 exceptions and 244 excepted endpoints. Without the patch the new payload
+path is timed as a plain ``clk`` to ``pclk`` path on the 8 ps relation of the
+two periods and misses setup by about 430 ps.
+
 In ``shift`` mode ``scan_en`` has an input delay on both clocks, and its paths
 into the other domain (5,272 endpoints of the ``clk`` domain, the lanes' pins
 and ``scan_out[14:0]`` among them, and 108 of the ``pclk`` domain) are timed
@@ -1004,6 +1016,27 @@ input is tied low and its scan enable is ``scan_en``. A flop that a
 metal-only change uses is therefore clocked and scanned with no change to the
 tree or the chains. Each flop stands between free sites, which the padding
 rule asks for cells with five signal pins.
+
+The figures below come from the working build of release 1.4 (run s3 of the
+record "Spare cells run 1"). The distances are from each register's centre to
+the nearest spare flop's. The top's 54 registers under the soft blockages of
+its channels and gaps, where no cluster may stand, are up to 182.8 um from a
+cluster. The idle flops' clock power is their internal power in sign-off's
+workload run, without the tree cells that drive them.
+
+================ ======== ===== ===================== ================== =================
+level            clusters cells register to cluster   ECO 2's flops      idle flops' power
+================ ======== ===== ===================== ================== =================
+``pme_lane``     10       110   mean 16.1, worst      none               13.2 uW a lane
+                                32.4 um
+``catawba_pme``  44       488   mean 6.9, worst       ``clk`` 2.0 and    58.5 uW
+                                17.8 um outside the   2.1 um, ``pclk``
+                                kept-out areas        0.8 um from
+                                                      ``u_core_config``
+================ ======== ===== ===================== ================== =================
+
+The engine's 4 x 110 + 488 = 928 spare cells draw 111 uW of clock power, 0.04%
+of the engine's 249.4 mW.
 
 RTL freeze
 ----------
