@@ -1225,3 +1225,106 @@ crosstalk run): 536 cells are added (231 copied logic cells, 23 flops, 2 port
 buffers, 184 repair cells before routing and 96 in the crosstalk step), 133
 are removed, none moves and 150 are swapped to SLVT. The engine holds 118,792
 placed cells.
+
+Metal-only ECO 2
+----------------
+
+Release 1.4 adds OVERFLOW[5], step over budget, as a change in metal alone
+on the routed ``catawba_pme_eco1`` of the same release. The interface
+description (Catawba-PME interface, section "Step over budget") gives what
+you see at the registers. Every new gate and flop is a spare cell of that
+layout, rewired, so only metal and via layers change. The RTL, constraint,
+model and testbench changes are patches in ``eco/`` (``eco2_*.patch``) on top
+of ECO 1's.
+
+OVERFLOW[5] is formed in the core when it takes the status of a finished
+step. The sequencer loads ``status_word`` at the step end with the count in
+bits 31:20 (``cycles`` plus one for the cycle of the last field beat, held at
+4,095 once saturated) and raises ``status_send`` in the next cycle. In that
+cycle ``u_core_config`` compares bits 31:20 with 3,200 and sets bit 5 of its
+unsent flags when the count is greater. The compare therefore sees the value
+that CYCLES will show, so 3,200 leaves the flag clear, 3,201 sets it and a
+saturated 4,095 sets it.
+
+Bit 5 of the unsent flags behaves like bits 0 to 4. It is cleared by a
+launch, ORed with every new flag, and given back from ``sts_data[33]`` by the
+abandon term when an APB reset cuts a transfer off. The core reset clears it.
+The status payload grows to 34 bits with the flag at bit 33, so every
+existing payload bit keeps its register, and the APB side ORs bit 33 into
+OVERFLOW[5] at each capture, where a clear in the same cycle does not remove it.
+
+The core sends three statuses that carry no new step, and none of them
+raises ``status_send``, so none can set the flag:
+
+* the status of zeros after its own reset,
+* its latest status again when the APB side becomes alive,
+* the status of a framing error, with steps and cycles as they were.
+
+A step abandoned by the framing check reaches no step end. The step restarted
+from its marked beat counts from that beat, drain included, and its own
+status is compared like any other (2,374 cycles with both streams held high).
+
+=================================== ===== ===== ===========================================
+new register                        bits  clock purpose
+=================================== ===== ===== ===========================================
+``u_core_config.flags_unsent[5]``   1     clk   over-budget flag waiting for a status transfer
+``u_core_config.sts_data[33]``      1     clk   over-budget flag in the status payload
+``u_apb_regs.overflow[5]``          1     pclk  OVERFLOW[5]
+=================================== ===== ===== ===========================================
+
+One existing register changes its next-state function. ``u_apb_regs.rdata_q[5]``
+takes OVERFLOW[5] when a read of OVERFLOW is decided, where it took 0 before.
+The compare is combinational on the sequencer's ``status_word`` register, so
+no sequencer register changes.
+
+The stage
+~~~~~~~~~
+
+``make eco2`` builds the level ``catawba_pme_eco2`` from the routed ECO 1 top
+and never writes into it. Each step saves its list or database under
+``build/catawba_pme_eco2``.
+
+1. The patched top is synthesized with ECO 1's settings, its registers paired
+   with ECO 1's netlist, so that a constant register that the layout still
+   holds is not dropped.
+2. ``scripts/eco2_spares.py`` compares every endpoint of the new netlist with
+   the routed ECO 1 netlist by signatures, as ECO 1's comparison does, and
+   cuts each changed cone at existing signals. Each cut signal is confirmed
+   over every value of its inputs before it is used.
+3. Synthesis maps what lies between the cut and the changed registers onto
+   the spare kinds alone. Each new register takes the nearest free spare flop
+   of its clock, and each gate the nearest free spare of its kind. Unused
+   inputs of a used gate go to its cluster's tie cells.
+4. The router rewires the spares, moves the changed registers' inputs, and
+   puts spare buffers and delay cells into any changed path that misses setup
+   or hold. A comparison of the rewired database with the patched synthesis,
+   endpoint by endpoint, must pass, and the cell table must equal the start's.
+5. The changed nets are routed again with the others held, the final report
+   extracts and the merge writes the GDS. No cell is added, removed, moved or
+   resized, fill included.
+
+On the working build of release 1.4 (run s3 of the record "Spare cells run
+1") one existing register changes (``u_apb_regs.rdata_q[5]``) and three are
+new. The cones are cut at 32 existing signals, and the patch takes 37 spare
+cells: 10 ``nor2``, 8 ``nand2``, 7 ``inv``, 5 ``aoi21``, 4 ``oai21``, 2
+``flop_clk`` and 1 ``flop_pclk``. It moves 108 pins and routes 84 nets anew.
+
+================================== ====================== =================
+register                           spare                  distance to its cone
+================================== ====================== =================
+``u_core_config.sts_data[33]``     ``spare_00_flop_clk``  2.1 um
+``u_core_config.flags_unsent[5]``  ``spare_02_flop_clk``  9.2 um
+``u_apb_regs.overflow[5]``         ``spare_00_flop_pclk`` 84.5 um
+================================== ====================== =================
+
+The ``pclk`` flop stands farther from its cone because only four clusters
+carry ``pclk`` flops, and ``pclk`` at 10 ns leaves that wire ample time. No
+spare buffer or delay cell was needed: the changed endpoints keep at least
++437.7 ps of setup at SS and +28.6 ps of hold at FF in ``func``. The sign-off
+configuration ``signoff/catawba_pme_eco2.toml`` freezes base layers,
+placement, clock tree, pins, pin order and outline from the routed ECO 1,
+with goals of no cell added, removed, moved or resized, and names the used
+spare flops in the qualified crossing of the status payload. The spare names
+are also written into ECO 2's constraint patch, so ``make eco2`` checks that
+the spares it takes are those that the patch and the configuration name, and
+stops before any layout step where they differ.
