@@ -11,7 +11,10 @@ and L7 to L9 from the project's own checks on the layout at the 50% outline.
 Rows 4.1 to 4.3 come from the review of release 1.0 and keep that review's
 numbers. Row P1 records the placed-cell excess that release 1.0 left open.
 Rows E1 to E5 come from the review of functional ECO 1, whose reader had the
-requirements, the plan and the built design's documents and RTL.
+requirements, the plan and the built design's documents and RTL. Rows M1 to
+M3 come from the review of release 1.4 (spare cells and metal-only ECO 2),
+whose reader had the same documents, the RTL, ECO 1's patches and the sign-off
+configurations.
 
 First review
 ------------
@@ -413,3 +416,65 @@ Functional ECO 1
      - The core uses the received enable from the cycle it arrives.
      - Bench run ``framing``: the S1 case with the forward stage stopping
        after beat 575, OVERFLOW[4] expected.
+
+Review of the spare cells and ECO 2
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A metal-only change renames no cell, so the spare flops used as
+       ``sts_data[33]`` and ``overflow[5]`` keep their spare names. The status
+       payload exception runs from ``u_core_config.sts_data*`` to
+       ``u_apb_regs.overflow*/D``, so the new path is timed as a plain
+       ``clk`` to ``pclk`` path on the 8 ps relation of 952 and 10,000 ps and
+       misses setup, and sign-off's qualified crossing entry does not match
+       the spare, so the crossing is unlisted. Renaming the spares instead
+       would make the frozen check see start cells removed and cells added.
+     - high
+     - Used spares keep their names. ECO 2's constraint patch names them in
+       both commands of the payload pair in both modes, its sign-off
+       configuration names them in the crossing entry, and the payload row of
+       the exception audit counts 34.
+     - ECO 2 sign-off: slack, crossings, exceptions and frozen. ``make eco2``
+       stops at its name check when the spares it takes are not those the
+       patch and the configuration name. Without the patch the payload path
+       missed setup by about 430 ps before routing, and without the crossing
+       entry sign-off listed one unlisted crossing (both seen on a trial
+       layout).
+   * - M2
+     - ECO 1's last-plane case with a 2,000-cycle pause after beat 511 makes
+       a step of at least 3,344 cycles (4,022 in simulation). Under ECO 2 its
+       status sets OVERFLOW[5], and ECO 1's testbench, which polls OVERFLOW
+       for 0 after that step, fails.
+     - medium
+     - ECO 2's model and case patches give every ECO 1 row with a step over
+       3,200 cycles its new expected OVERFLOW. The released testbench, which
+       reads OVERFLOW only after steps with both streams held high, stays
+       unchanged.
+     - ECO 1's testbench as released fails on the ECO 2 RTL on
+       ``pause_2000``; with ECO 2's patches it passes on the ECO 2 RTL, and
+       sign-off's bench and gate simulation run it on ECO 2's netlists. The
+       3,201-cycle case fails on ECO 1's RTL.
+   * - M3
+     - Release 1.3's engine has 118,792 placed cells against its goal of
+       120,000, and sign-off counts every placed instance. Spares at 1.5%
+       give about 120,570 and at 2% about 121,160, and counting only
+       functional cells against the goal would raise the cap by up to 2,400
+       cells.
+     - medium
+     - Spares count in the goal like any other cell: 928 cells, 0.8% of the
+       engine, 488 at the top and 110 in each lane. Growth of the new base
+       elsewhere is traced to its cause in the record "Spare cells run 1".
+     - Cell breakdown of each level with spares on their own line, and the
+       engine goal in ECO 1's and ECO 2's sign-off. Open: the first bases
+       with spares are over the goal (120,883 and 122,713 cells), and the
+       growth is not yet cured.
+
