@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] padding.tcl]
 set block [ord::get_db_block]
 
 # Find the leaf nets of the ungated tree
-# Only buffers are followed, so a leaf net carries the root's phase and no clock gate.
+# Only buffers are followed, so a leaf net carries the root's phase and no clock gate. Idle spare
+# flops are not counted: their leaves reach all over the lane, and the macros would otherwise be
+# aligned to a spare's branch instead of the registers that read and write them.
 set leaf_nets {}
 set frontier [list [[$block findBTerm clk] getNet]]
 while {[llength $frontier] > 0} {
@@ -22,7 +24,7 @@ while {[llength $frontier] > 0} {
           lappend frontier [$output getNet]
         }
       }
-    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
       set has_register 1
     }
   }

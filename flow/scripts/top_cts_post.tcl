@@ -6,7 +6,8 @@ set dbu [$block getDefUnits]
 
 # Find the leaf drivers of the ungated register tree
 # The tree's buffers and inverters are followed from the port, never a clock gate. The phase of
-# each net is kept, because the tree also uses inverters.
+# each net is kept, because the tree also uses inverters. A leaf that reaches only idle spare flops
+# is no register leaf, so the store macros stay aligned to the registers that write them.
 set leaf_buffers {}
 set root_net [[$block findBTerm clk] getNet]
 set inverted [dict create [$root_net getName] 0]
@@ -29,7 +30,7 @@ while {[llength $frontier] > 0} {
         dict set inverted [[$output getNet] getName] [expr {[dict get $inverted [$net getName]] ^ $flip}]
         lappend frontier [$output getNet]
       }
-    } elseif {[regexp {^SDF} [$master getName]]} {
+    } elseif {[regexp {^SDF} [$master getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
       set reaches_register 1
     }
   }
