@@ -382,6 +382,12 @@ pictures:
 	PICTURE_DEF=$(ECO1_RESULTS)/6_final.def PICTURE_LANE_LEF=build/pme_lane/views/pme_lane.lef \
 	  PICTURE_PNG=build/catawba_pme_eco1/catawba_pme_eco1_cells.png PICTURE_MORE=$(ECO1_DIR)/repair_cells.txt \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/eco1_picture.tcl -exit
+	PICTURE_DEF=$(ECO2_RESULTS)/6_final.def PICTURE_LANE_LEF=build/pme_lane/views/pme_lane.lef \
+	  PICTURE_PNG=build/catawba_pme_eco2/catawba_pme_eco2_routed.png FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/top_picture.tcl
+	PICTURE_DEF=$(ECO2_RESULTS)/6_final.def PICTURE_LANE_LEF=build/pme_lane/views/pme_lane.lef \
+	  PICTURE_PNG=build/catawba_pme_eco2/catawba_pme_eco2_spares.png PICTURE_MORE=$(ECO2_DIR)/used_spares.txt PICTURE_PREFIX= \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/eco1_picture.tcl -exit
 
 # Bump feed points of the top
 # The top's DEF must hold its M9 straps, so any DEF from the floorplan on serves. The ECO keeps

@@ -13,13 +13,17 @@ read_def $::env(PICTURE_DEF)
 # Mark the cells that the ECO added
 # The copied cones carry the eco1_ prefix, and the repair cells of the ECO are found by the
 # instance list of the stage.
+# ECO 2 adds no cell, so its picture marks only the spares that it used (PICTURE_PREFIX empty).
+set prefix [expr {[info exists ::env(PICTURE_PREFIX)] ? $::env(PICTURE_PREFIX) : "eco1_*"}]
 set marked 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match eco1_* [$inst getName]] && ![string match ECO1_FILLER* [$inst getName]]} {
-    incr marked
+if {$prefix ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix [$inst getName]] && ![string match ECO1_FILLER* [$inst getName]]} {
+      incr marked
+    }
   }
+  select -type Inst -name $prefix -highlight 0
 }
-select -type Inst -name eco1_* -highlight 0
 if {[info exists ::env(PICTURE_MORE)] && [file readable $::env(PICTURE_MORE)]} {
   set list [open $::env(PICTURE_MORE) r]
   while {[gets $list line] >= 0} {
