@@ -151,3 +151,15 @@ eco13c_drc_s2,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 2 on the GDS 5
 eco13c_drc_s3,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 3 on the GDS 5caeb969: PASS; 231 windows; 550496 stock markers
 eco13c_drc_s4,catawba_pme_eco1,drc,,,,,0,,further DRC draw --seed 4 on the GDS 5caeb969: PASS; 231 windows; 549692 stock markers; 471 distinct windows of 1152 with the record run's draw and seeds 2 and 3
 release13c,catawba_pme_eco1,release,78.4,0,8.8,,0,109217,third sign-off of release 1.3: make signoff at 76e0fb2 on a clean checkout (98 min); SIGNOFF PASS 29/30/31; GDS 3bf044e4 5aba5dc8 5caeb969 equal to the working build; every own check passes including both crosstalk checks
+spare1_s1_lane,pme_lane,route,,,,,,,"first lane with spare cells (abde00f): 10 clusters, 110 spare cells; 23,788 placed cells (23,442 in release 1.3); the repair after the tree took back its cone rebuild"
+spare1_s1_top,catawba_pme,route,,,,,,,"first base top with spare cells (abde00f): 44 clusters, 488 spare cells; 25,169 placed cells (24,621 in release 1.3); crosstalk (b) on flow parasitics +8.2 / +8.4 ps, flat -1.74 ps on 7 endpoints"
+spare1_s1_eco1,catawba_pme_eco1,route,,,,,,,"ECO 1 on the s1 base: 271 cone cells, 313 repair, 130 crosstalk, 152 removed, no spare touched; setup under (b) in the flow -6.5 ps; engine 120,883 placed cells against 120,000"
+spare1_s1a_lane,pme_lane,route,,,,,,,"trial: clusters left where the first placement put them; 23,975 placed cells; not taken"
+spare1_s2,catawba_pme,route,,,,,,,"trial: spare flops moved in their chains with the functional loads of the register before them, which broke 58 registers' logic; top setup -491 ps under (b) in the flow; discarded"
+spare1_s3_lane,pme_lane,signoff,44.8,0,9.7,,0,18588,"spare flops moved in their chains by scan load only (d511718): 23,754 placed cells; SIGNOFF PASS 29"
+spare1_s3_top,catawba_pme,signoff,85.6,0,10.4,,0,109217,"base top of s3: 27,136 placed cells (1,615 cells of setup repair under (b) after routing); 29 passed, record failed on cell area 4217.2 against 3889.6"
+spare1_s3_eco1,catawba_pme_eco1,signoff,80.5,0,5.1,,0,109217,"ECO 1 on the s3 base: 271 cone cells, 379 repair, 64 crosstalk, 153 removed, no spare touched; setup under (b) in the flow -18.2 ps; 29 passed, failed goals (engine 122,713) and record"
+spare1_s3d_lane,pme_lane,route,,,,,,,"trial: spare flops' clock pins left open after the second placement; 24,007 placed cells, so the clock does not explain the growth"
+spare1_s4,catawba_pme,route,,,,,,,"SRAM clocks aligned to register leaves only (6288c94): layouts equal s3's (23,754 and 27,136 placed cells)"
+eco2_1,catawba_pme_eco2,route,,,,,,,"ECO 2 on the s3 ECO 1: 37 spares used (10 nor2, 8 nand2, 7 inv, 5 aoi21, 4 oai21, 2 flop_clk, 1 flop_pclk), 84 nets routed anew, no cell added; EQUIVALENT; crosstalk (b) on flow parasitics -3.55 ps top, -3.39 ps flat"
+xtalk8,catawba_pme_eco1,xtalk,,,,,,,"reading (c) on release 1.3's third sign-off build: hold misses at every level (flat ECO -45.8 ps on 491), most on port paths that cannot occur; see xtalk_8_clock.rst"

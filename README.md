@@ -7,9 +7,10 @@ each sample by i times its signed wavenumber along x, y and z, and runs three
 inverse real 3D transforms that give the field grids. The top level
 `catawba_pme` holds the spectrum store, the ik stage, the scatter crossbar, the
 sequencer and the APB registers around four copies of the hardened transform
-lane `pme_lane`. The shipping layout is `catawba_pme_eco1`, the base top after
-functional ECO 1 (step markers on both streams, and a wait for the last input
-plane).
+lane `pme_lane`. The shipping layout of release 1.3 is `catawba_pme_eco1`, the
+base top after functional ECO 1 (step markers on both streams, and a wait for
+the last input plane); from release 1.4 it is `catawba_pme_eco2`, which adds
+a step over budget flag in metal on spare cells.
 
 ![catawba_pme_eco1 routed](runs/catawba_pme_eco1_routed.png)
 
@@ -58,21 +59,41 @@ prints. Crosstalk under every reading is in the
 
 Release 1.3 is signed off at all three levels with the release bars, from a
 clean checkout whose GDS equal the working build's, and every own check passes,
-the crosstalk rule included. `signoff/pending` is empty. Still open:
+the crosstalk rule included. The table above gives its figures.
 
-- The window-free bound (a) misses hold at every level (the ECO top by
-  31.1 ps on 28 endpoints, the flat ECO engine by 51.3 ps on 377). It is a
-  bound and not the rule, and is reported only.
-- The engine's 118,792 placed cells are 6,792 over the estimate of 112,000.
-- No glitch or noise check is run, and (b) gives no reading of clock
-  crosstalk.
-- DRC ran on sampled windows only: 471 of each top's 1,152 and 85 of the
-  lane's 195, in four draws each.
+Release 1.4 is in progress and not signed off. It puts spare cells into both
+base levels (110 in each lane, 488 at the top), applies ECO 1 again on the new
+base top, and adds OVERFLOW[5], step over budget, as the metal-only ECO 2 on
+spare cells. On the working build of commit `6288c94` (run s3 of
+[Spare cells run 1](runs/spare_cells_1_base.rst) and
+[ECO 2 run 1](runs/catawba_pme_eco2_1_metal.rst)):
+
+- `pme_lane` gives SIGNOFF PASS, with 23,754 placed cells.
+- `catawba_pme` passes every check but its recorded figures, which the new
+  cells move (27,136 placed cells).
+- `catawba_pme_eco1` leaves every spare unused and in place and passes the
+  frozen check, but the engine has 122,713 placed cells against the goal of
+  120,000. This stands in `signoff/pending`.
+- `catawba_pme_eco2` takes 37 spares, adds, removes, moves and resizes no
+  cell, routes 84 nets anew and is proved equal to its RTL. It inherits the
+  engine count.
+- The crosstalk rule (b) is not met on the new bases: the flat base engine
+  misses setup by 1.74 ps on the first of them, and the ECO tops by 3.55 ps.
+- Reading (c) of the clock trees misses hold and setup at every level on
+  release 1.3's layouts. Most of its hold misses cannot occur; the rest need
+  hold repair at their endpoints, which is not yet in the flow.
+
+Still open from release 1.3:
+
+- The window-free bound (a) misses hold at every level. It is a bound and not
+  the rule, and is reported only.
+- The engine is over the estimate of 112,000 placed cells.
+- No glitch or noise check is run.
+- DRC ran on sampled windows only, and the new layouts have had only the
+  sign-off runs' draws.
 - 570 of the lane's 19,541 equivalence compare points rest on random cycles.
-- The untested framing cases and the surviving mutants are listed in the
-  verification notes. The restart assertion cannot see the lanes' transpose
-  write queue.
-- The layouts carry no spare cells, so any later fix needs new base layers.
+- The untested framing and budget cases and the surviving mutants are listed
+  in the verification notes.
 
 ## Using the repository
 
@@ -88,7 +109,8 @@ and [tools/README.rst](tools/README.rst) gives their versions and steps.
 | `make synth`, `make views` | synthesizes both base levels, or builds every level to GDS with its hand-off views |
 | `bash .ci/run` | the CI steps: testbench, mutants, coverage, synthesis, placement, early sign-off and floorplan checks |
 | `make eco1-src`, `make eco2-src` | applies the ECO patches to a copy of the sources |
-| `make equiv-eco1` | proves ECO 1's routed netlist equal to the patched RTL |
+| `make eco1`, `make eco2` | builds ECO 1 on the routed base top, or the metal-only ECO 2 on the routed ECO 1 |
+| `make equiv-eco1`, `make equiv-eco2` | proves an ECO's routed netlist equal to its patched RTL |
 | `make checks` | the own checks of every level, crosstalk included |
 | `make signoff` | rebuilds every level from a clean build, signs each off with the release bars, then runs `make checks` |
 
