@@ -51,8 +51,12 @@ if {$::env(DESIGN_NAME) eq "catawba_pme"} {
   set_opt_config -close_reachable 1
 }
 # Setup first, with the flow's cells
+# The repair changes a few cells at a time (-few_cells). On the first base top with spare cells its
+# buffering step rebuffered the design for 15 endpoints and 62 ps of total slack, and added 1,607
+# cells; the steps that change a few cells, which release 1.3's run took alone, closed the same top
+# with 43.
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_routed_timing -rounds 6 -more_rounds -all_gains -skip_hold -setup_margin 5 \
+repair_routed_timing -rounds 6 -more_rounds -all_gains -skip_hold -setup_margin 5 -repair_args [list -few_cells] \
   -extract_args [list -ext_model_file $::env(RCX_RULES) -pairs]
 set cells_after [llength [[ord::get_db_block] getInsts]]
 puts "xtalk_route_repair: [expr {$cells_after - $cells_before}] cells added for setup under the model"
