@@ -163,3 +163,4 @@ spare1_s3d_lane,pme_lane,route,,,,,,,"trial: spare flops' clock pins left open a
 spare1_s4,catawba_pme,route,,,,,,,"SRAM clocks aligned to register leaves only (6288c94): layouts equal s3's (23,754 and 27,136 placed cells)"
 eco2_1,catawba_pme_eco2,route,,,,,,,"ECO 2 on the s3 ECO 1: 37 spares used (10 nor2, 8 nand2, 7 inv, 5 aoi21, 4 oai21, 2 flop_clk, 1 flop_pclk), 84 nets routed anew, no cell added; EQUIVALENT; crosstalk (b) on flow parasitics -3.55 ps top, -3.39 ps flat"
 xtalk8,catawba_pme_eco1,xtalk,,,,,,,"reading (c) on release 1.3's third sign-off build: hold misses at every level (flat ECO -45.8 ps on 491), most on port paths that cannot occur; see xtalk_8_clock.rst"
+spare1_s5,catawba_pme,route,,,,,,,"crosstalk repair after routing held to the few-cell steps (faea673): lane GDS equal to s3's; base top 25,014 placed cells with 71 repair cells after routing (2,193 on s3); ECO 1 adds 257 cone cells, 402 repair, 132 crosstalk and removes 119; engine 120,702 against 120,000; ECO 1 setup under (b) in the flow -22.0 ps; taken"

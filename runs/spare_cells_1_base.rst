@@ -19,6 +19,9 @@ s2        (trial)   as s1, with each spare flop moved in its chain; the move als
                     lane registers and 48 at the top (fixed in s3)
 s3        d511718   as s2, moving only the scan load
 s3d       (trial)   as s3, with the spare flops' clock pins left open, to see what the tree costs
+s4        6288c94   as s3, with the SRAM clocks aligned to register leaves only; layouts equal s3's
+s5        faea673   as s4, with the crosstalk repair after routing held to the steps that change a
+                    few cells (taken)
 ========= ========= ===========================================================================
 
 Placement of the clusters
@@ -109,13 +112,49 @@ cone cells added             256        271        271
 repair cells                 184        313        379
 crosstalk cells              96         130        64
 cells removed                133        152        153
-spare cells touched          -          0          0
-setup under (b), in the flow +9.4      -6.5       -18.2
+spare cells touched          none       0          0
+setup under (b), in the flow +9.4       -6.5       -18.2
 engine placed cells          118,792    120,883    122,713
 ============================ ========== ========== ==========
 
 The engine figures of s1 and s3 are the ECO top's placed cells and four
 lanes. Both are over the goal of 120,000.
+
+The repair after routing on s5
+------------------------------
+
+s3's base top reached the crosstalk repair after routing at -218.9 ps under
+the model, about where release 1.3's had (-199.4 ps). Release 1.3's repair
+closed it with steps that change a few cells (sizing and one buffer at a
+time, 342 cells). On s3, with 20 endpoints and 62 ps of total slack left in
+its third round, the repair took its buffering step instead, which rebuffers
+the design::
+
+       4b |       0 |    1397 |     1607 |      0 |   106 |    +0.3% |   21.178 |        0.0 |      0 | u_ik.overflow$_DFFE_PP_/D
+
+From s5 the setup step of that repair is held to the few-cell steps. The lane
+is unchanged (its repair adds no setup cell, and its GDS equals s3's), and the
+base top closes under the model in the flow with 43 setup and 28 hold cells:
+
+========================== ========= ========= =========
+figure                     1.3       s3        s5
+========================== ========= ========= =========
+top placed cells           24,621    27,136    25,014
+top repair after routing   674       2,193     71
+ECO 1 cone cells added     256       271       257
+ECO 1 repair cells         184       379       402
+ECO 1 crosstalk cells      96        64        132
+ECO 1 cells removed        133       153       119
+ECO 1 setup under (b),     +9.4      -18.2     -22.0
+in the flow
+engine placed cells        118,792   122,713   120,702
+========================== ========= ========= =========
+
+s5 is the best of the three attempts at the engine goal, 702 cells over it.
+Its engine has 1,910 cells more than release 1.3's: 928 spare cells, 808 more
+in the lanes (202 each, most of them hold buffers and tree cells), 95 fewer in
+the base top beside its spares, and 269 more from ECO 1, which adds 672 cells
+where it added 403 (its repair before routing takes 218 more).
 
 Sign-off of s3
 --------------
@@ -134,11 +173,11 @@ by -1.74 ps on 7 endpoints (``u_laneN/u_fft.z_im[43]``).
 What is open
 ------------
 
-* The engine is over its goal of 120,000 placed cells in every run. Release
-  1.3 left 1,208 cells; the spares take 928, and the rest of the base and of
-  ECO 1 grew by 1,000 to 3,000 cells with them. The growth is traced above,
-  but not yet cured. The hold buffers of the lane's ports and the repairs at
-  the top that follow the lane's latency are the next to be taken on.
-* ECO 1 misses setup under the model (b) in the flow on both new bases.
-* The base top's and the ECO's sign-off runs on s3 were not finished in this
-  run.
+* The engine is over its goal of 120,000 placed cells in every run, by 702
+  cells at best (s5). Release 1.3 left 1,208 cells; the spares take 928, and
+  the rest of the base and of ECO 1 grew by 982 to 3,000 cells with them. The
+  growth is traced above, but not cured. The lanes' hold buffers and ECO 1's
+  repair before routing are the next to be taken on.
+* ECO 1 misses setup under the model (b) in the flow on every new base.
+* Sign-off of s5's base top and ECO levels is in the record "Release 1.4
+  working build".

@@ -79,7 +79,7 @@ start = "build/catawba_pme/results/asap7/catawba_pme/base/6_final.def"
 keep = ["placement", "outline", "pins", "clock_tree"]
 reason = "functional ECO 1 adds the step markers and the wait for the last input plane on the routed base top of this release (release 1.4), whose spare cells it leaves unused and in place"
 # BEGIN frozen except, written by scripts/eco_frozen_except.py from the ECO's edit lists
-# 1106 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
+# 1114 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
 except = [
   # new flops, under their RTL names, as new sinks of the clock tree (23)
   "u_apb_regs.framing$_DFFE_PP_",
@@ -105,21 +105,7 @@ except = [
   "u_assembler.g_entry\\[6\\].first_q$_DFF_P_",
   "u_assembler.g_entry\\[7\\].first_q$_DFF_P_",
   "u_core_config.flags_unsent\\[4\\]$_DFF_P_",
-  # base cells of the replaced cones, removed from the placement (153)
-  "hold19714",
-  "rebuffer19078",
-  "rebuffer19077",
-  "rebuffer19076",
-  "load_slew14116",
-  "rebuffer19073",
-  "rebuffer19072",
-  "load_slew14115",
-  "rebuffer19034",
-  "rebuffer19071",
-  "rebuffer19032",
-  "rebuffer19030",
-  "rebuffer19029",
-  "rebuffer19028",
+  # base cells of the replaced cones, removed from the placement (119)
   "hold17369",
   "hold17089",
   "hold16302",
@@ -140,13 +126,15 @@ except = [
   "_33899_",
   "_26552_",
   "_26547_",
-  "rebuffer18691",
+  "rebuffer17756",
   "hold15503",
   "hold15502",
+  "load_slew14116",
+  "load_slew14115",
   "load_slew14099",
   "load_slew14098",
-  "rebuffer18957",
-  "rebuffer18956",
+  "rebuffer17763",
+  "rebuffer17762",
   "_33941_",
   "_33886_",
   "_33885_",
@@ -158,17 +146,6 @@ except = [
   "_27249_",
   "_33824_",
   "_25756_",
-  "rebuffer18696",
-  "_31772_",
-  "_31771_",
-  "_31770_",
-  "_31769_",
-  "_25832_",
-  "_31768_",
-  "_31767_",
-  "_31766_",
-  "_31763_",
-  "_31762_",
   "_31759_",
   "_31749_",
   "_31747_",
@@ -177,7 +154,6 @@ except = [
   "_31743_",
   "_31742_",
   "_31741_",
-  "rebuffer18685",
   "hold15738",
   "_31737_",
   "_31736_",
@@ -187,7 +163,6 @@ except = [
   "_31728_",
   "_31727_",
   "_31732_",
-  "rebuffer18798",
   "_31460_",
   "_31458_",
   "_31457_",
@@ -198,11 +173,9 @@ except = [
   "_31452_",
   "_31450_",
   "_31448_",
-  "rebuffer19070",
   "load_slew14101",
   "load_slew14100",
   "load_slew14097",
-  "rebuffer19081",
   "load_slew14118",
   "load_slew14114",
   "_25808_",
@@ -211,21 +184,15 @@ except = [
   "_25805_",
   "_25328_",
   "_25327_",
-  "rebuffer18924",
   "_22185_",
   "hold15253",
   "hold15252",
   "_25326_",
-  "rebuffer17960",
   "_25325_",
-  "rebuffer17970",
-  "rebuffer17969",
   "_25324_",
   "_25323_",
   "_25322_",
   "_25321_",
-  "rebuffer18695",
-  "rebuffer18694",
   "_25237_",
   "_25236_",
   "_25235_",
@@ -233,6 +200,7 @@ except = [
   "_25233_",
   "_25232_",
   "_25231_",
+  "rebuffer17755",
   "_22478_",
   "_22477_",
   "_22476_",
@@ -247,8 +215,6 @@ except = [
   "_22257_",
   "_22191_",
   "_22190_",
-  "rebuffer18693",
-  "rebuffer18692",
   "_22188_",
   "_22187_",
   "_22186_",
