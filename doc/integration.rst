@@ -315,8 +315,9 @@ and a metal-only ECO that uses one leaves the chains as they are. ASAP7 scan
 flops drive only QN, so every stage inverts, and a chain of odd length
 returns its input inverted.
 
-The lengths below are those of release 1.4's working build (run s3 of the
-record "Spare cells run 1"), from the scan shift simulation of each routed
+The lengths below are those of release 1.4's working build (run s5 of the
+record "Spare cells run 1", whose lane and base top chains are those of run
+s3), from the scan shift simulation of each routed
 netlist, which shifted walking ones, walking zeros and random bits through
 every chain with no mismatch. The shipping top is ``catawba_pme_eco2``, whose
 chains are those of ``catawba_pme_eco1``, because ECO 2 changes metal alone.
@@ -329,9 +330,9 @@ base top   0 to 14  clk    1,963, 1,963, 1,964, 1,963, 1,964, 1,964,        chai
                            1,964, 2,340, 1,964, 1,959, 1,965, 1,962,
                            1,969, 1,961, 2,340
 base top   15       pclk   111                                              yes
-ECO top    0 to 14  clk    1,963, 1,964, 1,965, 1,965, 1,965, 1,966,        chains 0, 2, 3, 4, 6, 8, 9, 10
-                           1,965, 2,340, 1,965, 1,967, 1,965, 1,962,        and 12
-                           1,969, 1,964, 2,340
+ECO top    0 to 14  clk    1,963, 1,964, 1,965, 1,965, 1,965, 1,966,        chains 0, 2, 3, 4, 10, 12 and
+                           1,966, 2,340, 1,964, 1,968, 1,965, 1,962,        13
+                           1,969, 1,963, 2,340
 ECO top    15       pclk   114                                              no
 ========== ======== ====== ================================================ ==================================
 

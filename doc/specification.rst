@@ -1303,7 +1303,7 @@ and never writes into it. Each step saves its list or database under
    extracts and the merge writes the GDS. No cell is added, removed, moved or
    resized, fill included.
 
-On the working build of release 1.4 (run s3 of the record "Spare cells run
+On the working build of release 1.4 (run s5 of the record "Spare cells run
 1") one existing register changes (``u_apb_regs.rdata_q[5]``) and three are
 new. The cones are cut at 32 existing signals, and the patch takes 37 spare
 cells: 10 ``nor2``, 8 ``nand2``, 7 ``inv``, 5 ``aoi21``, 4 ``oai21``, 2
@@ -1320,7 +1320,7 @@ register                           spare                  distance to its cone
 The ``pclk`` flop stands farther from its cone because only four clusters
 carry ``pclk`` flops, and ``pclk`` at 10 ns leaves that wire ample time. No
 spare buffer or delay cell was needed: the changed endpoints keep at least
-+437.7 ps of setup at SS and +28.6 ps of hold at FF in ``func``. The sign-off
++442.2 ps of setup at SS and +28.4 ps of hold at FF in ``func``. The sign-off
 configuration ``signoff/catawba_pme_eco2.toml`` freezes base layers,
 placement, clock tree, pins, pin order and outline from the routed ECO 1,
 with goals of no cell added, removed, moved or resized, and names the used
