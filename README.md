@@ -64,24 +64,30 @@ the crosstalk rule included. The table above gives its figures.
 Release 1.4 is in progress and not signed off. It puts spare cells into both
 base levels (110 in each lane, 488 at the top), applies ECO 1 again on the new
 base top, and adds OVERFLOW[5], step over budget, as the metal-only ECO 2 on
-spare cells. On the working build of commit `6288c94` (run s3 of
-[Spare cells run 1](runs/spare_cells_1_base.rst) and
-[ECO 2 run 1](runs/catawba_pme_eco2_1_metal.rst)):
+spare cells. On the working build of commit `faea673`
+([Release 1.4 working build](runs/release_1_4_working.rst), run s5 of
+[Spare cells run 1](runs/spare_cells_1_base.rst)):
 
-- `pme_lane` gives SIGNOFF PASS, with 23,754 placed cells.
-- `catawba_pme` passes every check but its recorded figures, which the new
-  cells move (27,136 placed cells).
-- `catawba_pme_eco1` leaves every spare unused and in place and passes the
-  frozen check, but the engine has 122,713 placed cells against the goal of
-  120,000. This stands in `signoff/pending`.
-- `catawba_pme_eco2` takes 37 spares, adds, removes, moves and resizes no
-  cell, routes 84 nets anew and is proved equal to its RTL. It inherits the
-  engine count.
-- The crosstalk rule (b) is not met on the new bases: the flat base engine
-  misses setup by 1.74 ps on the first of them, and the ECO tops by 3.55 ps.
-- Reading (c) of the clock trees misses hold and setup at every level on
-  release 1.3's layouts. Most of its hold misses cannot occur; the rest need
-  hold repair at their endpoints, which is not yet in the flow.
+| level | sign-off | setup / hold, ps | placed cells |
+|---|---|---|---|
+| `pme_lane` | PASS | +44.8 / +9.7 | 23,754 |
+| `catawba_pme` | PASS | +73.8 / +8.5 | 25,014 |
+| `catawba_pme_eco1` | OPEN (engine goal) | +74.5 / +4.2 | 25,686 |
+| `catawba_pme_eco2` | FAIL (slew at one spare input; engine goal) | +74.5 / +4.2 | 25,686, 37 spares used |
+
+- ECO 1 leaves every spare unused and in place. ECO 2 adds, removes, moves and
+  resizes no cell, routes 84 nets anew and is proved equal to its RTL, but
+  one rewired spare input reads a long APB wire and misses the slew limit
+  (0.447 ns against 0.32), since its repair checks no slew.
+- The engine has 120,702 placed cells against the goal of 120,000, 702 over
+  at the best of three attempts. This stands in `signoff/pending`.
+- The crosstalk rule (b) is not met on the new bases: the base top misses
+  setup by 3.0 ps, the ECO tops by 4.7 and 7.4 ps, and the flat engine by
+  45.5 ps (flow parasitics).
+- Reading (c) of the clock trees misses hold and setup at every level. Most
+  of its hold misses cannot occur; the rest need hold repair at their
+  endpoints, which is not yet in the flow.
+- The new GDS have had only the sign-off runs' DRC draws.
 
 Still open from release 1.3:
 
