@@ -55,9 +55,10 @@ specification, section "Data and order". The 64 beats of plane kz = 8 must be
 sent like every other beat, and the engine drops them.
 
 The first spectrum beat of a step is accepted only after the last field beat
-of the previous step has been accepted. Inside a step ``spec_ready`` can also
-fall for single cycles, when a store write would meet a read of the same
-macro. Because the next spectrum is taken only after the last field beat,
+of the previous step has been accepted, and the engine raises ``spec_ready``
+in the cycle after that field beat. Inside a step ``spec_ready`` can also fall
+for up to four cycles in a row, when a store write would meet the reads of the
+same macro. Because the next spectrum is taken only after the last field beat,
 ``field_ready`` must never depend on ``spec_valid`` or ``spec_ready``.
 
 ``step_cycles`` is the number of ``clk`` cycles from the cycle in which the
@@ -101,11 +102,13 @@ beat 1 to 575 (input running)    1           the step is abandoned and the beat 
 The drain lasts 40 ``clk`` cycles, long enough for every command already
 issued to the lanes and the crossbar to finish. If the marked beat is
 accepted in cycle A, ``spec_ready`` is low in cycles A+1 to A+40, the held
-beat is written in cycle A+41, and beat 1 can be accepted from cycle A+41 on. An abandoned step always ends before its depth pass, so it sends no field
-beat, and it is not counted in STEPS. Its overflow flags 0 to 3 are not
-reported. CYCLES of the new step counts from the cycle in which its marked
-beat was accepted, so it includes the drain. With both streams held high it
-is 2,374, the 2,334 of a normal step and the drain.
+beat is written in cycle A+41, and beat 1 can be accepted from cycle A+41 on.
+The new step takes the configuration that the core holds in cycle A+40. An
+abandoned step always ends before its depth pass, so it sends no field beat,
+and it is not counted in STEPS. Its overflow flags 0 to 3 are not reported.
+CYCLES of the new step counts from the cycle in which its marked beat was
+accepted, so it includes the drain. With both streams held high it is 2,374,
+the 2,334 of a normal step and the drain.
 
 Once all 576 beats of a step have been accepted, ``spec_ready`` stays low
 until the last field beat of the step has been accepted, as before, so a
@@ -156,16 +159,21 @@ Configuration and status
 
 SCALE and FRAMING are copied into the core together by a request and
 acknowledge handshake between the two clocks. A write to either starts a
-transfer when none is running, and
-STATUS[0] stays high until the core has acknowledged the value. The core keeps
-the received value in a shadow register and copies it into the lanes and the
-ik stage at every step start. A SCALE write therefore takes effect at the
+transfer when none is running, and STATUS[0] stays high until the core has
+acknowledged the value. STATUS[0] is also high from the release of
+``preset_n``, and from the ``pclk`` cycle after STATUS[1] rises, until that
+transfer is acknowledged. A transfer that a core reset cuts off ends with
+STATUS[0] at 0, and the registers are sent again once the core is alive. The
+core keeps the received value in a shadow register and copies it into the
+lanes and the ik stage at every step start. A SCALE write therefore takes effect at the
 first step that starts after STATUS[0] has returned to 0, and a step that is
 already running keeps its shifts. FRAMING[0] is used from the cycle in which
 it arrives in the core, also in the middle of a step, so the first beat after
 a core reset is already checked. When no transfer is running, the value is
 in the core about 3 ns after the write ends, and STATUS[0] falls four ``pclk``
-cycles after the end of the setup cycle.
+cycles after the end of the setup cycle. A read whose setup cycle ends at that
+fourth edge still returns 1. After either reset ends, STATUS[1] reads 1 again
+within six ``pclk`` cycles.
 
 After every step the core returns a status with the step count, the
 ``step_cycles`` of that step and its overflow flags. STEPS and CYCLES show the
@@ -274,7 +282,9 @@ cycles and three ``pclk`` cycles from the fall of ``rst_n``, and one more
 ``pclk`` cycle if a synchronizer resolves late, about 43 ns.
 
 When you release both resets after power-up, the APB side sends the SCALE
-reset value to the core, and the core returns a status of zeros.
+reset value to the core, and the core returns a status of zeros. The status
+of zeros after a core reset, and the status that the core sends again after
+an APB reset, reach STEPS and CYCLES within 1 us of the later release.
 ``spec_ready`` rises once the configuration has arrived.
 
 A reset of one domain alone returns that side of both handshakes to idle.
@@ -307,22 +317,22 @@ APB reset alone turns the check off, because FRAMING returns to 0.
 
 A transfer that meets a reset edge ends as follows.
 
-================================================= =====================================================================
-case                                              outcome
-================================================= =====================================================================
-spectrum beat in the cycle the core reset asserts not accepted, because ``spec_ready`` falls with the synchronized
-                                                  reset. A beat taken in the edges before it is lost with the step.
-field beat in the cycle the core reset asserts    not offered, because ``field_valid`` falls with the synchronized
-                                                  reset. The rest of the step is lost.
-APB access cycle in which the APB reset asserts   ``apb_ready`` stays low and the registers are reset at the next edge,
-                                                  which undoes a write of that transfer. If the master holds the
-                                                  transfer through the reset, it ends after the synchronized
-                                                  release, at most four ``pclk`` cycles after ``preset_n`` rises,
-                                                  and is performed then.
-APB setup in the first cycle after release        takes wait states until the synchronized release, at most two,
-                                                  and then ends normally
-spectrum beat right after the core reset ends     not accepted until the configuration has arrived
-================================================= =====================================================================
+======================================================== =====================================================================
+case                                                     outcome
+======================================================== =====================================================================
+spectrum beat in the cycle the core reset asserts        not accepted, because ``spec_ready`` falls with the synchronized
+                                                         reset. A beat taken in the edges before it is lost with the step.
+field beat in the cycle the core reset asserts           not offered, because ``field_valid`` falls with the synchronized
+                                                         reset. The rest of the step is lost.
+APB setup or access cycle in which the APB reset asserts ``apb_ready`` stays low and the registers are reset at the next edge,
+                                                         which undoes a write of that transfer. If the master holds the
+                                                         transfer through the reset, it ends after the synchronized
+                                                         release, at most four ``pclk`` cycles after ``preset_n`` rises,
+                                                         and is performed then.
+APB setup in the first cycle after release               takes wait states until the synchronized release, at most two,
+                                                         and then ends normally
+spectrum beat right after the core reset ends            not accepted until the configuration has arrived
+======================================================== =====================================================================
 
 Test mode and scan
 ------------------
