@@ -1,6 +1,6 @@
 diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
---- a/rtl/catawba_pme.sv	2026-12-25 08:33:35.631304951 +0000
-+++ b/rtl/catawba_pme.sv	2026-12-25 08:33:47.436724173 +0000
+--- a/rtl/catawba_pme.sv
++++ b/rtl/catawba_pme.sv
 @@ -63,7 +63,7 @@
    logic        core_alive;
    logic        apb_alive;
@@ -11,8 +11,8 @@ diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
    logic        cfg_valid;
    logic [14:0] cfg_shadow;
 diff -ruN a/rtl/pme_apb_regs.sv b/rtl/pme_apb_regs.sv
---- a/rtl/pme_apb_regs.sv	2026-12-25 08:33:35.629077284 +0000
-+++ b/rtl/pme_apb_regs.sv	2026-12-25 08:33:47.437143620 +0000
+--- a/rtl/pme_apb_regs.sv
++++ b/rtl/pme_apb_regs.sv
 @@ -19,7 +19,7 @@
    input  logic        core_alive,
    output logic        apb_alive,
@@ -72,8 +72,8 @@ diff -ruN a/rtl/pme_apb_regs.sv b/rtl/pme_apb_regs.sv
    end
  
 diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
---- a/rtl/pme_core_config.sv	2026-12-25 08:33:35.629206226 +0000
-+++ b/rtl/pme_core_config.sv	2026-12-25 08:33:47.436973360 +0000
+--- a/rtl/pme_core_config.sv
++++ b/rtl/pme_core_config.sv
 @@ -13,7 +13,7 @@
    input  logic [31:0] status_word,
    input  logic        framing_error,
@@ -92,7 +92,7 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
  
    // Synchronize the APB side of both handshakes
    pme_sync2 u_sync_cfg_req (
-@@ -92,24 +92,30 @@
+@@ -92,26 +92,32 @@
    // overflow flags of every step are kept until a transfer carries them. A
    // reset leaves an all-zero status pending for the APB side. A framing
    // error sends a status of its own, with steps and cycles as they were.
@@ -112,7 +112,9 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
 +  logic [5:0]  flags_unsent;
  
    assign apb_alive_rise = apb_alive_sync && !apb_alive_seen;
-   assign sts_launch = sts_pending && !sts_request && !ack_seen && apb_alive_seen;
+   // Launch only while the request can rise, because a launch in the cycle in
+   // which the APB side is seen gone would clear flags that nothing gives back.
+   assign sts_launch = sts_pending && !sts_request && !ack_seen && apb_alive_seen && apb_alive_sync;
    assign sts_abandon = sts_request && !ack_seen && !apb_alive_sync;
 -  assign status_flags = {framing_error, status_send ? status_word[19:16] : 4'd0};
 +  assign over_budget = status_send && (status_word[31:20] > STEP_BUDGET);
@@ -127,7 +129,7 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
        sts_pending <= 1'b1;
      end else begin
        if (status_send) begin
-@@ -118,8 +124,8 @@
+@@ -120,8 +126,8 @@
        end
  
        // Return the flags of a transfer that the APB reset cut off
@@ -138,7 +140,7 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
        sts_pending <= (sts_pending && !sts_launch) || status_send || framing_error || apb_alive_rise;
      end
    end
-@@ -136,7 +142,7 @@
+@@ -138,7 +144,7 @@
    // Load the payload while idle
    always_ff @(posedge clk) begin
      if (sts_launch) begin

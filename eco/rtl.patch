@@ -1,6 +1,6 @@
 diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
---- a/rtl/catawba_pme.sv	2026-12-24 04:22:15.739898822 +0000
-+++ b/rtl/catawba_pme.sv	2026-12-24 04:46:13.414603047 +0000
+--- a/rtl/catawba_pme.sv
++++ b/rtl/catawba_pme.sv
 @@ -8,10 +8,12 @@
    input  logic         preset_n,
  
@@ -138,8 +138,8 @@ diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
 +
  endmodule
 diff -ruN a/rtl/pme_apb_regs.sv b/rtl/pme_apb_regs.sv
---- a/rtl/pme_apb_regs.sv	2026-12-24 04:22:15.740055456 +0000
-+++ b/rtl/pme_apb_regs.sv	2026-12-24 04:22:44.476804881 +0000
+--- a/rtl/pme_apb_regs.sv
++++ b/rtl/pme_apb_regs.sv
 @@ -6,7 +6,7 @@
    input  logic        apb_enable,
    input  logic        apb_write,
@@ -249,7 +249,7 @@ diff -ruN a/rtl/pme_apb_regs.sv b/rtl/pme_apb_regs.sv
      end
    end
  
-@@ -203,7 +212,7 @@
+@@ -204,7 +213,7 @@
        cfg_pending <= 1'b1;
        cfg_request <= 1'b0;
      end else begin
@@ -258,7 +258,7 @@ diff -ruN a/rtl/pme_apb_regs.sv b/rtl/pme_apb_regs.sv
        cfg_request <= core_alive_sync && (cfg_launch || (cfg_request && !ack_seen));
      end
    end
-@@ -211,7 +220,7 @@
+@@ -212,7 +221,7 @@
    // Load the payload while idle
    always_ff @(posedge pclk) begin
      if (cfg_launch) begin
@@ -268,8 +268,8 @@ diff -ruN a/rtl/pme_apb_regs.sv b/rtl/pme_apb_regs.sv
    end
  
 diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
---- a/rtl/pme_core_config.sv	2026-12-24 04:22:15.740189347 +0000
-+++ b/rtl/pme_core_config.sv	2026-12-24 04:33:15.660007588 +0000
+--- a/rtl/pme_core_config.sv
++++ b/rtl/pme_core_config.sv
 @@ -3,16 +3,17 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -307,7 +307,7 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
  
    // Synchronize the APB side of both handshakes
    pme_sync2 u_sync_cfg_req (
-@@ -89,25 +90,26 @@
+@@ -89,27 +90,28 @@
    // Keep the latest status
    // Steps and cycles of a newer status replace those not yet sent, but the
    // overflow flags of every step are kept until a transfer carries them. A
@@ -325,7 +325,9 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
 +  logic [4:0]  flags_unsent;
  
    assign apb_alive_rise = apb_alive_sync && !apb_alive_seen;
-   assign sts_launch = sts_pending && !sts_request && !ack_seen && apb_alive_seen;
+   // Launch only while the request can rise, because a launch in the cycle in
+   // which the APB side is seen gone would clear flags that nothing gives back.
+   assign sts_launch = sts_pending && !sts_request && !ack_seen && apb_alive_seen && apb_alive_sync;
    assign sts_abandon = sts_request && !ack_seen && !apb_alive_sync;
 -  assign status_flags = status_send ? status_word[19:16] : 4'd0;
 +  assign status_flags = {framing_error, status_send ? status_word[19:16] : 4'd0};
@@ -339,7 +341,7 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
        sts_pending <= 1'b1;
      end else begin
        if (status_send) begin
-@@ -116,8 +118,9 @@
+@@ -118,8 +120,9 @@
        end
  
        // Return the flags of a transfer that the APB reset cut off
@@ -351,7 +353,7 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
      end
    end
  
-@@ -133,7 +136,7 @@
+@@ -135,7 +138,7 @@
    // Load the payload while idle
    always_ff @(posedge clk) begin
      if (sts_launch) begin
@@ -361,8 +363,8 @@ diff -ruN a/rtl/pme_core_config.sv b/rtl/pme_core_config.sv
    end
  
 diff -ruN a/rtl/pme_output_assembler.sv b/rtl/pme_output_assembler.sv
---- a/rtl/pme_output_assembler.sv	2026-12-24 04:22:15.741154276 +0000
-+++ b/rtl/pme_output_assembler.sv	2026-12-24 04:22:55.360408858 +0000
+--- a/rtl/pme_output_assembler.sv
++++ b/rtl/pme_output_assembler.sv
 @@ -13,6 +13,7 @@
    output logic              field_valid,
    input  logic              field_ready,
@@ -436,8 +438,8 @@ diff -ruN a/rtl/pme_output_assembler.sv b/rtl/pme_output_assembler.sv
    end
  
 diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
---- a/rtl/pme_sequencer.sv	2026-12-24 04:22:15.741405407 +0000
-+++ b/rtl/pme_sequencer.sv	2026-12-24 04:46:13.413347503 +0000
+--- a/rtl/pme_sequencer.sv
++++ b/rtl/pme_sequencer.sv
 @@ -6,15 +6,17 @@
    input  logic            rst_n,
  
@@ -687,8 +689,8 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
        row_count <= 7'd0;
      end else if (row_run) begin
 diff -ruN a/rtl/pme_spectrum_store.sv b/rtl/pme_spectrum_store.sv
---- a/rtl/pme_spectrum_store.sv	2026-12-24 04:22:15.741479055 +0000
-+++ b/rtl/pme_spectrum_store.sv	2026-12-24 04:46:13.413854483 +0000
+--- a/rtl/pme_spectrum_store.sv
++++ b/rtl/pme_spectrum_store.sv
 @@ -3,6 +3,7 @@
    input  logic         clk,
    input  logic         rst_n,

@@ -193,10 +193,11 @@ module pme_apb_regs (
 
   // Send the configuration
   // A launch waits one cycle after the core is first seen alive, so that the
-  // rise and the reset both ask for the same single transfer.
+  // rise and the reset both ask for the same single transfer. It also needs
+  // the core alive in its own cycle, or STATUS[0] would fall with no transfer.
   logic cfg_launch;
 
-  assign cfg_launch = cfg_pending && !cfg_request && !ack_seen && core_alive_seen;
+  assign cfg_launch = cfg_pending && !cfg_request && !ack_seen && core_alive_seen && core_alive_sync;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin

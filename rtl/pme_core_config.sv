@@ -99,7 +99,9 @@ module pme_core_config (
   logic [3:0]  flags_unsent;
 
   assign apb_alive_rise = apb_alive_sync && !apb_alive_seen;
-  assign sts_launch = sts_pending && !sts_request && !ack_seen && apb_alive_seen;
+  // Launch only while the request can rise, because a launch in the cycle in
+  // which the APB side is seen gone would clear flags that nothing gives back.
+  assign sts_launch = sts_pending && !sts_request && !ack_seen && apb_alive_seen && apb_alive_sync;
   assign sts_abandon = sts_request && !ack_seen && !apb_alive_sync;
   assign status_flags = status_send ? status_word[19:16] : 4'd0;
 
