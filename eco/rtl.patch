@@ -523,17 +523,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    // Place plane kz in macro kz mod 3 at bank kz div 3
    function automatic logic [1:0] plane_macro(input logic [3:0] plane);
      case (plane)
-@@ -116,20 +145,22 @@
-   logic [7:0] cycle;
-   logic       window_last;
- 
--  assign plane_stored = (window == LAST_WINDOW) || (in_count[9:6] > window);
-+  // Window 8 has no stored plane, but it waits for beat 575 all the same, so
-+  // that readout never starts with input still open.
-+  assign plane_stored = in_count[9:6] > window;
-   assign window_start = busy && !window_active && (phase == 3'd0) && (window <= LAST_WINDOW) && plane_stored;
-   assign window_run = window_active || window_start;
-   assign cycle = window_active ? window_cycle : 8'd0;
+@@ -125,13 +154,13 @@
    assign window_last = (window == LAST_WINDOW) ? (cycle == DEPTH_START) : (cycle == 8'd127);
  
    always_ff @(posedge clk) begin
@@ -549,7 +539,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
          phase <= 3'd1;
        end else if (busy) begin
          phase <= phase + 3'd1;
-@@ -149,7 +180,7 @@
+@@ -151,7 +180,7 @@
    logic [1:0] plan_macro;
    logic [7:0] plan_addr;
  
@@ -558,7 +548,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    assign plan_macro = plane_macro(window);
    assign plan_addr = {plane_bank(window), cycle[6:3], cycle[1:0]};
  
-@@ -191,6 +222,9 @@
+@@ -193,6 +222,9 @@
    logic       take_clash;
    logic       hold_open;
    logic       take_open;
@@ -568,7 +558,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    logic       spec_ready_next;
  
    assign count_next = in_count + 10'd1;
-@@ -198,11 +232,15 @@
+@@ -200,11 +232,15 @@
    assign take_clash = plan_read && (count_next[9:6] != NYQUIST_PLANE) && (plane_macro(count_next[9:6]) == plan_macro);
    assign hold_open = cfg_valid && (in_count < SPECTRUM_BEATS) && !hold_clash;
    assign take_open = cfg_valid && (count_next < SPECTRUM_BEATS) && !take_clash;
@@ -586,7 +576,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    logic [11:0] cycles;
    logic [15:0] steps;
  
-@@ -225,14 +263,16 @@
+@@ -227,14 +263,16 @@
          if (step_start) begin
            busy <= 1'b1;
          end
@@ -605,7 +595,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
          cycles <= 12'd1;
        end else if (busy && cycles != 12'hFFF) begin
          cycles <= cycles + 12'd1;
-@@ -240,8 +280,41 @@
+@@ -242,8 +280,41 @@
      end
    end
  
@@ -648,7 +638,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    assign beat_macro = plane_macro(in_count[9:6]);
    assign beat_addr = {plane_bank(in_count[9:6]), in_count[5:0]};
  
-@@ -254,8 +327,8 @@
+@@ -256,8 +327,8 @@
        depth_shift <= 4'd0;
        clear <= 1'b0;
      end else begin
@@ -659,7 +649,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
          ik_shift <= cfg_shadow[1:0];
          col_shift <= cfg_shadow[5:2];
          row_shift <= cfg_shadow[9:6];
-@@ -266,11 +339,13 @@
+@@ -268,11 +339,13 @@
  
    // Track the crossbar slot
    // The output register loads the word of the next inbound cycle, whose
@@ -675,7 +665,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
        slot_phase <= 3'd3;
      end else if (busy) begin
        slot_phase <= slot_phase + 3'd1;
-@@ -291,10 +366,10 @@
+@@ -293,10 +366,10 @@
    assign row_run = row_active || row_begin;
    assign row_step = row_active ? row_count : 7'd0;
    assign row_job_plane = row_active ? row_plane_q : window[2:0] - 3'd1;

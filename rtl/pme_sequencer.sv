@@ -116,7 +116,9 @@ module pme_sequencer
   logic [7:0] cycle;
   logic       window_last;
 
-  assign plane_stored = (window == LAST_WINDOW) || (in_count[9:6] > window);
+  // Window 8 has no stored plane, but it waits for beat 575 all the same, so
+  // that readout never starts with input still open.
+  assign plane_stored = in_count[9:6] > window;
   assign window_start = busy && !window_active && (phase == 3'd0) && (window <= LAST_WINDOW) && plane_stored;
   assign window_run = window_active || window_start;
   assign cycle = window_active ? window_cycle : 8'd0;
