@@ -60,15 +60,15 @@ diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
    logic             field_pop;
    logic [3:0][2:0]  lane_overflow;
    logic             ik_overflow;
-@@ -142,6 +148,7 @@
-     .clk(clk),
+@@ -143,6 +149,7 @@
      .rst_n(core_rst_n),
+     .scan_en(scan_en),
      .spec_valid(spec_valid),
 +    .spec_first(spec_first),
      .spec_ready(spec_ready),
      .cfg_valid(cfg_valid),
      .cfg_shadow(cfg_shadow),
-@@ -149,6 +156,7 @@
+@@ -150,6 +157,7 @@
      .col_shift(col_shift),
      .row_shift(row_shift),
      .depth_shift(depth_shift),
@@ -76,7 +76,7 @@ diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
      .beat_load(beat_load),
      .beat_macro(beat_macro),
      .beat_addr(beat_addr),
-@@ -172,11 +180,13 @@
+@@ -173,11 +181,13 @@
      .field_read_comp(field_read_comp),
      .field_read_addr(field_read_addr),
      .clear(clear),
@@ -91,15 +91,15 @@ diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
    );
  
    // Store the spectrum
-@@ -186,6 +196,7 @@
-   pme_spectrum_store u_store (
+@@ -188,6 +198,7 @@
      .clk(clk),
      .rst_n(core_rst_n),
+     .scan_en(scan_en),
 +    .beat_capture(beat_capture),
      .beat_load(beat_load),
      .beat_macro(beat_macro),
      .beat_addr(beat_addr),
-@@ -266,6 +277,7 @@
+@@ -269,6 +280,7 @@
      .field_valid(field_valid),
      .field_ready(field_ready),
      .field_data(field_data),
@@ -107,11 +107,26 @@ diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
      .field_pop(field_pop)
    );
  
-@@ -398,4 +410,29 @@
+@@ -401,4 +413,44 @@
      .scan_out(lane_scan_out[3])
    );
  
 +`ifndef SYNTHESIS
++  // Arm the checks
++  // Test mode leaves arbitrary state, so the checks stay off from test mode
++  // until the synchronized reset has been low for four cycles in a row.
++  logic [3:0] reset_history;
++  logic       checks_on;
++
++  always_ff @(posedge clk) begin
++    reset_history <= test_mode ? 4'd0 : {reset_history[2:0], !core_rst_n};
++    if (test_mode) begin
++      checks_on <= 1'b0;
++    end else if (&reset_history) begin
++      checks_on <= 1'b1;
++    end
++  end
++
 +  // Check that the drain has emptied the buses
 +  // Until the restarted step reads the store for the first time, any word on
 +  // a bus would still belong to the abandoned step.
@@ -126,7 +141,7 @@ diff -ruN a/rtl/catawba_pme.sv b/rtl/catawba_pme.sv
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (core_rst_n && (restart || restart_quiet)) begin
++    if (core_rst_n && checks_on && (restart || restart_quiet)) begin
 +      assert (!(restart && read_valid) && !word_valid && !ik_valid && row_valid == 4'd0 && !depth_valid
 +              && field_read_valid == 4'd0 && li_valid == 4'd0 && lo_valid == 4'd0 && source_valid == 4'd0)
 +        else $error("abandoned step on a bus after the restart: store %b%b ik %b row %b depth %b read %b li %b lo %b %b",
@@ -440,8 +455,8 @@ diff -ruN a/rtl/pme_output_assembler.sv b/rtl/pme_output_assembler.sv
 diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
 --- a/rtl/pme_sequencer.sv
 +++ b/rtl/pme_sequencer.sv
-@@ -6,15 +6,17 @@
-   input  logic            rst_n,
+@@ -7,15 +7,17 @@
+   input  logic            scan_en,
  
    input  logic            spec_valid,
 +  input  logic            spec_first,
@@ -459,7 +474,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    output logic            beat_load,
    output logic [1:0]      beat_macro,
    output logic [7:0]      beat_addr,
-@@ -40,13 +42,15 @@
+@@ -41,13 +43,15 @@
    output logic [3:0][1:0] field_read_comp,
    output logic [3:0][7:0] field_read_addr,
    output logic            clear,
@@ -476,7 +491,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
  );
  
    localparam logic [9:0] SPECTRUM_BEATS = 10'd576;
-@@ -70,6 +74,11 @@
+@@ -71,6 +75,11 @@
    localparam logic [9:0] DEPTH_LAST_COMMAND = 10'd752;
    localparam logic [9:0] DEPTH_END = 10'd817;
  
@@ -488,7 +503,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    logic       busy;
    logic [9:0] in_count;
    logic [9:0] out_count;
-@@ -77,13 +86,33 @@
+@@ -78,13 +87,33 @@
    logic       accept;
    logic       step_start;
    logic       step_end;
@@ -523,7 +538,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    // Place plane kz in macro kz mod 3 at bank kz div 3
    function automatic logic [1:0] plane_macro(input logic [3:0] plane);
      case (plane)
-@@ -125,13 +154,13 @@
+@@ -126,13 +155,13 @@
    assign window_last = (window == LAST_WINDOW) ? (cycle == DEPTH_START) : (cycle == 8'd127);
  
    always_ff @(posedge clk) begin
@@ -539,7 +554,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
          phase <= 3'd1;
        end else if (busy) begin
          phase <= phase + 3'd1;
-@@ -151,7 +180,7 @@
+@@ -152,7 +181,7 @@
    logic [1:0] plan_macro;
    logic [7:0] plan_addr;
  
@@ -548,7 +563,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    assign plan_macro = plane_macro(window);
    assign plan_addr = {plane_bank(window), cycle[6:3], cycle[1:0]};
  
-@@ -193,6 +222,9 @@
+@@ -194,6 +223,9 @@
    logic       take_clash;
    logic       hold_open;
    logic       take_open;
@@ -558,7 +573,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    logic       spec_ready_next;
  
    assign count_next = in_count + 10'd1;
-@@ -200,11 +232,15 @@
+@@ -201,11 +233,15 @@
    assign take_clash = plan_read && (count_next[9:6] != NYQUIST_PLANE) && (plane_macro(count_next[9:6]) == plan_macro);
    assign hold_open = cfg_valid && (in_count < SPECTRUM_BEATS) && !hold_clash;
    assign take_open = cfg_valid && (count_next < SPECTRUM_BEATS) && !take_clash;
@@ -576,7 +591,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    logic [11:0] cycles;
    logic [15:0] steps;
  
-@@ -227,14 +263,16 @@
+@@ -228,14 +264,16 @@
          if (step_start) begin
            busy <= 1'b1;
          end
@@ -595,7 +610,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
          cycles <= 12'd1;
        end else if (busy && cycles != 12'hFFF) begin
          cycles <= cycles + 12'd1;
-@@ -242,8 +280,41 @@
+@@ -243,8 +281,41 @@
      end
    end
  
@@ -638,7 +653,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
    assign beat_macro = plane_macro(in_count[9:6]);
    assign beat_addr = {plane_bank(in_count[9:6]), in_count[5:0]};
  
-@@ -256,8 +327,8 @@
+@@ -257,8 +328,8 @@
        depth_shift <= 4'd0;
        clear <= 1'b0;
      end else begin
@@ -649,7 +664,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
          ik_shift <= cfg_shadow[1:0];
          col_shift <= cfg_shadow[5:2];
          row_shift <= cfg_shadow[9:6];
-@@ -268,11 +339,13 @@
+@@ -269,11 +340,13 @@
  
    // Track the crossbar slot
    // The output register loads the word of the next inbound cycle, whose
@@ -665,7 +680,7 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
        slot_phase <= 3'd3;
      end else if (busy) begin
        slot_phase <= slot_phase + 3'd1;
-@@ -293,10 +366,10 @@
+@@ -294,10 +367,10 @@
    assign row_run = row_active || row_begin;
    assign row_step = row_active ? row_count : 7'd0;
    assign row_job_plane = row_active ? row_plane_q : window[2:0] - 3'd1;
@@ -681,15 +696,15 @@ diff -ruN a/rtl/pme_sequencer.sv b/rtl/pme_sequencer.sv
 diff -ruN a/rtl/pme_spectrum_store.sv b/rtl/pme_spectrum_store.sv
 --- a/rtl/pme_spectrum_store.sv
 +++ b/rtl/pme_spectrum_store.sv
-@@ -3,6 +3,7 @@
-   input  logic         clk,
+@@ -4,6 +4,7 @@
    input  logic         rst_n,
+   input  logic         scan_en,
  
 +  input  logic         beat_capture,
    input  logic         beat_load,
    input  logic [1:0]   beat_macro,
    input  logic [7:0]   beat_addr,
-@@ -19,6 +20,9 @@
+@@ -20,6 +21,9 @@
    localparam int MACROS = 3;
  
    // Register the accepted beat
@@ -699,7 +714,7 @@ diff -ruN a/rtl/pme_spectrum_store.sv b/rtl/pme_spectrum_store.sv
    logic         write_valid;
    logic [1:0]   write_macro;
    logic [7:0]   write_addr;
-@@ -36,6 +40,11 @@
+@@ -37,6 +41,11 @@
      if (beat_load) begin
        write_macro <= beat_macro;
        write_addr <= beat_addr;

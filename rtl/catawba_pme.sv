@@ -141,6 +141,7 @@ module catawba_pme
   pme_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .spec_valid(spec_valid),
     .spec_ready(spec_ready),
     .cfg_valid(cfg_valid),
@@ -186,6 +187,7 @@ module catawba_pme
   pme_spectrum_store u_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .beat_load(beat_load),
     .beat_macro(beat_macro),
     .beat_addr(beat_addr),
@@ -207,6 +209,7 @@ module catawba_pme
   pme_ik_stage u_ik (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .shift(ik_shift),
     .read_valid(read_valid),

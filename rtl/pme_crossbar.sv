@@ -150,8 +150,24 @@ module pme_crossbar
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(ik_valid && scatter_present))
         else $error("an ik word and a scatter word meet at the crossbar, phase %0d", slot_phase);
       assert (!(ik_valid && !ik_slot))
@@ -168,5 +184,6 @@ module pme_crossbar
       end
     end
   end
+`endif
 
 endmodule

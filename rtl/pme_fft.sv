@@ -485,12 +485,29 @@ module pme_fft #(
     out_side <= z_side;
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Beats of a transform arrive in consecutive cycles
   property beats_in_order;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
       in_valid && in_beat != 2'd0 |-> $past(in_valid) && $past(in_beat) == in_beat - 2'd1;
   endproperty
 
   assert property (beats_in_order);
+`endif
 
 endmodule

@@ -2,6 +2,7 @@
 module pme_ik_stage (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              clear,
   input  logic [1:0]        shift,
 
@@ -89,13 +90,30 @@ module pme_ik_stage (
     word_beat <= pending_beat;
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that the store word arrives with its tag
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (word_valid == word_tag_valid)
         else $error("store word and ik tag out of step");
     end
   end
+`endif
 
   // Multiply by the magnitude
   logic                                     product_valid;

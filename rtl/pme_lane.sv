@@ -291,6 +291,7 @@ module pme_lane
   pme_lane_field_store u_field_store (
     .clk(clk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .scatter_valid(scatter_in),
     .scatter_comp(inbound_tag.comp),
     .scatter_addr({1'b0, inbound_tag.line, inbound_tag.plane}),
@@ -356,9 +357,25 @@ module pme_lane
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !lane_rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check FFT sources and beat order
   always_ff @(posedge clk) begin
-    if (lane_rst_n) begin
+    if (lane_rst_n && checks_on) begin
       assert ($countones({column_in, row_fft_valid, depth_fft_valid}) <= 1)
         else $error("FFT requests meet: column %b row %b depth %b", column_in, row_fft_valid, depth_fft_valid);
       assert (!($past(fft_in_valid) && $past(fft_in_beat) != 2'd3) || (fft_in_valid && fft_in_beat == $past(fft_in_beat) + 2'd1))
@@ -367,6 +384,7 @@ module pme_lane
         else $error("FFT beat %0d without the beat before it", fft_in_beat);
     end
   end
+`endif
 
   // Drive the outputs
   pme_lane_output u_output (

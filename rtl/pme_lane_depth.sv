@@ -325,11 +325,27 @@ module pme_lane_depth #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check command spacing
   /* verilator lint_off TICKCOUNT */
   for (genvar k = 1; k < 16; k++) begin : g_spacing_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on && $past(checks_on, k)) begin
         assert (!(command_valid && $past(command_valid, k)))
           else $error("depth commands %0d cycles apart", k);
       end
@@ -338,10 +354,11 @@ module pme_lane_depth #(
   /* verilator lint_on TICKCOUNT */
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(write_start && write_busy && write_step != 2'd3))
         else $error("depth write sequences overlap");
     end
   end
+`endif
 
 endmodule

@@ -132,15 +132,32 @@ module pme_lane_transpose #(
       .write_data({2{write_sample}})
     );
 
+`ifndef SYNTHESIS
+    // Arm the checks
+    // A scan shift leaves arbitrary state, so the checks stay off from a shift
+    // until the synchronized reset has been low for four cycles in a row.
+    logic [3:0] reset_history;
+    logic       checks_on;
+
+    always_ff @(posedge clk) begin
+      reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+      if (scan_en) begin
+        checks_on <= 1'b0;
+      end else if (&reset_history) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // Check overflow and read-write collisions
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(push && count == 2'd2 && !pop_last))
           else $error("transpose queue %0d overflow", q);
         assert (!(write_valid && row_valid && write_addr == {row_plane[0], row_y, row_beat}))
           else $error("transpose macro %0d read and written at address %0d in one cycle", q, write_addr);
       end
     end
+`endif
   end
 
   // Delay the row control

@@ -153,9 +153,25 @@ module pme_output_assembler
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the pairing and the credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ((low_hit & (low_hit - 4'd1)) == 4'd0 && (high_hit & (high_hit - 4'd1)) == 4'd0)
         else $error("more than one field word of a kind in one cycle");
       assert (!high_present || (hold_valid && hold_line == high_line))
@@ -164,5 +180,6 @@ module pme_output_assembler
         else $error("field FIFO overflow");
     end
   end
+`endif
 
 endmodule

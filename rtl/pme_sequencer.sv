@@ -4,6 +4,7 @@ module pme_sequencer
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            spec_valid,
   output logic            spec_ready,
@@ -472,6 +473,21 @@ module pme_sequencer
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that readout of a component waits for its depth pass
   logic [3:0][4:0] depth_commands;
   logic [3:0][6:0] depth_quiet;
@@ -493,7 +509,7 @@ module pme_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (field_read_valid[lane]) begin
           assert (field_read_comp[lane] != 2'd3

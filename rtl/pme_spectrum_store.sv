@@ -2,6 +2,7 @@
 module pme_spectrum_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_load,
   input  logic [1:0]   beat_macro,
@@ -100,12 +101,29 @@ module pme_spectrum_store (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks
+  // A scan shift leaves arbitrary state, so the checks stay off from a shift
+  // until the synchronized reset has been low for four cycles in a row.
+  logic [3:0] reset_history;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= scan_en ? 4'd0 : {reset_history[2:0], !rst_n};
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that no macro is read and written in one cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(write_valid && read_valid && write_macro == read_macro))
         else $error("store macro %0d is read and written in one cycle", read_macro);
     end
   end
+`endif
 
 endmodule
