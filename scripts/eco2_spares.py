@@ -31,6 +31,7 @@ LOGIC_KINDS = ("nand2", "nor2", "inv", "buf", "aoi21", "oai21", "xor2")
 MASTER_KIND = {KIND_MASTERS[kind]: kind for kind in LOGIC_KINDS}
 CLOCK_FLOPS = {"port:clk": "flop_clk", "port:pclk": "flop_pclk"}
 EXHAUSTIVE_INPUTS = 20
+ALTERNATES = 8
 
 
 def fail(message):
@@ -228,6 +229,7 @@ class Cut:
 
     def reusable(self):
         base = self.base
+        self.equivalents = {}
         rank = {}
         plain = {}
         for net, value in self.base_signatures.value.items():
@@ -241,6 +243,7 @@ class Cut:
             master = base.insts[driver[1]]["master"]
             score = (2 if master.startswith("HB") else 1 if re.match(r"^(BUF|INV)", master) else 0, len(base.net_pins[net]), net)
             key = digest(value)
+            self.equivalents.setdefault(key, []).append((score, net))
             if key not in plain or score < rank[key]:
                 plain[key] = net
                 rank[key] = score
@@ -415,6 +418,22 @@ class Cut:
         say(f"{len(self.leaves)} existing signals cut the cones, {exhaustive} confirmed over every value of their "
             f"support, {sampled} on a second draw of {4 * self.args.words} words")
 
+        # Keep the proven copies of each leaf, so that a spare can read the nearest one
+        copies = 0
+        for leaf in self.leaves.values():
+            leaf["alternates"] = []
+            key = digest(self.base_signatures.value[leaf["net"]])
+            for _, net in sorted(self.equivalents.get(key, []))[:ALTERNATES + 1]:
+                if net == leaf["net"]:
+                    continue
+                result = confirm_exhaustive(self.base, leaf["net"], self.base, net, False)
+                if result is None and second_base is not None:
+                    result = bool(np.array_equal(second_base.value[leaf["net"]], second_base.value[net]))
+                if result:
+                    leaf["alternates"].append(net)
+                    copies += 1
+        say(f"{copies} proven copies of the leaves may stand in for them")
+
     def write(self, folder, changed, added):
         lib = self.new.library
         lines = ["module eco2_patch ("]
@@ -480,6 +499,7 @@ class Assignment:
         self.aliases = aliases
         self.args = args
         self.leaf_net = {name: leaf["net"] for name, leaf in cut["leaves"].items()}
+        self.leaf_copies = {name: [leaf["net"]] + leaf.get("alternates", []) for name, leaf in cut["leaves"].items()}
         self.registers = {item["port"]: item for item in cut["registers"]}
 
     def position(self, inst_name):
@@ -743,13 +763,22 @@ class Assignment:
             return (0.0, 0.0)
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    def db_net(self, signal, cluster):
+    def nearest_copy(self, leaf, point):
+        """The copy of a leaf with a pin nearest the point, so that the new wire stays short."""
+        def reach(net):
+            points = [self.position(name) for name, _ in self.base.net_pins.get(net, []) if name in self.base.insts]
+            return min((abs(x - point[0]) + abs(y - point[1]) for x, y in points), default=float("inf"))
+        return min(self.leaf_copies[leaf], key=lambda net: (reach(net), net))
+
+    def db_net(self, signal, cluster, point=None):
         """The database net of a mapped signal: a leaf's base net, a spare flop's output, a new net or a tie."""
         signal = self.resolve(signal)
         constant = re.fullmatch(r"1'b([01])", signal)
         if constant:
             return self.spares.tie(cluster, int(constant[1])), False
         if signal in self.leaf_net:
+            if point is not None:
+                return self.nearest_copy(signal, point), False
             return self.leaf_net[signal], False
         if signal in self.flops:
             net = self.base.insts[self.flops[signal]["name"]]["pins"].get("QN")
@@ -770,7 +799,7 @@ class Assignment:
             for pin in sorted(inst["dirs"]):
                 direction = inst["dirs"][pin]
                 if pin in cell["pins"]:
-                    net, new_net = self.db_net(cell["pins"][pin], spare["cluster"])
+                    net, new_net = self.db_net(cell["pins"][pin], spare["cluster"], (spare["x"], spare["y"]))
                 elif direction == "INPUT":
                     net, new_net = self.spares.tie(spare["cluster"], 0), False
                 else:
@@ -794,7 +823,7 @@ class Assignment:
                 nearest = min(self.spares.cells.values(), key=lambda cell: abs(cell["x"] - base.insts[pin_inst]["x"])
                               + abs(cell["y"] - base.insts[pin_inst]["y"]))
                 cluster = nearest["cluster"]
-            net, new_net = self.db_net(output["port"], cluster)
+            net, new_net = self.db_net(output["port"], cluster, self.position(pin_inst))
             if new_net:
                 created[net] = True
             old = base.insts[pin_inst]["pins"].get(pin)

@@ -92,6 +92,15 @@ proc free_spares {kind} {
   return $found
 }
 
+proc nearest_spares {kind x y} {
+  set ranked {}
+  foreach inst [free_spares $kind] {
+    lassign [$inst getLocation] sx sy
+    lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] [$inst getName] $inst]
+  }
+  return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 2}]
+}
+
 proc nearest_spare {kind x y} {
   set best ""
   set best_distance 0
@@ -164,6 +173,72 @@ proc remove_spare {} {
   set inserted [lrange $inserted 0 end-1]
 }
 
+# Repair slew with buffers
+# A rewired spare can sit far from the net that it reads, and the driver of that net was sized for
+# a short wire. A load pin whose slew passes the target, 20 ps inside the limit of 320 ps, tries
+# the three free spare buffers nearest the middle of its wire and keeps the first for which the
+# slews at the load and at the buffer's input both come under the target. The touched nets list
+# every rewired wire.
+set slew_target [expr {[info exists ::env(ECO2_SLEW_TARGET)] ? $::env(ECO2_SLEW_TARGET) : 300}]
+set touched [dict create]
+set in [open $eco_dir/touched_nets.txt]
+while {[gets $in line] >= 0} {
+  dict set touched [lindex $line 0] 1
+}
+close $in
+
+proc pin_slew {name} {
+  return [get_property [get_pins $name] slew_max]
+}
+
+set slew_repairs 0
+foreach name [lsort [dict keys $touched]] {
+  set sta_net [get_nets -quiet $name]
+  if {$sta_net eq ""} {
+    puts "eco2_repair: touched net $name not found for the slew check"
+    continue
+  }
+  set net [sta::sta_to_db_net $sta_net]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_target} {
+      continue
+    }
+    set load_name [get_full_name $pin]
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [[$iterm getInst] getLocation] lx ly
+    set kept 0
+    set tried {}
+    foreach spare [lrange [nearest_spares buf [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]] 0 2] {
+      insert_spare $spare $iterm
+      set load_slew [pin_slew $load_name]
+      set input_slew [pin_slew "[$spare getName]/A"]
+      if {$load_slew <= $slew_target && $input_slew <= $slew_target} {
+        puts [format "eco2_repair: %s before %s on %s, slew %.0f to %.0f ps, %.0f ps at its input" \
+          [$spare getName] $load_name $name $slew $load_slew $input_slew]
+        set kept 1
+        incr slew_repairs
+        break
+      }
+      lappend tried [format "%s %.0f/%.0f" [$spare getName] $load_slew $input_slew]
+      remove_spare
+    }
+    if {!$kept} {
+      puts [format "eco2_repair: no spare buffer brings the slew at %s under %.0f ps, %.0f ps (tried %s)" \
+        $load_name $slew_target $slew [join $tried ", "]]
+    }
+  }
+}
+puts "eco2_repair: $slew_repairs spare buffers repair slew"
+
 # Repair hold with delay cells, then buffers
 # A spare goes in front of the failing endpoint pin, the nearest first, where it raises hold
 # without taking setup below its margin. The spares of an endpoint that still fails its check
@@ -211,12 +286,6 @@ foreach entry $endpoints {
 # On the worst path to a failing endpoint, a load pin on a net of the ECO may get the spare buffer
 # nearest the middle of its wire, where the endpoint gains. As for hold, the buffers of an
 # endpoint that still fails are taken out again.
-set touched [dict create]
-set in [open $eco_dir/touched_nets.txt]
-while {[gets $in line] >= 0} {
-  dict set touched [lindex $line 0] 1
-}
-close $in
 foreach entry $endpoints {
   lassign $entry pin key
   set first [llength $inserted]
