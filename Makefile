@@ -111,7 +111,7 @@ check-floorplan: build/pme_lane/ci/placed.def
 # The clock rule has nothing to judge before the tree is built, which the report says.
 .PHONY: yield-placed-lane
 yield-placed-lane: build/pme_lane/ci/placed.def
-	YIELD_DEF=$< YIELD_LEFS="$(LANE_LEFS)" YIELD_LEVEL=pme_lane YIELD_STAGE=placed \
+	YIELD_DEF=$< YIELD_LEFS="$(LANE_LEFS)" $(call yield_clocks,pme_lane) YIELD_STAGE=placed \
 	YIELD_REPORT=build/pme_lane/ci/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
 
 .PHONY: early-lane early-top
@@ -194,8 +194,19 @@ LANE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5
   $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
 TOP_LEFS := $(LANE_LEFS) build/pme_lane/views/pme_lane.lef
 
+# Clock roots of the yield report
+# Every clock port of a level is a root, read from its flow configuration through make, so that
+# the ECO levels take the base top's. A clock port of any of the project's levels is a pin behind
+# which a hardened copy of that level carries its tree on.
+flow_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_CONFIGS)/$(1)/config.mk \
+  --eval 'print-%: ; @echo $$($$*)' print-$(2))
+FLOW_LEVELS := $(patsubst $(FLOW_CONFIGS)/%/config.mk,%,$(wildcard $(FLOW_CONFIGS)/*/config.mk))
+LEVEL_CLOCK_PINS = $(sort $(foreach level,$(FLOW_LEVELS),\
+  $(addprefix $(call flow_value,$(level),DESIGN_NAME)/,$(call flow_value,$(level),CLOCK_PORTS))))
+yield_clocks = YIELD_LEVEL=$(1) YIELD_CLOCK_PORTS="$(call flow_value,$(1),CLOCK_PORTS)" YIELD_BLOCK_CLOCK_PINS="$(LEVEL_CLOCK_PINS)"
+
 define yield_rules
-	YIELD_DEF=$(call flow_results,$(1))/6_final.def YIELD_LEFS="$(2)" YIELD_LEVEL=$(1) YIELD_STAGE=routed \
+	YIELD_DEF=$(call flow_results,$(1))/6_final.def YIELD_LEFS="$(2)" $(call yield_clocks,$(1)) YIELD_STAGE=routed \
 	YIELD_REPORT=build/$(1)/yield_rules.rpt openroad -exit -no_init scripts/check_yield_rules.tcl
 endef
 
@@ -551,7 +562,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 
 # Yield rules on the routed ECO
 $(ECO1)/yield_rules.rpt: $(ECO1_RESULTS)/6_final.gds
-	YIELD_DEF=$(ECO1_RESULTS)/6_final.def YIELD_LEFS="$(TOP_LEFS)" YIELD_LEVEL=catawba_pme_eco1 YIELD_STAGE=routed \
+	YIELD_DEF=$(ECO1_RESULTS)/6_final.def YIELD_LEFS="$(TOP_LEFS)" $(call yield_clocks,catawba_pme_eco1) YIELD_STAGE=routed \
 	YIELD_REPORT=$@.new openroad -exit -no_init scripts/check_yield_rules.tcl > $(ECO1_DIR)/yield.log 2>&1 \
 	  || (tail -8 $(ECO1_DIR)/yield.log; false)
 	@tail -4 $(ECO1_DIR)/yield.log
@@ -733,7 +744,7 @@ eco2_spef = $(if $(wildcard $(ECO2_SIGNOFF)/parasitics/$(1).spef),$(ECO2_SIGNOFF
 
 .PHONY: yield-eco2 cells-eco2 figures-flat-eco2 tool-checks-eco2 released-bench-eco2 views-eco2
 $(ECO2)/yield_rules.rpt: $(ECO2_RESULTS)/6_final.gds
-	YIELD_DEF=$(ECO2_RESULTS)/6_final.def YIELD_LEFS="$(TOP_LEFS)" YIELD_LEVEL=catawba_pme_eco2 YIELD_STAGE=routed \
+	YIELD_DEF=$(ECO2_RESULTS)/6_final.def YIELD_LEFS="$(TOP_LEFS)" $(call yield_clocks,catawba_pme_eco2) YIELD_STAGE=routed \
 	YIELD_REPORT=$@.new openroad -exit -no_init scripts/check_yield_rules.tcl > $(ECO2_DIR)/yield.log 2>&1 \
 	  || (tail -8 $(ECO2_DIR)/yield.log; false)
 	@tail -4 $(ECO2_DIR)/yield.log

@@ -3,13 +3,14 @@
 # Run in openroad: openroad -exit -no_init scripts/check_yield_rules.tcl
 # Environment: YIELD_DB (a .odb) or YIELD_DEF with YIELD_LEFS (technology LEF
 # first), YIELD_LEVEL (a name for the report), YIELD_STAGE (placed or routed),
-# YIELD_CLOCK_PORT (default clk), YIELD_REPORT (output file).
+# YIELD_CLOCK_PORTS (the level's clock ports, every one a root),
+# YIELD_BLOCK_CLOCK_PINS (MASTER/PIN of each clock port of the project's levels),
+# YIELD_REPORT (output file).
 # Exit status 0 only when every rule that the stage allows was evaluated and
 # holds. A rule that cannot be evaluated counts as a failure.
 
 set level [expr {[info exists ::env(YIELD_LEVEL)] ? $::env(YIELD_LEVEL) : "design"}]
 set stage [expr {[info exists ::env(YIELD_STAGE)] ? $::env(YIELD_STAGE) : "routed"}]
-set clock_port [expr {[info exists ::env(YIELD_CLOCK_PORT)] ? $::env(YIELD_CLOCK_PORT) : "clk"}]
 set report_file [expr {[info exists ::env(YIELD_REPORT)] ? $::env(YIELD_REPORT) : ""}]
 
 # Lower-layer wire allowed at each pin of a non-leaf clock net, for the via
@@ -74,7 +75,12 @@ proc signal_pin_count {master} {
   return $count
 }
 
+# Wire shapes of a net as layer and box
+# A via whose definition cannot be found is counted, so that the verdict fails rather than
+# leaving that wire out.
+set unparsed_shapes 0
 proc wire_shapes {wire} {
+  global unparsed_shapes
   set result {}
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -88,6 +94,10 @@ proc wire_shapes {wire} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
+        if {$via eq "NULL"} {
+          incr unparsed_shapes
+          continue
+        }
         set boxes [$via getBoxes]
         set left [lindex [lsort -integer [lmap box $boxes {$box xMin}]] 0]
         set bottom [lindex [lsort -integer [lmap box $boxes {$box yMin}]] 0]
@@ -99,6 +109,8 @@ proc wire_shapes {wire} {
             lappend result [list $box_layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] 0]
           }
         }
+      } elseif {[$shape getTechLayer] eq "NULL"} {
+        incr unparsed_shapes
       } else {
         lappend result [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape getLength]]
       }
@@ -112,14 +124,52 @@ proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|HB|ICG)} $name]
 }
 
-set root_bterm [$block findBTerm $clock_port]
+# Clock pins of hardened blocks
+# A block that is one of the project's levels has its own tree behind its clock ports, so a net
+# into such a pin lies above the last buffer level and is judged. SRAM clock pins stay leaves.
+if {![info exists ::env(YIELD_BLOCK_CLOCK_PINS)] || [llength $::env(YIELD_BLOCK_CLOCK_PINS)] == 0} {
+  fail_now "YIELD_BLOCK_CLOCK_PINS names no clock port of the project's levels"
+}
+set block_clock_pins $::env(YIELD_BLOCK_CLOCK_PINS)
+proc is_block_clock_pin {iterm} {
+  global block_clock_pins
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] && "[$master getName]/[[$iterm getMTerm] getName]" in $block_clock_pins}]
+}
+set hardened_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[is_block_clock_pin $iterm]} {
+      lappend hardened_pins $iterm
+    }
+  }
+}
+
+# Walk each root
+if {![info exists ::env(YIELD_CLOCK_PORTS)] || [llength $::env(YIELD_CLOCK_PORTS)] == 0} {
+  fail_now "YIELD_CLOCK_PORTS names no clock port of level $level"
+}
 set clock_layer_level [[$tech findLayer $clock_min_layer] getRoutingLevel]
-if {$root_bterm eq "NULL"} {
-  say "rule clock_layers: NOT RUN, no port $clock_port"
-  incr not_run
-} else {
+set reached_pins [dict create]
+set visited [dict create]
+foreach clock_port $::env(YIELD_CLOCK_PORTS) {
+  set root_bterm [$block findBTerm $clock_port]
+  if {$root_bterm eq "NULL"} {
+    say "rule clock_layers: root $clock_port: NOT RUN, no such port"
+    incr not_run
+    continue
+  }
+  if {[$root_bterm getNet] eq "NULL"} {
+    say "rule clock_layers: root $clock_port: NOT RUN, the port has no net"
+    incr not_run
+    continue
+  }
   set nonleaf_nets {}
-  set visited [dict create]
+  set tree_cells [dict create]
+  set block_pins 0
   set frontier [list [$root_bterm getNet]]
   while {[llength $frontier] > 0} {
     set net [lindex $frontier 0]
@@ -134,6 +184,12 @@ if {$root_bterm eq "NULL"} {
         continue
       }
       set inst [$iterm getInst]
+      if {[is_block_clock_pin $iterm]} {
+        set drives_tree 1
+        dict set reached_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+        incr block_pins
+        continue
+      }
       if {![is_tree_cell $inst]} {
         continue
       }
@@ -142,6 +198,7 @@ if {$root_bterm eq "NULL"} {
         set out_net [$out getNet]
         if {[$out isOutputSignal] && $out_net ne "NULL" && [llength [$out_net getITerms]] > 1} {
           set drives_tree 1
+          dict set tree_cells [$inst getName] 1
           lappend frontier $out_net
         }
       }
@@ -150,53 +207,71 @@ if {$root_bterm eq "NULL"} {
       lappend nonleaf_nets $net
     }
   }
-  set tree_buffers [expr {[dict size $visited] - 1}]
-  if {$tree_buffers <= 0} {
+
+  if {[dict size $tree_cells] == 0 && $block_pins == 0} {
     if {$stage eq "placed"} {
-      say "rule clock_layers: NOT APPLICABLE at stage placed, no clock tree yet"
+      say "rule clock_layers: root $clock_port: NOT APPLICABLE at stage placed, no clock tree yet"
     } else {
-      say "rule clock_layers: NOT RUN, no clock tree below $clock_port"
+      say "rule clock_layers: root $clock_port: NOT RUN, no clock tree below the port"
       incr not_run
     }
-  } else {
-    set bad_nets 0
-    set unrouted 0
-    set worst_um 0.0
-    set worst_net ""
-    foreach net $nonleaf_nets {
-      set wire [$net getWire]
-      if {$wire eq "NULL"} {
-        incr unrouted
-        continue
-      }
-      set low_dbu 0
-      foreach shape [wire_shapes $wire] {
-        lassign $shape shape_layer x0 y0 x1 y1 length
-        set routing_level [$shape_layer getRoutingLevel]
-        if {$routing_level > 0 && $routing_level < $clock_layer_level} {
-          incr low_dbu $length
-        }
-      }
-      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-      set low_um [expr {double($low_dbu) / $dbu}]
-      if {$low_um > $worst_um} {
-        set worst_um $low_um
-        set worst_net [$net getName]
-      }
-      if {$low_um > $pins * $pin_access_um} {
-        incr bad_nets
-        if {$bad_nets <= 10} {
-          say "  clock net [$net getName]: [format %.2f $low_um] um below $clock_min_layer for $pins pins"
-        }
+    continue
+  }
+
+  # Measure the wire below the clock layers
+  set bad_nets 0
+  set unrouted 0
+  set low_total_um 0.0
+  set worst_um 0.0
+  set worst_net ""
+  foreach net $nonleaf_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr unrouted
+      continue
+    }
+    set low_dbu 0
+    foreach shape [wire_shapes $wire] {
+      lassign $shape shape_layer x0 y0 x1 y1 length
+      set routing_level [$shape_layer getRoutingLevel]
+      if {$routing_level > 0 && $routing_level < $clock_layer_level} {
+        incr low_dbu $length
       }
     }
-    say "rule clock_layers: [llength $nonleaf_nets] non-leaf clock nets, $tree_buffers tree cells, $bad_nets over the pin allowance, $unrouted unrouted, worst [format %.2f $worst_um] um ($worst_net)"
-    if {$unrouted > 0 && $stage eq "routed"} {
-      incr violations $unrouted
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set low_um [expr {double($low_dbu) / $dbu}]
+    set low_total_um [expr {$low_total_um + $low_um}]
+    if {$low_um > $worst_um} {
+      set worst_um $low_um
+      set worst_net [$net getName]
     }
-    incr violations $bad_nets
+    if {$low_um > $pins * $pin_access_um} {
+      incr bad_nets
+      if {$bad_nets <= 10} {
+        say "  clock net [$net getName]: [format %.2f $low_um] um below $clock_min_layer for $pins pins"
+      }
+    }
+  }
+  say "rule clock_layers: root $clock_port: [llength $nonleaf_nets] non-leaf clock nets, [dict size $tree_cells] tree cells,\
+    $block_pins hardened block clock pins, $bad_nets over the pin allowance, $unrouted unrouted,\
+    [format %.2f $low_total_um] um below $clock_min_layer, worst [format %.2f $worst_um] um ($worst_net)"
+  if {$unrouted > 0 && $stage eq "routed"} {
+    incr violations $unrouted
+  }
+  incr violations $bad_nets
+}
+
+# Hold every hardened clock pin to a root
+set unreached 0
+foreach iterm $hardened_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $reached_pins $name]} {
+    incr unreached
+    say "  hardened block clock pin $name: reached from no root"
   }
 }
+say "rule clock_layers: [llength $hardened_pins] hardened block clock pins, $unreached reached from no root"
+incr violations $unreached
 
 # Rule 2: one site of padding beside every cell with five or more signal pins
 
@@ -368,6 +443,10 @@ if {$layer eq "NULL" || $grid eq "NULL"} {
 }
 
 # Verdict
+if {$unparsed_shapes > 0} {
+  say "wire shapes: $unparsed_shapes vias with no definition, NOT RUN"
+  incr not_run
+}
 say "violations: $violations, rules not run: $not_run"
 if {$violations == 0 && $not_run == 0} {
   say "YIELD RULES PASS"
