@@ -26,9 +26,18 @@ proc say {text} {
   lappend lines $text
   puts $text
 }
+proc write_report {} {
+  global lines report_file
+  if {$report_file ne ""} {
+    set out [open $report_file w]
+    puts $out [join $lines "\n"]
+    close $out
+  }
+}
 proc fail_now {text} {
   say "ERROR: $text"
   say "YIELD RULES FAIL"
+  write_report
   exit 1
 }
 
@@ -444,7 +453,7 @@ if {$layer eq "NULL" || $grid eq "NULL"} {
 
 # Verdict
 if {$unparsed_shapes > 0} {
-  say "wire shapes: $unparsed_shapes vias with no definition, NOT RUN"
+  say "wire shapes: $unparsed_shapes shapes without a layer or via definition, NOT RUN"
   incr not_run
 }
 say "violations: $violations, rules not run: $not_run"
@@ -455,9 +464,5 @@ if {$violations == 0 && $not_run == 0} {
   say "YIELD RULES FAIL"
   set status 1
 }
-if {$report_file ne ""} {
-  set out [open $report_file w]
-  puts $out [join $lines "\n"]
-  close $out
-}
+write_report
 exit $status
