@@ -208,7 +208,8 @@ Clocks
 ``clk`` enters at the middle of the south edge. Its tree runs east and west
 in the south channel to the lanes' clock pins at the middle of each lane's
 south edge, and every clock net from the root to the last buffer level is
-routed on M5 and above. ``pclk`` enters on the west edge. The two clocks are
+routed on M5 and above, the nets into the lanes' clock pins included.
+``pclk`` enters on the west edge, and its tree keeps to the same layers. The two clocks are
 asynchronous and need no phase relation.
 
 ======== =========================================== ==========================

@@ -403,6 +403,15 @@ register behaves as before. The spare flops are scan flops on the chains of
 their clock, which makes the chains longer. The chain lengths are given in
 the document Catawba-PME integration, section Scan.
 
+Release 1.4 also mends two faults at every level:
+
+- Window 8 of the base top ``catawba_pme`` waits until all 576 beats of a
+  step have been accepted, as the ECO tops do.
+- A status or configuration transfer is launched only in a cycle in which
+  its request can rise. An APB reset that meets the launch of a status
+  keeps its flags, which the status sent after the release carries, and
+  STATUS[0] never falls without a transfer.
+
 With both streams held high a step takes 2,334 cycles, as before, and never
 sets OVERFLOW[5]. A step that ran over 3,200 cycles in release 1.3 left
 OVERFLOW unchanged and now sets bit 5. This is the case, for example, when

@@ -653,8 +653,11 @@ Clock tree
 The ``clk`` tree starts at the south edge centre, runs its trunk east and
 west in the south channel, and balances the four lane clock pins and the
 top's own registers against the lanes' insertion delay. Every clock net from
-the root to the last buffer level is routed on M5 and above. Skew across the
-whole core domain, lanes included, is at most 100 ps, measured flat.
+the root to the last buffer level is routed on M5 and above, in the ``pclk``
+tree as in the ``clk`` tree. A net into a lane's clock pin counts as a tree
+net, because the lane's own tree goes on below it, while the SRAM clock pins
+are leaves. Skew across the whole core domain, lanes included, is at most
+100 ps, measured flat.
 
 The tree builder may spend skew on setup up to its bound, which is 20 ps in
 the lane and 25 ps at the top. At the top's earlier bound of 50 ps, the
