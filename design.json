@@ -71,7 +71,9 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_cdc",
-      "+test=impulse"
+      "+test=impulse",
+      "+test=reset_launch",
+      "+test=scan,input_pause"
     ]
   },
   "spec": "doc/specification.rst",

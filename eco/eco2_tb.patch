@@ -1,7 +1,7 @@
 diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
---- a/tb/catawba_pme_tb.sv	2026-12-25 08:40:51.363874757 +0000
-+++ b/tb/catawba_pme_tb.sv	2026-12-25 09:15:59.090249785 +0000
-@@ -52,6 +52,25 @@
+--- a/tb/catawba_pme_tb.sv
++++ b/tb/catawba_pme_tb.sv
+@@ -74,6 +74,25 @@
    localparam int BACK_TO_BACK = 10;
    localparam int DRAIN_OFF = 11;
  
@@ -27,7 +27,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_SCALE = 12'h004;
    localparam logic [11:0] ADDR_STATUS = 12'h008;
-@@ -65,6 +84,7 @@
+@@ -87,6 +106,7 @@
    localparam logic [31:0] SCALE_MASK = 32'h00003FFF;
    localparam logic [31:0] STATUS_READY = 32'h00000002;
    localparam logic [31:0] FLAG_FRAMING = 32'h00000010;
@@ -35,7 +35,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    // design ports
    logic clk;
-@@ -136,6 +156,8 @@
+@@ -159,6 +179,8 @@
    logic [35:0] word_file [1];
    logic [7:0] digit_file [1];
    logic [19:0] scenario_file [MAX_SCENARIOS * SCENARIO_WORDS];
@@ -44,22 +44,19 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    int scenario_count;
    int cases_loaded;
  
-@@ -188,7 +210,7 @@
+@@ -212,7 +234,7 @@
    int apb_waits_allowed;
    bit apb_ready_seen;
    int steps_since_core_reset;
 -  logic [3:0] overflow_expected;
 +  logic [5:0] overflow_expected;
    int unsigned random_state;
-   bit check_field_first;
-   bit check_input_complete;
-@@ -198,6 +220,19 @@
+   real pclk_period;
+   realtime pclk_rise;
+@@ -228,6 +250,16 @@
    int first_stall_left;
    bit framing_enabled;
    int cycles_expected;
-+  string test_list;
-+  string tests_left;
-+  int hold_cycles;
 +  int ready_stop_beat;
 +  int steps_base;
 +  realtime grid_ns;
@@ -73,19 +70,10 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    // reporting
    task automatic note(input string message);
-@@ -688,6 +723,19 @@
-           end
+@@ -747,6 +779,10 @@
+           field_ready = clk_cycle == first_cycle[step] + hold_cycles - 2;
          end
  
-+        // hold the last beat until the step has its planned length
-+        if (hold_cycles > 0 && field_valid === 1'b1 && total % FIELD_BEATS == FIELD_BEATS - 1) begin
-+          step = total / FIELD_BEATS;
-+          if (clk_cycle > first_cycle[step] + hold_cycles - 2)
-+            fail($sformatf("last field beat of step %0d offered after %0d cycles, later than the %0d planned",
-+                           step, clk_cycle - first_cycle[step] + 2, hold_cycles));
-+          field_ready = clk_cycle == first_cycle[step] + hold_cycles - 2;
-+        end
-+
 +        // stop readout from a field beat on
 +        if (ready_stop_beat >= 0 && total % FIELD_BEATS >= ready_stop_beat)
 +          field_ready = 1'b0;
@@ -93,7 +81,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
          // Readout may start only after the step's last spectrum beat was accepted.
          if (check_input_complete && field_valid === 1'b1 &&
              spec_fires - stream_base < plan_position[total / FIELD_BEATS] + SPECTRUM_BEATS)
-@@ -710,7 +758,9 @@
+@@ -769,7 +805,9 @@
              last_cycle[step] = clk_cycle + 1;
              if (plan_expect[step] >= 0) begin
                steps_since_core_reset = steps_since_core_reset + 1;
@@ -104,7 +92,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
              end
              note($sformatf("step %0d (%s) checked, %0d cycles", step, case_name(plan_expect[step]),
                             last_cycle[step] - first_cycle[step] + 1));
-@@ -951,7 +1001,7 @@
+@@ -1011,7 +1049,7 @@
  
      // read back status
      check_status(step_cycles(3));
@@ -113,7 +101,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    endtask
  
    task automatic test_stalls();
-@@ -975,6 +1025,10 @@
+@@ -1035,6 +1073,10 @@
      for (int step = 0; step < 4; step++)
        run_step(cases[step], cases[step], valid_levels[next_random() % 4], ready_levels[next_random() % 4]);
      check_status(step_cycles(0));
@@ -124,7 +112,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    endtask
  
    task automatic test_apb();
-@@ -1527,6 +1581,7 @@
+@@ -1587,6 +1629,7 @@
      int error_position;
      logic [31:0] overflow;
      int fields_before;
@@ -132,7 +120,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      kind = scenario_word(index, 0);
      check = scenario_word(index, 1) != 0;
      first_case = scenario_word(index, 2);
-@@ -1685,6 +1740,13 @@
+@@ -1745,6 +1788,13 @@
      if (plan_steps > 0) begin
        check_status(step_cycles(plan_steps - 1));
        cycles_expected = step_cycles(plan_steps - 1) > 4095 ? 4095 : step_cycles(plan_steps - 1);
@@ -146,8 +134,8 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      end else begin
        poll_read(ADDR_STEPS, steps_since_core_reset, "STEPS");
        expect_read(ADDR_CYCLES, cycles_expected, "CYCLES");
-@@ -1735,6 +1797,552 @@
-       run_scenario(index);
+@@ -2044,6 +2094,493 @@
+     check_input_complete = 1'b0;
    endtask
  
 +  // step-budget table
@@ -618,35 +606,6 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +        run_budget_scenario(index);
 +  endtask
 +
-+  // test list, names separated by commas
-+  function automatic string list_head(input string list);
-+    for (int i = 0; i < list.len(); i++)
-+      if (list[i] == ",")
-+        return list.substr(0, i - 1);
-+    return list;
-+  endfunction
-+
-+  function automatic string list_rest(input string list);
-+    for (int i = 0; i < list.len(); i++)
-+      if (list[i] == ",")
-+        return list.substr(i + 1, list.len() - 1);
-+    return "";
-+  endfunction
-+
-+  function automatic realtime test_watchdog_ns(input string name);
-+    if (name == "workload")
-+      return 20000 * clk_period + 5000.0;
-+    if (name == "stalls")
-+      return 80000 * clk_period + 5000.0;
-+    if (name == "reset_cdc")
-+      return 2 * (8.0 * PCLK_PERIOD / clk_period + 1) * (4000 * clk_period + 400.0) + 5000.0;
-+    if (name == "framing")
-+      return 40000 * clk_period + 20000.0;
-+    if (name == "budget")
-+      return 100000 * clk_period + 60000.0;
-+    return 25000 * clk_period + 10000.0;
-+  endfunction
-+
 +  // Both periods are whole picoseconds, so their phases repeat after the least common multiple.
 +  function automatic realtime clock_grid_ns();
 +    longint clk_ps;
@@ -666,53 +625,40 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +    return real'(clk_ps / a * pclk_ps) / 1000.0;
 +  endfunction
 +
-+  task automatic run_test(input string name);
-+    if (name == "workload")
-+      test_workload();
-+    else if (name == "stalls")
-+      test_stalls();
-+    else if (name == "apb")
-+      test_apb();
-+    else if (name == "saturate")
-+      test_saturate();
-+    else if (name == "reset_core")
-+      test_reset_core();
-+    else if (name == "reset_apb")
-+      test_reset_apb();
-+    else if (name == "reset_both")
-+      test_reset_both();
-+    else if (name == "reset_cdc")
-+      test_reset_cdc();
-+    else if (name == "impulse")
-+      test_impulse();
-+    else if (name == "framing")
-+      test_framing();
-+    else if (name == "last_plane")
-+      test_last_plane();
+   // test list, names separated by commas
+   function automatic string list_head(input string list);
+     for (int i = 0; i < list.len(); i++)
+@@ -2072,6 +2609,8 @@
+       return 2 * (4 * 4000 * clk_period + 2 * SCAN_CYCLES * SCAN_PERIOD + 2000.0) + 10000.0;
+     if (name == "framing")
+       return 40000 * clk_period + 20000.0;
++    if (name == "budget")
++      return 100000 * clk_period + 60000.0;
+     return 25000 * clk_period + 10000.0;
+   endfunction
+ 
+@@ -2104,6 +2643,8 @@
+       test_framing();
+     else if (name == "last_plane")
+       test_last_plane();
 +    else if (name == "budget")
 +      test_budget();
-+    else
-+      fail($sformatf("unknown test '%s'", name));
-+    note("test done");
-+  endtask
-+
-   // main sequence
-   // Design assertions stay off until the synchronized resets have acted, because a random start
-   // state breaks them in the first clock edges.
-@@ -1779,7 +2387,7 @@
+     else
+       fail($sformatf("unknown test '%s'", name));
+     note("test done");
+@@ -2153,7 +2694,7 @@
      apb_waits_allowed = 0;
      apb_ready_seen = 1'b0;
      steps_since_core_reset = 0;
 -    overflow_expected = 4'h0;
 +    overflow_expected = 6'h0;
-     check_field_first = 1'b0;
+     pclk_period = PCLK_PERIOD;
+     pclk_rise = 0.0;
      check_input_complete = 1'b0;
-     field_first_seen = 1'b0;
-@@ -1788,6 +2396,12 @@
+@@ -2166,6 +2707,11 @@
      first_stall_left = -1;
      framing_enabled = 1'b0;
      cycles_expected = 0;
-+    hold_cycles = 0;
 +    ready_stop_beat = -1;
 +    steps_base = 0;
 +    edge_index = -1;
@@ -720,17 +666,17 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +    budget_count = 0;
      segments = 0;
      gate_open = 1'b0;
-     stream_base = 0;
-@@ -1812,7 +2426,7 @@
-     if (!$value$plusargs("period_ns=%f", clk_period))
+     stream_accepted = 0;
+@@ -2194,7 +2740,7 @@
        clk_period = 0.952;
+     functional_clk_period = clk_period;
      if (!$value$plusargs("cases=%s", case_folder))
 -      case_folder = "tests/cases";
 +      case_folder = "build/catawba_pme_eco2/src/tests/cases";
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
      if (random_state == 0)
        random_state = 1;
-@@ -1833,17 +2447,20 @@
+@@ -2215,6 +2761,12 @@
        end
      join_none
  
@@ -741,68 +687,5 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +    note($sformatf("clock phases repeat every %0.3f ns", grid_ns));
 +
      // arm the watchdog
--    if (test_name == "workload")
--      watchdog_ns = 20000 * clk_period + 5000.0;
--    else if (test_name == "stalls")
--      watchdog_ns = 80000 * clk_period + 5000.0;
--    else if (test_name == "reset_cdc")
--      watchdog_ns = 2 * (8.0 * PCLK_PERIOD / clk_period + 1) * (4000 * clk_period + 400.0) + 5000.0;
--    else if (test_name == "framing")
--      watchdog_ns = 40000 * clk_period + 20000.0;
--    else
--      watchdog_ns = 25000 * clk_period + 10000.0;
-+    test_list = test_name;
-+    watchdog_ns = 0.0;
-+    tests_left = test_list;
-+    while (tests_left.len() > 0) begin
-+      watchdog_ns = watchdog_ns + test_watchdog_ns(list_head(tests_left));
-+      tests_left = list_rest(tests_left);
-+    end
-     fork
-       begin
-         #(watchdog_ns);
-@@ -1851,31 +2468,19 @@
-       end
-     join_none
- 
--    // run the test
--    if (test_name == "workload")
--      test_workload();
--    else if (test_name == "stalls")
--      test_stalls();
--    else if (test_name == "apb")
--      test_apb();
--    else if (test_name == "saturate")
--      test_saturate();
--    else if (test_name == "reset_core")
--      test_reset_core();
--    else if (test_name == "reset_apb")
--      test_reset_apb();
--    else if (test_name == "reset_both")
--      test_reset_both();
--    else if (test_name == "reset_cdc")
--      test_reset_cdc();
--    else if (test_name == "impulse")
--      test_impulse();
--    else if (test_name == "framing")
--      test_framing();
--    else if (test_name == "last_plane")
--      test_last_plane();
--    else
--      fail($sformatf("unknown test '%s'", test_name));
-+    // run each test of the list
-+    // Start each later test 1 ns after a rising pclk edge, so that its resets are released away
-+    // from every clock edge.
-+    tests_left = test_list;
-+    while (tests_left.len() > 0) begin
-+      if (tests_left != test_list) begin
-+        @(posedge pclk);
-+        #1.0;
-+      end
-+      test_name = list_head(tests_left);
-+      tests_left = list_rest(tests_left);
-+      run_test(test_name);
-+    end
-     expect_idle(200);
-     note("done");
-     $display("BENCH PASS");
+     test_list = test_name;
+     watchdog_ns = 0.0;

@@ -1,7 +1,7 @@
 diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
---- a/tb/catawba_pme_tb.sv	2026-12-24 04:23:52.101316452 +0000
-+++ b/tb/catawba_pme_tb.sv	2026-12-24 05:08:55.138965347 +0000
-@@ -28,6 +28,29 @@
+--- a/tb/catawba_pme_tb.sv
++++ b/tb/catawba_pme_tb.sv
+@@ -50,6 +50,29 @@
    localparam int SATURATE_COLUMN = 8;
    localparam int SATURATE_ROW = 9;
    localparam int SATURATE_DEPTH = 10;
@@ -31,7 +31,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_SCALE = 12'h004;
-@@ -35,11 +58,13 @@
+@@ -57,11 +80,13 @@
    localparam logic [11:0] ADDR_STEPS = 12'h00C;
    localparam logic [11:0] ADDR_OVERFLOW = 12'h010;
    localparam logic [11:0] ADDR_CYCLES = 12'h014;
@@ -45,7 +45,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    // design ports
    logic clk;
-@@ -49,9 +74,11 @@
+@@ -71,9 +96,11 @@
    logic spec_valid;
    logic spec_ready;
    logic [127:0] spec_data;
@@ -57,7 +57,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    logic apb_sel;
    logic apb_enable;
    logic apb_write;
-@@ -73,9 +100,11 @@
+@@ -95,9 +122,11 @@
      .spec_valid(spec_valid),
      .spec_ready(spec_ready),
      .spec_data(spec_data),
@@ -69,7 +69,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      .apb_sel(apb_sel),
      .apb_enable(apb_enable),
      .apb_write(apb_write),
-@@ -98,14 +127,17 @@
+@@ -121,14 +150,17 @@
    real watchdog_ns;
  
    // case data
@@ -91,12 +91,10 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    // step plan, filled before each stream
    int plan_steps;
-@@ -113,6 +145,24 @@
-   int plan_expect [MAX_STEPS];
-   int first_cycle [MAX_STEPS];
-   int last_cycle [MAX_STEPS];
-+  int plan_position [MAX_STEPS];
-+
+@@ -140,6 +172,22 @@
+   int pause_beat [PAUSES];
+   int pause_cycles [PAUSES];
+ 
 +  // forward-stage stream, filled before each scenario
 +  int segments;
 +  int segment_case [MAX_SEGMENTS];
@@ -107,21 +105,20 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +  bit segment_gated [MAX_SEGMENTS];
 +  int segment_offered [MAX_SEGMENTS];
 +  bit gate_open;
-+  int stream_base;
 +  int stream_accepted;
 +  int accept_cycle [MAX_POSITIONS];
 +  realtime accept_time [MAX_POSITIONS];
 +  bit ready_after_beat [MAX_POSITIONS];
 +  int reset_lost;
- 
++
    // monitor state
    bit monitors_on;
-@@ -140,6 +190,14 @@
-   int steps_since_core_reset;
-   logic [3:0] overflow_expected;
-   int unsigned random_state;
+   bit step_abort;
+@@ -173,6 +221,13 @@
+   int hold_cycles;
+   string test_list;
+   string tests_left;
 +  bit check_field_first;
-+  bit check_input_complete;
 +  bit field_first_seen;
 +  bit field_hold_first;
 +  int first_beat_stall;
@@ -131,7 +128,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    // reporting
    task automatic note(input string message);
-@@ -165,6 +223,7 @@
+@@ -198,6 +253,7 @@
        SATURATE_COLUMN: return "saturate_column";
        SATURATE_ROW: return "saturate_row";
        SATURATE_DEPTH: return "saturate_depth";
@@ -139,7 +136,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
        default: return "unchecked";
      endcase
    endfunction
-@@ -256,6 +315,47 @@
+@@ -289,6 +345,47 @@
      note($sformatf("loaded %0d cases from %s", CASES, case_folder));
    endtask
  
@@ -187,7 +184,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    // Outputs are sampled and inputs driven on falling edges, so no bench read races a design
    // register or a cell model at the rising edge.
  
-@@ -270,6 +370,8 @@
+@@ -303,6 +400,8 @@
        if (monitors_on && core_reset_edges >= 3)
          fail("spectrum beat accepted while the core is in reset");
      end
@@ -196,7 +193,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      if (field_valid_seen && field_ready) begin
        field_fires = field_fires + 1;
        idle_cycles = 0;
-@@ -280,6 +382,7 @@
+@@ -313,6 +412,7 @@
      // arm the hold check
      field_hold = monitors_on && rst_n && field_valid_seen && !field_ready;
      field_hold_data = field_data_seen;
@@ -204,7 +201,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
      // count edges in reset
      if (!rst_n)
-@@ -305,6 +408,7 @@
+@@ -338,6 +438,7 @@
      spec_ready_seen = spec_ready;
      field_valid_seen = field_valid;
      field_data_seen = field_data;
@@ -212,7 +209,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      if (monitors_on) begin
  
        // check outputs in reset
-@@ -324,6 +428,14 @@
+@@ -357,6 +458,14 @@
        if (field_hold && (field_valid !== 1'b1 || field_data !== field_hold_data))
          fail($sformatf("field beat changed while stalled: valid %b data %h, held %h",
                         field_valid, field_data, field_hold_data));
@@ -227,11 +224,10 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      end
    end
  
-@@ -565,9 +677,30 @@
-           field_ready = 1'b0;
+@@ -619,6 +728,16 @@
            stall_last_beat = 1'b0;
          end
-+
+ 
 +        // hold off beat 0 of each step for a few cycles
 +        if (first_beat_stall > 0 && field_valid === 1'b1 && total % FIELD_BEATS == 0) begin
 +          if (first_stall_left < 0)
@@ -242,12 +238,10 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +          end
 +        end
 +
-+        // Readout may start only after the step's last spectrum beat was accepted.
-+        if (check_input_complete && field_valid === 1'b1 &&
-+            spec_fires - stream_base < plan_position[total / FIELD_BEATS] + SPECTRUM_BEATS)
-+          fail($sformatf("field beat %0d of step %0d offered after %0d spectrum beats, before beat %0d",
-+                         total % FIELD_BEATS, total / FIELD_BEATS, spec_fires - stream_base,
-+                         plan_position[total / FIELD_BEATS] + SPECTRUM_BEATS - 1));
+         // hold the last beat until the step has its planned length
+         if (hold_cycles > 0 && field_valid === 1'b1 && total % FIELD_BEATS == FIELD_BEATS - 1) begin
+           step = total / FIELD_BEATS;
+@@ -637,6 +756,10 @@
          if (field_valid === 1'b1 && field_ready) begin
            step = total / FIELD_BEATS;
            beat = total % FIELD_BEATS;
@@ -258,7 +252,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
            if (plan_expect[step] >= 0) begin
              expected = field_mem[plan_expect[step] * FIELD_BEATS + beat];
              if (field_data !== expected)
-@@ -1210,6 +1343,398 @@
+@@ -1280,6 +1403,398 @@
      check_status(step_cycles(0));
    endtask
  
@@ -654,10 +648,30 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +      run_scenario(index);
 +  endtask
 +
-   // main sequence
-   // Design assertions stay off until the synchronized resets have acted, because a random start
-   // state breaks them in the first clock edges.
-@@ -1221,6 +1746,7 @@
+   // APB reset at a status launch
+   // Phase of a time against pclk, in steps of half a clk period
+   function automatic int pclk_phase(input realtime at);
+@@ -1555,6 +2070,8 @@
+       return 2 * LAUNCH_PHASES * (4000 * clk_period + FLAG_READ_NS + 2000.0) + 10000.0;
+     if (name == "scan")
+       return 2 * (4 * 4000 * clk_period + 2 * SCAN_CYCLES * SCAN_PERIOD + 2000.0) + 10000.0;
++    if (name == "framing")
++      return 40000 * clk_period + 20000.0;
+     return 25000 * clk_period + 10000.0;
+   endfunction
+ 
+@@ -1583,6 +2100,10 @@
+       test_scan();
+     else if (name == "input_pause")
+       test_input_pause();
++    else if (name == "framing")
++      test_framing();
++    else if (name == "last_plane")
++      test_last_plane();
+     else
+       fail($sformatf("unknown test '%s'", name));
+     note("test done");
+@@ -1599,6 +2120,7 @@
      preset_n = 1'b0;
      spec_valid = 1'b0;
      spec_data = '0;
@@ -665,12 +679,11 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      field_ready = 1'b0;
      apb_sel = 1'b0;
      apb_enable = 1'b0;
-@@ -1254,12 +1780,28 @@
-     apb_ready_seen = 1'b0;
-     steps_since_core_reset = 0;
-     overflow_expected = 4'h0;
+@@ -1637,6 +2159,19 @@
+     check_input_complete = 1'b0;
+     stream_base = 0;
+     hold_cycles = 0;
 +    check_field_first = 1'b0;
-+    check_input_complete = 1'b0;
 +    field_first_seen = 1'b0;
 +    field_hold_first = 1'b0;
 +    first_beat_stall = 0;
@@ -679,7 +692,6 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +    cycles_expected = 0;
 +    segments = 0;
 +    gate_open = 1'b0;
-+    stream_base = 0;
 +    stream_accepted = 0;
 +    reset_lost = 0;
 +    scenario_count = 0;
@@ -687,30 +699,3 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      plan_steps = 0;
      for (int step = 0; step < MAX_STEPS; step++) begin
        plan_spectrum[step] = 0;
-       plan_expect[step] = -1;
-       first_cycle[step] = -1;
-       last_cycle[step] = -1;
-+      plan_position[step] = 0;
-     end
- 
-     // read options
-@@ -1298,6 +1840,8 @@
-       watchdog_ns = 80000 * clk_period + 5000.0;
-     else if (test_name == "reset_cdc")
-       watchdog_ns = 2 * (8.0 * PCLK_PERIOD / clk_period + 1) * (4000 * clk_period + 400.0) + 5000.0;
-+    else if (test_name == "framing")
-+      watchdog_ns = 40000 * clk_period + 20000.0;
-     else
-       watchdog_ns = 25000 * clk_period + 10000.0;
-     fork
-@@ -1326,6 +1870,10 @@
-       test_reset_cdc();
-     else if (test_name == "impulse")
-       test_impulse();
-+    else if (test_name == "framing")
-+      test_framing();
-+    else if (test_name == "last_plane")
-+      test_last_plane();
-     else
-       fail($sformatf("unknown test '%s'", test_name));
-     expect_idle(200);

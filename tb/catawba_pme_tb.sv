@@ -17,6 +17,28 @@ module catawba_pme_tb;
   // The pclk phase is an odd number of picoseconds, so its edges never meet a clk edge at 0.952 ns.
   localparam real PCLK_PHASE = 3.301;
 
+  // APB reset at a status launch
+  // pclk runs at 10.5 clk periods, so 21 starts put the launch edge in 21 phases 476 ps apart.
+  // The launch cycle starts one clk edge after the edge that accepts the last field beat, or the
+  // beat that raises a framing error. The interface gives no count for it, so it was measured
+  // once on the RTL.
+  localparam real LAUNCH_PCLK_PERIOD = 9.996;
+  localparam int LAUNCH_PHASES = 21;
+  localparam int LAUNCH_CYCLES = 1;
+  localparam int LAUNCH_STEP_CYCLES = 2400;
+  localparam real LAUNCH_LEAD_NS = 26.0;
+  localparam real LAUNCH_RESET_NS = 80.0;
+  localparam real FLAG_READ_NS = 2000.0;
+
+  // scan shift and capture
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int SCAN_CYCLES = 300;
+  localparam int SCAN_BURST_MAX = 30;
+  localparam int SCAN_AFTER_BEAT0 = 700;
+
+  // pauses in the spectrum
+  localparam int PAUSES = 2;
+
   localparam int RANDOM_A = 0;
   localparam int RANDOM_B = 1;
   localparam int RANDOM_C = 2;
@@ -95,6 +117,7 @@ module catawba_pme_tb;
   string case_folder;
   int unsigned seed;
   real clk_period;
+  real functional_clk_period;
   real watchdog_ns;
 
   // case data
@@ -113,6 +136,9 @@ module catawba_pme_tb;
   int plan_expect [MAX_STEPS];
   int first_cycle [MAX_STEPS];
   int last_cycle [MAX_STEPS];
+  int plan_position [MAX_STEPS];
+  int pause_beat [PAUSES];
+  int pause_cycles [PAUSES];
 
   // monitor state
   bit monitors_on;
@@ -140,6 +166,13 @@ module catawba_pme_tb;
   int steps_since_core_reset;
   logic [3:0] overflow_expected;
   int unsigned random_state;
+  real pclk_period;
+  realtime pclk_rise;
+  bit check_input_complete;
+  int stream_base;
+  int hold_cycles;
+  string test_list;
+  string tests_left;
 
   // reporting
   task automatic note(input string message);
@@ -338,6 +371,7 @@ module catawba_pme_tb;
 
   // pclk domain monitors
   always @(posedge pclk) begin
+    pclk_rise = $realtime;
     pclk_since_core_release = pclk_since_core_release + 1;
     if (!preset_n)
       apb_reset_edges = apb_reset_edges < 1000 ? apb_reset_edges + 1 : apb_reset_edges;
@@ -496,13 +530,26 @@ module catawba_pme_tb;
   endtask
 
   // spectrum driver
+  function automatic int pause_before(input int beat);
+    for (int i = 0; i < PAUSES; i++)
+      if (pause_beat[i] == beat)
+        return pause_cycles[i];
+    return 0;
+  endfunction
+
+  // A beat with a pause is offered that many cycles after the beat before it was accepted.
   task automatic send_spectrum(input int valid_density);
     int base;
     int accepted;
+    int counted;
+    int last_accept;
     int offered;
     int step;
     bit done;
     base = spec_fires;
+    stream_base = base;
+    counted = 0;
+    last_accept = clk_cycle;
     offered = -1;
     done = 1'b0;
     spectrum_active = 1'b1;
@@ -510,6 +557,10 @@ module catawba_pme_tb;
       @(negedge clk);
       if (!step_abort) begin
         accepted = spec_fires - base;
+        if (accepted != counted) begin
+          counted = accepted;
+          last_accept = clk_cycle;
+        end
 
         // time the first beat of each step
         if (accepted > 0) begin
@@ -522,6 +573,8 @@ module catawba_pme_tb;
         if (accepted >= plan_steps * SPECTRUM_BEATS) begin
           spec_valid = 1'b0;
           done = 1'b1;
+        end else if (clk_cycle < last_accept + pause_before(accepted % SPECTRUM_BEATS) - 1) begin
+          spec_valid = 1'b0;
         end else if (!spec_valid || accepted != offered) begin
           step = accepted / SPECTRUM_BEATS;
           spec_valid = chance(valid_density);
@@ -565,6 +618,22 @@ module catawba_pme_tb;
           field_ready = 1'b0;
           stall_last_beat = 1'b0;
         end
+
+        // hold the last beat until the step has its planned length
+        if (hold_cycles > 0 && field_valid === 1'b1 && total % FIELD_BEATS == FIELD_BEATS - 1) begin
+          step = total / FIELD_BEATS;
+          if (clk_cycle > first_cycle[step] + hold_cycles - 2)
+            fail($sformatf("last field beat of step %0d offered after %0d cycles, later than the %0d planned",
+                           step, clk_cycle - first_cycle[step] + 2, hold_cycles));
+          field_ready = clk_cycle == first_cycle[step] + hold_cycles - 2;
+        end
+
+        // Readout may start only after the step's last spectrum beat was accepted.
+        if (check_input_complete && field_valid === 1'b1 &&
+            spec_fires - stream_base < plan_position[total / FIELD_BEATS] + SPECTRUM_BEATS)
+          fail($sformatf("field beat %0d of step %0d offered after %0d spectrum beats, before beat %0d",
+                         total % FIELD_BEATS, total / FIELD_BEATS, spec_fires - stream_base,
+                         plan_position[total / FIELD_BEATS] + SPECTRUM_BEATS - 1));
         if (field_valid === 1'b1 && field_ready) begin
           step = total / FIELD_BEATS;
           beat = total % FIELD_BEATS;
@@ -599,6 +668,7 @@ module catawba_pme_tb;
     plan_steps = 1;
     plan_spectrum[0] = spectrum_case;
     plan_expect[0] = expect_case;
+    plan_position[0] = 0;
     first_cycle[0] = -1;
     last_cycle[0] = -1;
   endtask
@@ -1210,6 +1280,314 @@ module catawba_pme_tb;
     check_status(step_cycles(0));
   endtask
 
+  // APB reset at a status launch
+  // Phase of a time against pclk, in steps of half a clk period
+  function automatic int pclk_phase(input realtime at);
+    longint offset_ps;
+    longint period_ps;
+    period_ps = longint'(pclk_period * 1000.0);
+    offset_ps = longint'((at - pclk_rise) * 1000.0) % period_ps;
+    if (offset_ps < 0)
+      offset_ps = offset_ps + period_ps;
+    return int'(offset_ps / longint'(clk_period * 500.0));
+  endfunction
+
+  task automatic apb_reset_before(input realtime launch, output realtime release_time);
+    #(launch - LAUNCH_LEAD_NS - $realtime);
+    preset_n = 1'b0;
+    #(LAUNCH_RESET_NS);
+    preset_n = 1'b1;
+    release_time = $realtime;
+  endtask
+
+  // Read OVERFLOW once, a fixed time after the release, and clear it.
+  task automatic read_flags_after(input realtime release_time, input logic [31:0] expected, input string what,
+                                  inout int lost, inout string phases, input int phase);
+    logic [31:0] data;
+    bit error;
+    #(release_time + FLAG_READ_NS - $realtime);
+    register_read(ADDR_OVERFLOW, data, error);
+    if (error)
+      fail("read of OVERFLOW gave apb_slverr");
+    if (data === expected) begin
+      note($sformatf("%s, phase %0d: OVERFLOW %s", what, phase, hex32(data)));
+    end else begin
+      note($sformatf("%s, phase %0d: OVERFLOW reads %s %0.0f ns after the release, expected %s", what, phase,
+                     hex32(data), FLAG_READ_NS, hex32(expected)));
+      lost = lost + 1;
+      phases = {phases, $sformatf(" %0d", phase)};
+    end
+    expect_write(ADDR_OVERFLOW, 32'hFFFF_FFFF, "OVERFLOW");
+    expect_read(ADDR_OVERFLOW, 32'h0, "OVERFLOW");
+  endtask
+
+  // One step whose status launch meets preset_n in the given phase. stream() offers beat 0 at the
+  // next falling edge, and it is accepted at the rising edge after that.
+  task automatic launch_step_trial(input int phase, input int cycles, inout int lost, inout string phases);
+    realtime accept;
+    realtime launch;
+    realtime release_time;
+    plan_step(SATURATE, SATURATE);
+    overflow_expected = '0;
+    hold_cycles = cycles;
+
+    // wait for the start that puts the launch in the phase
+    @(negedge clk);
+    while (pclk_phase($realtime + (cycles + LAUNCH_CYCLES + 0.5) * clk_period) != phase)
+      @(negedge clk);
+
+    // stream the step and pulse preset_n before its launch
+    fork
+      stream(100, 100);
+      begin
+        while (first_cycle[0] < 0)
+          @(negedge clk);
+        accept = $realtime - clk_period / 2.0 - (clk_cycle - first_cycle[0]) * clk_period;
+        launch = accept + (cycles - 1 + LAUNCH_CYCLES) * clk_period;
+        if (pclk_phase(launch) != phase)
+          fail($sformatf("beat 0 accepted at %0.3f ns puts the launch in phase %0d, not %0d", accept,
+                         pclk_phase(launch), phase));
+        apb_reset_before(launch, release_time);
+      end
+    join
+    hold_cycles = 0;
+    if (step_cycles(0) != cycles)
+      fail($sformatf("the step took %0d cycles, %0d planned", step_cycles(0), cycles));
+
+    // check the flags and the status sent again
+    read_flags_after(release_time, 32'(overflow_expected), "step", lost, phases, phase);
+    check_status(step_cycles(0));
+    program_scale(scale_mem[SATURATE]);
+  endtask
+
+  task automatic test_reset_launch();
+    int lost;
+    string phases;
+    pclk_period = LAUNCH_PCLK_PERIOD;
+    if (longint'(pclk_period * 1000.0) != LAUNCH_PHASES * longint'(clk_period * 500.0))
+      fail($sformatf("pclk at %0.3f ns gives no %0d phases of clk at %0.3f ns", pclk_period, LAUNCH_PHASES,
+                     clk_period));
+    initial_reset();
+    if (overflow_mem[SATURATE] != 4'hF)
+      fail($sformatf("the saturate case sets flags %h, all four are needed", overflow_mem[SATURATE]));
+    program_scale(scale_mem[SATURATE]);
+    lost = 0;
+    phases = "";
+
+    // sweep the step's launch
+    note($sformatf("preset_n falls %0.1f ns before the status launch of a step of %0d cycles, in %0d phases",
+                   LAUNCH_LEAD_NS, LAUNCH_STEP_CYCLES, LAUNCH_PHASES));
+    for (int phase = 0; phase < LAUNCH_PHASES; phase++)
+      launch_step_trial(phase, LAUNCH_STEP_CYCLES, lost, phases);
+
+    if (lost > 0)
+      fail($sformatf("flags lost at %0d launches, phases%s", lost, phases));
+    pclk_period = PCLK_PERIOD;
+  endtask
+
+  // scan shift and capture in mid-step
+  // Random chain inputs, scan_in[15] on pclk and the rest on clk
+  task automatic scan_cycles(input bit shift, input int cycles);
+    scan_en = shift;
+    repeat (cycles) begin
+      scan_in[14:0] = 15'(next_random());
+      @(negedge clk);
+      if (!shift && scan_out !== 16'h0)
+        fail($sformatf("scan_out %h in capture", scan_out));
+    end
+  endtask
+
+  task automatic scan_variant(input bit bursts);
+    int done;
+    int cycles;
+    realtime hold;
+    realtime start;
+
+    // run a step into its row pass
+    plan_step(RANDOM_A, RANDOM_A);
+    fork
+      stream(100, 100);
+      begin
+        while (first_cycle[0] < 0 || clk_cycle - first_cycle[0] < SCAN_AFTER_BEAT0)
+          @(negedge clk);
+        step_abort = 1'b1;
+      end
+    join
+
+    // enter test mode with both clocks at the shift period
+    @(negedge clk);
+    monitors_on = 1'b0;
+    spec_valid = 1'b0;
+    field_ready = 1'b0;
+    test_mode = 1'b1;
+    clk_period = SCAN_PERIOD;
+    pclk_period = SCAN_PERIOD;
+    note($sformatf("test_mode 1, %0d cycles after beat 0", clk_cycle - first_cycle[0]));
+    fork
+      while (test_mode) begin
+        @(negedge pclk);
+        scan_in[15] = 1'(next_random());
+      end
+      begin
+        if (!bursts) begin
+          scan_cycles(1'b1, SCAN_CYCLES);
+          note($sformatf("%0d shift cycles", SCAN_CYCLES));
+        end else begin
+          done = 0;
+          while (done < SCAN_CYCLES) begin
+            cycles = 1 + next_random() % SCAN_BURST_MAX;
+            scan_cycles(1'b1, cycles);
+            done = done + cycles;
+            cycles = 1 + next_random() % SCAN_BURST_MAX;
+            scan_cycles(1'b0, cycles);
+            done = done + cycles;
+          end
+          note($sformatf("%0d cycles of shift and capture bursts", done));
+        end
+
+        // leave test mode with both resets at the same edge
+        hold = 50.0 + (next_random() % 51);
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        rst_n = 1'b0;
+        preset_n = 1'b0;
+        start = $realtime;
+        clk_period = functional_clk_period;
+        pclk_period = PCLK_PERIOD;
+        note($sformatf("test_mode 0, rst_n and preset_n held %0.0f ns", hold));
+      end
+    join
+    scan_in = '0;
+    #(start + 40.0 - $realtime);
+    monitors_on = 1'b1;
+    #(start + hold - $realtime);
+    step_abort = 1'b0;
+    steps_since_core_reset = 0;
+    overflow_expected = '0;
+    rst_n = 1'b1;
+    preset_n = 1'b1;
+    note("resets released");
+
+    // steps from the reset state
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    wait_configured();
+    poll_read(ADDR_STEPS, 32'h0, "STEPS");
+    expect_read(ADDR_OVERFLOW, 32'h0, "OVERFLOW");
+    run_step(RANDOM_B, RANDOM_B, 100, 100);
+    run_step(RANDOM_C, RANDOM_C, 100, 100);
+    check_status(step_cycles(0));
+    expect_read(ADDR_OVERFLOW, 32'h0, "OVERFLOW");
+  endtask
+
+  task automatic test_scan();
+    initial_reset();
+    program_scale(scale_mem[RANDOM_A]);
+    note("shift in mid-step");
+    scan_variant(1'b0);
+    note("shift and capture bursts in mid-step");
+    scan_variant(1'b1);
+  endtask
+
+  // pauses before beats 512 and 575
+  task automatic test_input_pause();
+    logic [31:0] data;
+    bit error;
+    initial_reset();
+    program_scale(scale_mem[RANDOM_A]);
+    check_input_complete = 1'b1;
+    pause_beat[0] = 512;
+    pause_cycles[0] = 2000;
+    pause_beat[1] = 575;
+    pause_cycles[1] = 1500;
+
+    // two steps back to back
+    plan_steps = 2;
+    for (int step = 0; step < 2; step++) begin
+      plan_spectrum[step] = step == 0 ? RANDOM_A : RANDOM_B;
+      plan_expect[step] = plan_spectrum[step];
+      plan_position[step] = step * SPECTRUM_BEATS;
+      first_cycle[step] = -1;
+      last_cycle[step] = -1;
+    end
+    note("two steps, beat 512 offered 2000 cycles after beat 511, beat 575 1500 cycles after beat 574");
+    stream(100, 100);
+
+    // check the pauses took place and the steps followed each other
+    for (int step = 0; step < 2; step++)
+      if (step_cycles(step) < SPECTRUM_BEATS + pause_cycles[0] + pause_cycles[1] + FIELD_BEATS)
+        fail($sformatf("step %0d took %0d cycles, too few for its pauses", step, step_cycles(step)));
+    if (first_cycle[1] <= last_cycle[0])
+      fail($sformatf("step 1 started in cycle %0d, before step 0 ended in cycle %0d", first_cycle[1], last_cycle[0]));
+    check_status(step_cycles(1));
+
+    // Steps this long may carry a budget flag from a later release, so only the pass flags are read.
+    register_read(ADDR_OVERFLOW, data, error);
+    if (error || data[3:0] !== 4'h0)
+      fail($sformatf("OVERFLOW reads %s after the paused steps, no pass flag expected", hex32(data)));
+    for (int i = 0; i < PAUSES; i++)
+      pause_beat[i] = -1;
+    check_input_complete = 1'b0;
+  endtask
+
+  // test list, names separated by commas
+  function automatic string list_head(input string list);
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] == ",")
+        return list.substr(0, i - 1);
+    return list;
+  endfunction
+
+  function automatic string list_rest(input string list);
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] == ",")
+        return list.substr(i + 1, list.len() - 1);
+    return "";
+  endfunction
+
+  function automatic realtime test_watchdog_ns(input string name);
+    if (name == "workload")
+      return 20000 * clk_period + 5000.0;
+    if (name == "stalls")
+      return 80000 * clk_period + 5000.0;
+    if (name == "reset_cdc")
+      return 2 * (8.0 * PCLK_PERIOD / clk_period + 1) * (4000 * clk_period + 400.0) + 5000.0;
+    if (name == "reset_launch")
+      return 2 * LAUNCH_PHASES * (4000 * clk_period + FLAG_READ_NS + 2000.0) + 10000.0;
+    if (name == "scan")
+      return 2 * (4 * 4000 * clk_period + 2 * SCAN_CYCLES * SCAN_PERIOD + 2000.0) + 10000.0;
+    return 25000 * clk_period + 10000.0;
+  endfunction
+
+  task automatic run_test(input string name);
+    if (name == "workload")
+      test_workload();
+    else if (name == "stalls")
+      test_stalls();
+    else if (name == "apb")
+      test_apb();
+    else if (name == "saturate")
+      test_saturate();
+    else if (name == "reset_core")
+      test_reset_core();
+    else if (name == "reset_apb")
+      test_reset_apb();
+    else if (name == "reset_both")
+      test_reset_both();
+    else if (name == "reset_cdc")
+      test_reset_cdc();
+    else if (name == "impulse")
+      test_impulse();
+    else if (name == "reset_launch")
+      test_reset_launch();
+    else if (name == "scan")
+      test_scan();
+    else if (name == "input_pause")
+      test_input_pause();
+    else
+      fail($sformatf("unknown test '%s'", name));
+    note("test done");
+  endtask
+
   // main sequence
   // Design assertions stay off until the synchronized resets have acted, because a random start
   // state breaks them in the first clock edges.
@@ -1254,12 +1632,22 @@ module catawba_pme_tb;
     apb_ready_seen = 1'b0;
     steps_since_core_reset = 0;
     overflow_expected = 4'h0;
+    pclk_period = PCLK_PERIOD;
+    pclk_rise = 0.0;
+    check_input_complete = 1'b0;
+    stream_base = 0;
+    hold_cycles = 0;
     plan_steps = 0;
     for (int step = 0; step < MAX_STEPS; step++) begin
       plan_spectrum[step] = 0;
       plan_expect[step] = -1;
       first_cycle[step] = -1;
       last_cycle[step] = -1;
+      plan_position[step] = 0;
+    end
+    for (int i = 0; i < PAUSES; i++) begin
+      pause_beat[i] = -1;
+      pause_cycles[i] = 0;
     end
 
     // read options
@@ -1269,6 +1657,7 @@ module catawba_pme_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.952;
+    functional_clk_period = clk_period;
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
@@ -1284,22 +1673,21 @@ module catawba_pme_tb;
         #(PCLK_PHASE);
         forever begin
           pclk = 1'b1;
-          #(PCLK_PERIOD / 2.0);
+          #(pclk_period / 2.0);
           pclk = 1'b0;
-          #(PCLK_PERIOD / 2.0);
+          #(pclk_period / 2.0);
         end
       end
     join_none
 
     // arm the watchdog
-    if (test_name == "workload")
-      watchdog_ns = 20000 * clk_period + 5000.0;
-    else if (test_name == "stalls")
-      watchdog_ns = 80000 * clk_period + 5000.0;
-    else if (test_name == "reset_cdc")
-      watchdog_ns = 2 * (8.0 * PCLK_PERIOD / clk_period + 1) * (4000 * clk_period + 400.0) + 5000.0;
-    else
-      watchdog_ns = 25000 * clk_period + 10000.0;
+    test_list = test_name;
+    watchdog_ns = 0.0;
+    tests_left = test_list;
+    while (tests_left.len() > 0) begin
+      watchdog_ns = watchdog_ns + test_watchdog_ns(list_head(tests_left));
+      tests_left = list_rest(tests_left);
+    end
     fork
       begin
         #(watchdog_ns);
@@ -1307,27 +1695,19 @@ module catawba_pme_tb;
       end
     join_none
 
-    // run the test
-    if (test_name == "workload")
-      test_workload();
-    else if (test_name == "stalls")
-      test_stalls();
-    else if (test_name == "apb")
-      test_apb();
-    else if (test_name == "saturate")
-      test_saturate();
-    else if (test_name == "reset_core")
-      test_reset_core();
-    else if (test_name == "reset_apb")
-      test_reset_apb();
-    else if (test_name == "reset_both")
-      test_reset_both();
-    else if (test_name == "reset_cdc")
-      test_reset_cdc();
-    else if (test_name == "impulse")
-      test_impulse();
-    else
-      fail($sformatf("unknown test '%s'", test_name));
+    // run each test of the list
+    // Start each later test 1 ns after a rising pclk edge, so that its resets are released away
+    // from every clock edge.
+    tests_left = test_list;
+    while (tests_left.len() > 0) begin
+      if (tests_left != test_list) begin
+        @(posedge pclk);
+        #1.0;
+      end
+      test_name = list_head(tests_left);
+      tests_left = list_rest(tests_left);
+      run_test(test_name);
+    end
     expect_idle(200);
     note("done");
     $display("BENCH PASS");
