@@ -68,8 +68,8 @@
       "+test=apb",
       "+test=saturate",
       "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_apb,reset_launch",
+      "+test=reset_both,scan",
       "+test=reset_cdc",
       "+test=impulse",
       "+test=framing",

@@ -1,7 +1,17 @@
 diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 --- a/tb/catawba_pme_tb.sv
 +++ b/tb/catawba_pme_tb.sv
-@@ -74,6 +74,25 @@
+@@ -25,7 +25,8 @@
+   localparam real LAUNCH_PCLK_PERIOD = 9.996;
+   localparam int LAUNCH_PHASES = 21;
+   localparam int LAUNCH_CYCLES = 1;
+-  localparam int LAUNCH_STEP_CYCLES = 2400;
++  // A step of 3,300 cycles also carries the budget flag, so its status must read 0x2F.
++  localparam int LAUNCH_STEP_CYCLES = 3300;
+   localparam real LAUNCH_LEAD_NS = 26.0;
+   localparam real LAUNCH_RESET_NS = 80.0;
+   localparam real FLAG_READ_NS = 2000.0;
+@@ -74,6 +75,25 @@
    localparam int BACK_TO_BACK = 10;
    localparam int DRAIN_OFF = 11;
  
@@ -27,7 +37,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_SCALE = 12'h004;
    localparam logic [11:0] ADDR_STATUS = 12'h008;
-@@ -87,6 +106,7 @@
+@@ -87,6 +107,7 @@
    localparam logic [31:0] SCALE_MASK = 32'h00003FFF;
    localparam logic [31:0] STATUS_READY = 32'h00000002;
    localparam logic [31:0] FLAG_FRAMING = 32'h00000010;
@@ -35,7 +45,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    // design ports
    logic clk;
-@@ -159,6 +179,8 @@
+@@ -159,6 +180,8 @@
    logic [35:0] word_file [1];
    logic [7:0] digit_file [1];
    logic [19:0] scenario_file [MAX_SCENARIOS * SCENARIO_WORDS];
@@ -44,7 +54,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    int scenario_count;
    int cases_loaded;
  
-@@ -212,7 +234,7 @@
+@@ -212,7 +235,7 @@
    int apb_waits_allowed;
    bit apb_ready_seen;
    int steps_since_core_reset;
@@ -53,7 +63,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    int unsigned random_state;
    real pclk_period;
    realtime pclk_rise;
-@@ -228,6 +250,16 @@
+@@ -228,6 +251,16 @@
    int first_stall_left;
    bit framing_enabled;
    int cycles_expected;
@@ -70,7 +80,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
  
    // reporting
    task automatic note(input string message);
-@@ -747,6 +779,10 @@
+@@ -747,6 +780,10 @@
            field_ready = clk_cycle == first_cycle[step] + hold_cycles - 2;
          end
  
@@ -81,7 +91,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
          // Readout may start only after the step's last spectrum beat was accepted.
          if (check_input_complete && field_valid === 1'b1 &&
              spec_fires - stream_base < plan_position[total / FIELD_BEATS] + SPECTRUM_BEATS)
-@@ -769,7 +805,9 @@
+@@ -769,7 +806,9 @@
              last_cycle[step] = clk_cycle + 1;
              if (plan_expect[step] >= 0) begin
                steps_since_core_reset = steps_since_core_reset + 1;
@@ -92,7 +102,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
              end
              note($sformatf("step %0d (%s) checked, %0d cycles", step, case_name(plan_expect[step]),
                             last_cycle[step] - first_cycle[step] + 1));
-@@ -1011,7 +1049,7 @@
+@@ -1011,7 +1050,7 @@
  
      // read back status
      check_status(step_cycles(3));
@@ -101,7 +111,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    endtask
  
    task automatic test_stalls();
-@@ -1035,6 +1073,10 @@
+@@ -1035,6 +1074,10 @@
      for (int step = 0; step < 4; step++)
        run_step(cases[step], cases[step], valid_levels[next_random() % 4], ready_levels[next_random() % 4]);
      check_status(step_cycles(0));
@@ -112,7 +122,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    endtask
  
    task automatic test_apb();
-@@ -1587,6 +1629,7 @@
+@@ -1587,6 +1630,7 @@
      int error_position;
      logic [31:0] overflow;
      int fields_before;
@@ -120,7 +130,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      kind = scenario_word(index, 0);
      check = scenario_word(index, 1) != 0;
      first_case = scenario_word(index, 2);
-@@ -1745,6 +1788,13 @@
+@@ -1745,6 +1789,13 @@
      if (plan_steps > 0) begin
        check_status(step_cycles(plan_steps - 1));
        cycles_expected = step_cycles(plan_steps - 1) > 4095 ? 4095 : step_cycles(plan_steps - 1);
@@ -134,7 +144,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      end else begin
        poll_read(ADDR_STEPS, steps_since_core_reset, "STEPS");
        expect_read(ADDR_CYCLES, cycles_expected, "CYCLES");
-@@ -2044,6 +2094,493 @@
+@@ -2089,6 +2140,493 @@
      check_input_complete = 1'b0;
    endtask
  
@@ -628,7 +638,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    // test list, names separated by commas
    function automatic string list_head(input string list);
      for (int i = 0; i < list.len(); i++)
-@@ -2072,6 +2609,8 @@
+@@ -2117,6 +2655,8 @@
        return 2 * (4 * 4000 * clk_period + 2 * SCAN_CYCLES * SCAN_PERIOD + 2000.0) + 10000.0;
      if (name == "framing")
        return 40000 * clk_period + 20000.0;
@@ -637,7 +647,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      return 25000 * clk_period + 10000.0;
    endfunction
  
-@@ -2104,6 +2643,8 @@
+@@ -2149,6 +2689,8 @@
        test_framing();
      else if (name == "last_plane")
        test_last_plane();
@@ -646,7 +656,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      else
        fail($sformatf("unknown test '%s'", name));
      note("test done");
-@@ -2153,7 +2694,7 @@
+@@ -2198,7 +2740,7 @@
      apb_waits_allowed = 0;
      apb_ready_seen = 1'b0;
      steps_since_core_reset = 0;
@@ -655,7 +665,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      pclk_period = PCLK_PERIOD;
      pclk_rise = 0.0;
      check_input_complete = 1'b0;
-@@ -2166,6 +2707,11 @@
+@@ -2211,6 +2753,11 @@
      first_stall_left = -1;
      framing_enabled = 1'b0;
      cycles_expected = 0;
@@ -667,7 +677,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      segments = 0;
      gate_open = 1'b0;
      stream_accepted = 0;
-@@ -2194,7 +2740,7 @@
+@@ -2239,7 +2786,7 @@
        clk_period = 0.952;
      functional_clk_period = clk_period;
      if (!$value$plusargs("cases=%s", case_folder))
@@ -676,7 +686,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
      if (random_state == 0)
        random_state = 1;
-@@ -2215,6 +2761,12 @@
+@@ -2260,6 +2807,12 @@
        end
      join_none
  

@@ -651,7 +651,66 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    // APB reset at a status launch
    // Phase of a time against pclk, in steps of half a clk period
    function automatic int pclk_phase(input realtime at);
-@@ -1555,6 +2070,8 @@
+@@ -1360,6 +1875,43 @@
+     program_scale(scale_mem[SATURATE]);
+   endtask
+ 
++  // One framing error whose status launch meets preset_n in the given phase. The unmarked beat is
++  // offered at a falling edge while the engine waits for beat 0, and taken at the rising edge after.
++  task automatic launch_framing_trial(input int phase, inout int lost, inout string phases);
++    int wait_cycles;
++    int fires;
++    realtime launch;
++    realtime release_time;
++
++    // find the first cycle after the lead that puts the launch in the phase
++    @(negedge clk);
++    wait_cycles = int'(LAUNCH_LEAD_NS / clk_period) + 2;
++    while (pclk_phase($realtime + (wait_cycles + 0.5 + LAUNCH_CYCLES) * clk_period) != phase)
++      wait_cycles = wait_cycles + 1;
++    launch = $realtime + (wait_cycles + 0.5 + LAUNCH_CYCLES) * clk_period;
++    fires = spec_fires;
++
++    // pulse preset_n and send the unmarked beat
++    fork
++      apb_reset_before(launch, release_time);
++      begin
++        repeat (wait_cycles) @(negedge clk);
++        spec_valid = 1'b1;
++        spec_first = 1'b0;
++        spec_data = spectrum_mem[RANDOM_A * SPECTRUM_BEATS + 1];
++        @(negedge clk);
++        spec_valid = 1'b0;
++        if (spec_fires != fires + 1)
++          fail("the unmarked beat was not taken in its planned cycle");
++      end
++    join
++
++    // check the flag, then turn the check on again
++    read_flags_after(release_time, FLAG_FRAMING, "framing error", lost, phases, phase);
++    check_status(LAUNCH_STEP_CYCLES);
++    program_framing(32'h1);
++  endtask
++
+   task automatic test_reset_launch();
+     int lost;
+     string phases;
+@@ -1380,6 +1932,14 @@
+     for (int phase = 0; phase < LAUNCH_PHASES; phase++)
+       launch_step_trial(phase, LAUNCH_STEP_CYCLES, lost, phases);
+ 
++    // sweep the launch of a framing error's status
++    program_framing(32'h1);
++    note($sformatf("preset_n falls %0.1f ns before the status launch of a framing error, in %0d phases",
++                   LAUNCH_LEAD_NS, LAUNCH_PHASES));
++    for (int phase = 0; phase < LAUNCH_PHASES; phase++)
++      launch_framing_trial(phase, lost, phases);
++    program_framing(32'h0);
++
+     if (lost > 0)
+       fail($sformatf("flags lost at %0d launches: %s", lost, phases));
+     pclk_period = PCLK_PERIOD;
+@@ -1555,6 +2115,8 @@
        return 2 * LAUNCH_PHASES * (4000 * clk_period + FLAG_READ_NS + 2000.0) + 10000.0;
      if (name == "scan")
        return 2 * (4 * 4000 * clk_period + 2 * SCAN_CYCLES * SCAN_PERIOD + 2000.0) + 10000.0;
@@ -660,7 +719,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      return 25000 * clk_period + 10000.0;
    endfunction
  
-@@ -1583,6 +2100,10 @@
+@@ -1583,6 +2145,10 @@
        test_scan();
      else if (name == "input_pause")
        test_input_pause();
@@ -671,7 +730,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      else
        fail($sformatf("unknown test '%s'", name));
      note("test done");
-@@ -1599,6 +2120,7 @@
+@@ -1599,6 +2165,7 @@
      preset_n = 1'b0;
      spec_valid = 1'b0;
      spec_data = '0;
@@ -679,7 +738,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      field_ready = 1'b0;
      apb_sel = 1'b0;
      apb_enable = 1'b0;
-@@ -1637,6 +2159,19 @@
+@@ -1637,6 +2204,19 @@
      check_input_complete = 1'b0;
      stream_base = 0;
      hold_cycles = 0;

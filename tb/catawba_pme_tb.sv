@@ -1315,7 +1315,7 @@ module catawba_pme_tb;
       note($sformatf("%s, phase %0d: OVERFLOW reads %s %0.0f ns after the release, expected %s", what, phase,
                      hex32(data), FLAG_READ_NS, hex32(expected)));
       lost = lost + 1;
-      phases = {phases, $sformatf(" %0d", phase)};
+      phases = {phases, phases.len() > 0 ? ", " : "", $sformatf("%s phase %0d", what, phase)};
     end
     expect_write(ADDR_OVERFLOW, 32'hFFFF_FFFF, "OVERFLOW");
     expect_read(ADDR_OVERFLOW, 32'h0, "OVERFLOW");
@@ -1381,7 +1381,7 @@ module catawba_pme_tb;
       launch_step_trial(phase, LAUNCH_STEP_CYCLES, lost, phases);
 
     if (lost > 0)
-      fail($sformatf("flags lost at %0d launches, phases%s", lost, phases));
+      fail($sformatf("flags lost at %0d launches: %s", lost, phases));
     pclk_period = PCLK_PERIOD;
   endtask
 
