@@ -30,16 +30,40 @@ reset_apb           ``preset_n`` alone during a step and during a transfer, an a
 reset_both          both resets together from a state reached by random traffic
 reset_cdc           each reset asserted at every clk offset across a configuration transfer
 impulse             one nonzero sample, and a step of odd length for the low CYCLES bit
+reset_launch        ``preset_n`` low for 80 ns from 26 ns before the cycle in which the core
+                    launches the status of a saturating step, in each of the 21 phases of that
+                    cycle against ``pclk``. OVERFLOW must read 0x0F 2 us after the release
+scan                test mode from 700 cycles after beat 0 of a step: 300 shift cycles at
+                    10 ns, or bursts of 1 to 30 shift cycles and 1 to 30 capture cycles, then
+                    both resets at the edge that ends test mode and two steps. No design
+                    assertion may fire, and ``scan_out`` must be low in capture
+input_pause         two steps with beat 512 offered 2,000 cycles after beat 511 and beat 575
+                    1,500 cycles after beat 574. No field beat may leave before beat 575 of
+                    its step
 =================== ==========================================================================
 
-Release 1.2 is verified with a patched copy of this testbench (``eco/tb.patch``),
-which keeps the ten runs above exactly as they were and adds two runs. Both
-are driven from scenario tables that the patched model writes into
-``tests/cases/framing`` and ``tests/cases/last_plane``. Every completed step
-is compared with the model's fields for the spectrum that it was given, and
-STEPS, CYCLES, OVERFLOW (bit 4 included) and ``field_first`` are checked,
-the last high with field beat 0 only, held through stalls and low whenever
-``field_valid`` is low.
+A run can name several tests, separated by commas (``+test=scan,input_pause``),
+which then follow each other in one simulation, each from its own reset.
+
+In ``reset_launch`` the steps hold their last field beat until they have run
+2,400 cycles, and ``pclk`` runs at 9,996 ps, which is 10.5 ``clk`` periods.
+Each step starts one ``clk`` cycle later against ``pclk`` than the one before,
+so 21 steps place the launch cycle in 21 phases 476 ps apart. The testbench
+finds the launch cycle from the ports alone: it begins at the edge after the
+one that accepts the last field beat, or the beat that raises a framing
+error. The interface description gives no count for this, so it was measured
+once on the RTL. An APB reset that falls 22.5 to 30 ns before the launch
+meets the same two phases, and the run uses 26 ns. STEPS and CYCLES are
+checked after every release, since the core sends its status again.
+
+Release 1.2 is verified with a patched copy of this testbench
+(``eco/tb.patch``), which keeps the runs above, adds a second sweep to
+``reset_launch`` and adds two runs. The two runs are driven from scenario
+tables that the patched model writes into ``tests/cases/framing`` and
+``tests/cases/last_plane``. Every completed step is compared with the model's
+fields for the spectrum that it was given, and STEPS, CYCLES, OVERFLOW (bit 4
+included) and ``field_first`` are checked, the last high with field beat 0
+only, held through stalls and low whenever ``field_valid`` is low.
 
 =================== ==========================================================================
 run                 what it checks
@@ -55,13 +79,23 @@ framing             check on: FRAMING's reset value, read-back and unmapped neig
                     after a core reset, and FRAMING turned off during a drain
 =================== ==========================================================================
 
+The second sweep of ``reset_launch`` turns the check on and offers one
+unmarked beat while the engine waits for beat 0, so that the status of the
+framing error is launched in each of the 21 phases. OVERFLOW must then read
+0x10. A bench allows twelve runs, so the design file of each ECO top runs
+``reset_launch`` after ``reset_apb`` and ``scan`` after ``reset_both``.
+``input_pause`` runs at the base top only, because ``last_plane`` covers its
+case at the ECO tops.
+
 The RTL also carries assertions for the review items R3 and R4 (slots at the
 crossbar output register, readout after the depth pass), for single access to
 every field and store macro, and for the FFT pipeline's input order. They are
-active in every run. Release 1.2 adds an assertion that no word is on any bus
-of the store, the ik stage, the crossbar or the lanes from a restart after a
-drain until the new step's first store read. It cannot see the lanes'
-internal transpose write queue, which ends 3 cycles after the last bus word.
+active in every run, and must stay silent in the ``scan`` run through shift,
+capture and the reset that follows. Release 1.2 adds an assertion that no word
+is on any bus of the store, the ik stage, the crossbar or the lanes from a
+restart after a drain until the new step's first store read. It cannot see the
+lanes' internal transpose write queue, which ends 3 cycles after the last bus
+word.
 
 Results
 -------
@@ -141,6 +175,11 @@ and then reads OVERFLOW, STEPS and CYCLES. The run shares the twelfth entry of
 the design file with ECO 1's ``last_plane`` (``+test=last_plane,budget``),
 because sign-off allows twelve runs of a bench. ``+scenario=N`` runs one
 scenario of the table alone.
+
+ECO 2's patch also holds the steps of the first sweep of ``reset_launch`` to
+3,300 cycles, so their status carries bit 5 and OVERFLOW must read 0x2F. The
+framing error's status of the second sweep repeats CYCLES 3,300 and must
+still read 0x10.
 
 Timed steps start on a multiple of both clock periods (1,190 ns), so that
 each of them meets the same phase of ``pclk``. The testbench fails a timed
@@ -460,8 +499,16 @@ new framing error, and an APB reset that turns the check off. The cycle in
 which a FRAMING write reaches the core cannot be seen at the ports, so the
 testbench waits for STATUS[0] to fall before it relies on the new value.
 
-Scan capture and ``test_mode`` in the testbench, which holds both low. An
-OVERFLOW clear in the same cycle as a new flag. Several statuses arriving
-while one is returned. RTL runs from a random start are possible but no run of
-``design.json`` asks for one. The seeds 2 and 3 were not drawn again after
-the data registers lost their resets.
+The edges between the fall of ``test_mode`` and the reset reaching the logic
+are run by ``scan``, but in trials no state left by a shift broke a design
+check there. The shift alone passed on the RTL before the mend, whose checks
+are armed by the reset alone, with the transpose queue check held off in test
+mode (six seeds), and on a copy of the mended RTL whose crossbar checks came
+back on as soon as ``test_mode`` fell (eight seeds, and three with the resets
+10 cycles late). Such a check passes the run, while one that stays on in
+capture fails it. The three runs added for release 1.4 have not been run on
+the netlists or in the four-state simulator. An OVERFLOW clear in the same
+cycle as a new flag. Several statuses arriving while one is returned. RTL runs
+from a random start are possible but no run of ``design.json`` asks for one.
+The seeds 2 and 3 were not drawn again after the data registers lost their
+resets.

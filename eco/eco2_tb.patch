@@ -144,7 +144,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      end else begin
        poll_read(ADDR_STEPS, steps_since_core_reset, "STEPS");
        expect_read(ADDR_CYCLES, cycles_expected, "CYCLES");
-@@ -2089,6 +2140,493 @@
+@@ -2094,6 +2145,493 @@
      check_input_complete = 1'b0;
    endtask
  
@@ -638,7 +638,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
    // test list, names separated by commas
    function automatic string list_head(input string list);
      for (int i = 0; i < list.len(); i++)
-@@ -2117,6 +2655,8 @@
+@@ -2122,6 +2660,8 @@
        return 2 * (4 * 4000 * clk_period + 2 * SCAN_CYCLES * SCAN_PERIOD + 2000.0) + 10000.0;
      if (name == "framing")
        return 40000 * clk_period + 20000.0;
@@ -647,7 +647,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      return 25000 * clk_period + 10000.0;
    endfunction
  
-@@ -2149,6 +2689,8 @@
+@@ -2154,6 +2694,8 @@
        test_framing();
      else if (name == "last_plane")
        test_last_plane();
@@ -656,7 +656,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      else
        fail($sformatf("unknown test '%s'", name));
      note("test done");
-@@ -2198,7 +2740,7 @@
+@@ -2203,7 +2745,7 @@
      apb_waits_allowed = 0;
      apb_ready_seen = 1'b0;
      steps_since_core_reset = 0;
@@ -665,7 +665,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      pclk_period = PCLK_PERIOD;
      pclk_rise = 0.0;
      check_input_complete = 1'b0;
-@@ -2211,6 +2753,11 @@
+@@ -2216,6 +2758,11 @@
      first_stall_left = -1;
      framing_enabled = 1'b0;
      cycles_expected = 0;
@@ -677,7 +677,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      segments = 0;
      gate_open = 1'b0;
      stream_accepted = 0;
-@@ -2239,7 +2786,7 @@
+@@ -2244,7 +2791,7 @@
        clk_period = 0.952;
      functional_clk_period = clk_period;
      if (!$value$plusargs("cases=%s", case_folder))
@@ -686,7 +686,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
      if (random_state == 0)
        random_state = 1;
-@@ -2260,6 +2807,12 @@
+@@ -2265,6 +2812,12 @@
        end
      join_none
  

@@ -707,10 +707,10 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
 +      launch_framing_trial(phase, lost, phases);
 +    program_framing(32'h0);
 +
+     // report the lost launches
      if (lost > 0)
        fail($sformatf("flags lost at %0d launches: %s", lost, phases));
-     pclk_period = PCLK_PERIOD;
-@@ -1555,6 +2115,8 @@
+@@ -1560,6 +2120,8 @@
        return 2 * LAUNCH_PHASES * (4000 * clk_period + FLAG_READ_NS + 2000.0) + 10000.0;
      if (name == "scan")
        return 2 * (4 * 4000 * clk_period + 2 * SCAN_CYCLES * SCAN_PERIOD + 2000.0) + 10000.0;
@@ -719,7 +719,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      return 25000 * clk_period + 10000.0;
    endfunction
  
-@@ -1583,6 +2145,10 @@
+@@ -1588,6 +2150,10 @@
        test_scan();
      else if (name == "input_pause")
        test_input_pause();
@@ -730,7 +730,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      else
        fail($sformatf("unknown test '%s'", name));
      note("test done");
-@@ -1599,6 +2165,7 @@
+@@ -1604,6 +2170,7 @@
      preset_n = 1'b0;
      spec_valid = 1'b0;
      spec_data = '0;
@@ -738,7 +738,7 @@ diff -ruN a/tb/catawba_pme_tb.sv b/tb/catawba_pme_tb.sv
      field_ready = 1'b0;
      apb_sel = 1'b0;
      apb_enable = 1'b0;
-@@ -1637,6 +2204,19 @@
+@@ -1642,6 +2209,19 @@
      check_input_complete = 1'b0;
      stream_base = 0;
      hold_cycles = 0;

@@ -1380,13 +1380,14 @@ module catawba_pme_tb;
     for (int phase = 0; phase < LAUNCH_PHASES; phase++)
       launch_step_trial(phase, LAUNCH_STEP_CYCLES, lost, phases);
 
+    // report the lost launches
     if (lost > 0)
       fail($sformatf("flags lost at %0d launches: %s", lost, phases));
     pclk_period = PCLK_PERIOD;
   endtask
 
   // scan shift and capture in mid-step
-  // Random chain inputs, scan_in[15] on pclk and the rest on clk
+  // Shift or capture for a number of clk cycles, with random inputs on the clk chains
   task automatic scan_cycles(input bit shift, input int cycles);
     scan_en = shift;
     repeat (cycles) begin
@@ -1403,7 +1404,7 @@ module catawba_pme_tb;
     realtime hold;
     realtime start;
 
-    // run a step into its row pass
+    // stop a step 700 cycles after beat 0
     plan_step(RANDOM_A, RANDOM_A);
     fork
       stream(100, 100);
@@ -1424,10 +1425,14 @@ module catawba_pme_tb;
     pclk_period = SCAN_PERIOD;
     note($sformatf("test_mode 1, %0d cycles after beat 0", clk_cycle - first_cycle[0]));
     fork
+
+      // drive chain 15 on its own clock
       while (test_mode) begin
         @(negedge pclk);
         scan_in[15] = 1'(next_random());
       end
+
+      // shift, or alternate shift and capture
       begin
         if (!bursts) begin
           scan_cycles(1'b1, SCAN_CYCLES);
@@ -1468,7 +1473,7 @@ module catawba_pme_tb;
     preset_n = 1'b1;
     note("resets released");
 
-    // steps from the reset state
+    // run steps from the reset state
     expect_read(ADDR_ID, ID_VALUE, "ID");
     wait_configured();
     poll_read(ADDR_STEPS, 32'h0, "STEPS");
@@ -1500,7 +1505,7 @@ module catawba_pme_tb;
     pause_beat[1] = 575;
     pause_cycles[1] = 1500;
 
-    // two steps back to back
+    // stream two steps back to back
     plan_steps = 2;
     for (int step = 0; step < 2; step++) begin
       plan_spectrum[step] = step == 0 ? RANDOM_A : RANDOM_B;
