@@ -319,9 +319,9 @@ tool-checks-eco1:
 	$(MAKE) -f tools/checks.mk xcheck scan-shift-top floorplan-routed CHECKS=build/checks_eco1 \
 	  XCHECK_RTL=$(ECO1_SRC)/rtl XCHECK_TB=$(ECO1_SRC)/tb/pme_reset_x_tb.sv TOP_ROUTED=$(ECO1_RESULTS)/6_final.odb
 
-# Released testbench on the ECO
-# The testbench of release 1.1, unchanged, runs with the check off on the patched RTL and on
-# the ECO's synthesized and routed netlists. It does not know spec_first, which is tied low as
+# Base testbench on the ECO
+# The base top's testbench runs with the check off on the patched RTL and on the ECO's
+# synthesized and routed netlists. It does not know spec_first, which is tied low as
 # the integration notes ask of a neighbour without the marker; a floating input would read as
 # unknown in the netlists' four-state runs.
 RELEASED_BENCH = $(PYTHON) scripts/released_bench.py --released design.json --design designs/catawba_pme_eco1.json \
@@ -415,8 +415,8 @@ build/catawba_pme/ci/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 	$(PNR_RUN) $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1 || (tail -20 $(@D)/write_def.log; false)
 
 # Sources of functional ECO 1
-# The released RTL, constraints, testbench and model stay as they are, so that the base top
-# rebuilds byte for byte. The ECO's changes are patches in eco/, applied here to a copy.
+# The base top's RTL, constraints, testbench and model serve the base top alone. The ECO's
+# changes are patches in eco/, applied here to a copy.
 ECO1_SRC := build/catawba_pme_eco1/src
 ECO1_PATCHES := $(filter-out eco/eco2_%,$(sort $(wildcard eco/*.patch)))
 ECO1_COPIED := rtl constraints tb model
@@ -776,8 +776,8 @@ xcheck-eco2: eco2-src
 	  --work build/checks_eco2/xcheck_netlist --simulator "$(XCHECK_NETLIST_SIM)"
 
 # Released testbench on ECO 2
-# As for ECO 1, the testbench of release 1.1 runs unchanged, with spec_first tied low, on the
-# patched RTL and on the synthesized and routed netlists of ECO 2.
+# As for ECO 1, the base top's testbench runs with spec_first tied low on the patched RTL and
+# on the synthesized and routed netlists of ECO 2.
 RELEASED_BENCH_ECO2 = $(PYTHON) scripts/released_bench.py --released design.json --design designs/catawba_pme_eco2.json \
   --tie spec_first=1\'b0 --ports $(ECO2)/synth/catawba_pme.v
 released-bench-eco2: eco2-src
