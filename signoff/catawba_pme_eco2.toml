@@ -151,11 +151,11 @@ from = ["u_core_config.sts_request*", "u_core_config.alive*", "u_core_config.cfg
 reason = "status request, core alive flag and configuration acknowledge, each a single register bit into a two-flop synchronizer"
 
 # Payloads
-# ECO 2's spare flop spare_00_flop_clk holds u_core_config.sts_data[33] under its own name, which
+# ECO 2's spare flop spare_02_flop_clk holds u_core_config.sts_data[33] under its own name, which
 # the payload pattern does not reach, so it is named here.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cfg_data*", "u_core_config.sts_data*", "spare_00_flop_clk"]
+from = ["u_apb_regs.cfg_data*", "u_core_config.sts_data*", "spare_02_flop_clk"]
 reason = "payload registers are loaded only while their side is idle and held while the request is high, and the far side loads them only on its synchronized request. The spare flop is bit 33 of the status payload, step over budget."
 
 [power]
