@@ -26,5 +26,7 @@ equiv-eco2: $(ECO2_RESULTS)/6_final.v
 
 # Router settings of the ECO 2 stage
 # The router cures antennas with bridges alone, so that no diode or repeater is added, and its own
-# wiring check closes the route.
-ECO2_FLOW_TOOLS := DETAILED_ROUTE_ARGS="-bridge_antennas" ECO2_WIRING_TCL=$(CURDIR)/tools/eco2_wiring.tcl
+# wiring check closes the route. The long rewired nets get their layers by the router's per-net
+# rule.
+ECO2_FLOW_TOOLS := DETAILED_ROUTE_ARGS="-bridge_antennas" ECO2_WIRING_TCL=$(CURDIR)/tools/eco2_wiring.tcl \
+  ECO2_LONG_NETS_TCL=$(CURDIR)/tools/eco2_long_nets.tcl
