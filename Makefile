@@ -678,7 +678,8 @@ $(ECO2_DIR)/eco2_1_rewire.odb: $(ECO2_DIR)/rewire.tcl flow/scripts/eco2_rewire.t
 	  > $(ECO2_DIR)/rewire.log 2>&1 || (tail -20 $(ECO2_DIR)/rewire.log; false)
 	@grep -E "^eco2" $(ECO2_DIR)/rewire.log
 
-$(ECO2_DIR)/eco2_2_repair.odb: $(ECO2_DIR)/eco2_1_rewire.odb flow/scripts/eco2_repair.tcl $(ECO2_SRC)/applied
+$(ECO2_DIR)/eco2_2_repair.odb: $(ECO2_DIR)/eco2_1_rewire.odb flow/scripts/eco2_repair.tcl flow/scripts/eco2_long_nets.tcl \
+  tools/eco2_long_nets.tcl $(ECO2_SRC)/applied
 	@echo "eco2: repairing the changed endpoints with spare buffers and delay cells"
 	$(call eco2_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_repair.tcl RUN_LOG_NAME_STEM=eco2_2_repair) \
 	  > $(ECO2_DIR)/repair.log 2>&1 || (tail -20 $(ECO2_DIR)/repair.log; false)
@@ -697,7 +698,8 @@ $(ECO2_DIR)/check.rpt: $(ECO2_DIR)/eco2_2_repair.odb $(ECO2_DIR)/new.txt scripts
 	mv $@.new $@
 
 # Metal-only routing of the changed nets
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_DIR)/eco2_2_repair.odb $(ECO2_DIR)/check.rpt flow/scripts/eco2_route.tcl tools/eco2_wiring.tcl
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_DIR)/eco2_2_repair.odb $(ECO2_DIR)/check.rpt flow/scripts/eco2_route.tcl tools/eco2_wiring.tcl \
+  flow/scripts/eco2_long_nets.tcl tools/eco2_long_nets.tcl
 	@echo "eco2: routing the changed nets"
 	@mkdir -p $(@D)
 	$(call eco2_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_3_route) \

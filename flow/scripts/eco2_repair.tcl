@@ -25,6 +25,8 @@ write_sdc $eco_dir/eco2.sdc
 # Estimate the wires on a global route of every net
 source_env_var_if_exists FASTROUTE_TCL
 source [file join [file dirname [info script]] top_route_pre_grt.tcl]
+file delete $eco_dir/repair_spares.txt
+source [file join [file dirname [info script]] eco2_long_nets.tcl]
 global_route -congestion_report_file $eco_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 
@@ -133,34 +135,41 @@ proc move_pin {iterm net} {
   $inst setDoNotTouch $held
 }
 
-# Put a spare in front of one load pin
-# The spare's input joins the load's net and its output drives the load alone, on a new net.
-# Taking it out again puts every pin back on its old net.
+# Put a spare in front of load pins
+# The spare's input joins the loads' net, or a source net given for it, and its output drives the
+# loads alone, on a new net. Taking it out again puts every pin back on its old net.
 set inserted {}
-proc insert_spare {spare load} {
+proc insert_spare {spare loads {source ""}} {
   global inserted
   set block [ord::get_db_block]
-  set net [$load getNet]
+  set net [[lindex $loads 0] getNet]
+  if {$source eq ""} {
+    set source $net
+  }
   set name "eco2_[string map {spare_ {}} [$spare getName]]"
   set input [$spare findITerm A]
   set tie [$input getNet]
   global_route -start_incremental
   set new_net [odb::dbNet_create $block $name]
-  move_pin $input $net
+  move_pin $input $source
   move_pin [$spare findITerm Y] $new_net
-  move_pin $load $new_net
+  foreach load $loads {
+    move_pin $load $new_net
+  }
   global_route -end_incremental
   estimate_parasitics -global_routing
-  lappend inserted [list [$spare getName] [[$spare getMaster] getName] [$net getName] $name $tie $load]
+  lappend inserted [list [$spare getName] [[$spare getMaster] getName] [$source getName] $name $tie $loads [$net getName]]
 }
 
 proc remove_spare {} {
   global inserted
-  lassign [lindex $inserted end] spare_name master net_name new_name tie load
+  lassign [lindex $inserted end] spare_name master source_name new_name tie loads net_name
   set block [ord::get_db_block]
   set spare [$block findInst $spare_name]
   global_route -start_incremental
-  move_pin $load [$block findNet $net_name]
+  foreach load $loads {
+    move_pin $load [$block findNet $net_name]
+  }
   move_pin [$spare findITerm A] $tie
   set output [$spare findITerm Y]
   set held [$spare isDoNotTouch]
@@ -173,13 +182,18 @@ proc remove_spare {} {
   set inserted [lrange $inserted 0 end-1]
 }
 
-# Repair slew with buffers
+# Repair slew with spares
 # A rewired spare can sit far from the net that it reads, and the driver of that net was sized for
-# a short wire. A load pin whose slew passes the target, 20 ps inside the limit of 320 ps, tries
+# a short wire. A load pin whose slew passes the target tries
 # the three free spare buffers nearest the middle of its wire and keeps the first for which the
-# slews at the load and at the buffer's input both come under the target. The touched nets list
-# every rewired wire.
-set slew_target [expr {[info exists ::env(ECO2_SLEW_TARGET)] ? $::env(ECO2_SLEW_TARGET) : 300}]
+# slews at the load and at the buffer's input both come under the target. Where the net is driven
+# by an inverter at the far end of a repeated wire, no buffer is near enough, and the load reads
+# the inverter's input instead, at the copy nearest it along the repeaters, through the nearest
+# free spare inverter. Loads on spare cells go first, since the others recover when a spare's
+# branch leaves their net. The touched nets list every rewired wire. The target is 80 ps inside the
+# limit of 320 ps, because at one spare input the router's estimate on the global route read under
+# 300 ps where sign-off's extraction of the detailed wires read 447.
+set slew_target [expr {[info exists ::env(ECO2_SLEW_TARGET)] ? $::env(ECO2_SLEW_TARGET) : 240}]
 set touched [dict create]
 set in [open $eco_dir/touched_nets.txt]
 while {[gets $in line] >= 0} {
@@ -191,53 +205,191 @@ proc pin_slew {name} {
   return [get_property [get_pins $name] slew_max]
 }
 
-set slew_repairs 0
+proc pin_distance {iterm net} {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach other [$net getITerms] {
+    lassign [[$other getInst] getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Nets of the same value as an inverter's input, back along its repeaters
+proc inverted_sources {driver} {
+  set sources {}
+  set net [[$driver getInst] findITerm A]
+  if {$net eq "NULL" || [$net getNet] eq "NULL"} {
+    return {}
+  }
+  set net [$net getNet]
+  for {set steps 0} {$steps < 16 && $net ne "NULL"} {incr steps} {
+    lappend sources $net
+    set source_driver [$net getFirstOutput]
+    if {$source_driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$source_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$source_driver getInst] findITerm A] getNet]
+  }
+  return $sources
+}
+
+set failing {}
 foreach name [lsort [dict keys $touched]] {
   set sta_net [get_nets -quiet $name]
   if {$sta_net eq ""} {
     puts "eco2_repair: touched net $name not found for the slew check"
     continue
   }
-  set net [sta::sta_to_db_net $sta_net]
+  foreach pin [get_pins -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [get_property $pin slew_max] <= $slew_target} {
+      continue
+    }
+    set first [expr {[string match spare_* [[$iterm getInst] getName]] ? 0 : 1}]
+    lappend failing [list $first [get_full_name $pin] $iterm]
+  }
+}
+
+proc net_worst_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Move the spare branch of each failing net behind one buffer
+# Several spares on one net each add a branch, and a buffer in front of one of them leaves the
+# others on the driver. A spare gate that drives a net of its own, of one finger, drives it through
+# a buffer as a whole. The buffer that brings the worst slew of both nets and of its own input
+# lowest is kept, if it gains a sixth or more.
+set slew_repairs 0
+set failing_nets [dict create]
+foreach entry $failing {
+  set net [[lindex $entry 2] getNet]
+  dict set failing_nets [$net getName] $net
+}
+foreach name [lsort [dict keys $failing_nets]] {
+  set net [dict get $failing_nets $name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     continue
   }
-  foreach pin [get_pins -of_objects $sta_net] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+  set spare_driver [string match spare_* [[$driver getInst] getName]]
+  set spare_loads {}
+  set other_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set slew [get_property $pin slew_max]
-    if {$slew <= $slew_target} {
-      continue
+    if {$spare_driver || [string match spare_* [[$iterm getInst] getName]]} {
+      lappend spare_loads $iterm
+    } else {
+      incr other_loads
     }
-    set load_name [get_full_name $pin]
-    lassign [[$driver getInst] getLocation] dx dy
-    lassign [[$iterm getInst] getLocation] lx ly
-    set kept 0
-    set tried {}
-    foreach spare [lrange [nearest_spares buf [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]] 0 2] {
-      insert_spare $spare $iterm
+  }
+  if {[llength $spare_loads] == 0 || (!$spare_driver && $other_loads == 0)} {
+    continue
+  }
+  set before [net_worst_slew $net]
+  set cx 0
+  set cy 0
+  foreach iterm $spare_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set cx [expr {$cx + $x / double([llength $spare_loads])}]
+    set cy [expr {$cy + $y / double([llength $spare_loads])}]
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set candidates [concat [lrange [nearest_spares buf $cx $cy] 0 2] \
+    [lrange [nearest_spares buf [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]] 0 2] \
+    [lrange [nearest_spares buf $dx $dy] 0 2]]
+  set best ""
+  set best_worst $before
+  foreach spare [lsort -unique $candidates] {
+    insert_spare $spare $spare_loads
+    set worst [expr {max([net_worst_slew $net], [net_worst_slew [[$spare findITerm Y] getNet]])}]
+    remove_spare
+    if {$worst < $best_worst} {
+      set best $spare
+      set best_worst $worst
+    }
+  }
+  if {$best ne "" && $best_worst < $before * 5 / 6} {
+    insert_spare $best $spare_loads
+    puts [format "eco2_repair: %s before the %d spare loads of %s, worst slew %.0f to %.0f ps" \
+      [$best getName] [llength $spare_loads] $name $before $best_worst]
+    incr slew_repairs
+  } else {
+    puts [format "eco2_repair: no spare buffer before the spare loads of %s gains, worst slew %.0f ps" $name $before]
+  }
+}
+
+foreach entry [lsort -index 0 -integer $failing] {
+  lassign $entry first load_name iterm
+  set slew [pin_slew $load_name]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [[$iterm getInst] getLocation] lx ly
+  set kept 0
+  set tried {}
+  foreach spare [lrange [nearest_spares buf [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]] 0 2] {
+    insert_spare $spare $iterm
+    set load_slew [pin_slew $load_name]
+    set input_slew [pin_slew "[$spare getName]/A"]
+    if {$load_slew <= $slew_target && $input_slew <= $slew_target} {
+      puts [format "eco2_repair: %s before %s on %s, slew %.0f to %.0f ps, %.0f ps at its input" \
+        [$spare getName] $load_name [$net getName] $slew $load_slew $input_slew]
+      set kept 1
+      break
+    }
+    lappend tried [format "%s %.0f/%.0f" [$spare getName] $load_slew $input_slew]
+    remove_spare
+  }
+  if {!$kept && [regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+    foreach spare [lrange [nearest_spares inv $lx $ly] 0 2] {
+      set source ""
+      foreach candidate [inverted_sources $driver] {
+        if {$source eq "" || [pin_distance $iterm $candidate] < [pin_distance $iterm $source]} {
+          set source $candidate
+        }
+      }
+      if {$source eq ""} {
+        break
+      }
+      insert_spare $spare $iterm $source
       set load_slew [pin_slew $load_name]
       set input_slew [pin_slew "[$spare getName]/A"]
       if {$load_slew <= $slew_target && $input_slew <= $slew_target} {
-        puts [format "eco2_repair: %s before %s on %s, slew %.0f to %.0f ps, %.0f ps at its input" \
-          [$spare getName] $load_name $name $slew $load_slew $input_slew]
+        puts [format "eco2_repair: %s reads %s, the input of %s, for %s, slew %.0f to %.0f ps, %.0f ps at its input" \
+          [$spare getName] [$source getName] [[$driver getInst] getName] $load_name $slew $load_slew $input_slew]
         set kept 1
-        incr slew_repairs
         break
       }
       lappend tried [format "%s %.0f/%.0f" [$spare getName] $load_slew $input_slew]
       remove_spare
     }
-    if {!$kept} {
-      puts [format "eco2_repair: no spare buffer brings the slew at %s under %.0f ps, %.0f ps (tried %s)" \
-        $load_name $slew_target $slew [join $tried ", "]]
-    }
+  }
+  if {$kept} {
+    incr slew_repairs
+  } else {
+    puts [format "eco2_repair: no spare brings the slew at %s under %.0f ps, %.0f ps (tried %s)" \
+      $load_name $slew_target $slew [join $tried ", "]]
   }
 }
-puts "eco2_repair: $slew_repairs spare buffers repair slew"
+puts "eco2_repair: $slew_repairs spares repair slew"
 
 # Repair hold with delay cells, then buffers
 # A spare goes in front of the failing endpoint pin, the nearest first, where it raises hold

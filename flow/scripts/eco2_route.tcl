@@ -66,6 +66,7 @@ proc destroy_wires {names} {
 # Route the changed nets globally, in an incremental session on the routed layout
 source_env_var_if_exists FASTROUTE_TCL
 source [file join [file dirname [info script]] top_route_pre_grt.tcl]
+source [file join [file dirname [info script]] eco2_long_nets.tcl]
 global_route -start_incremental
 set destroyed [destroy_wires [dict keys $reroute]]
 global_route -end_incremental
