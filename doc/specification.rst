@@ -410,7 +410,7 @@ exception, only the case analysis on ``scan_en`` in ``func``.
 The ECO levels widen the status payload. ECO 1 adds bit 32 (the framing
 error), which the patterns already cover, and the audit of ``catawba_pme_eco1``
 counts 240 excepted endpoints. ECO 2 adds bit 33 (step over budget) on spare
-flops that keep their spare names, ``spare_00_flop_clk`` for
+flops that keep their spare names, ``spare_02_flop_clk`` for
 ``sts_data[33]`` and ``spare_00_flop_pclk`` for ``overflow[5]``. The register
 patterns of the payload pair do not reach them, so ECO 2's constraint patch
 names both flops in both commands of the pair in both modes, and the row
@@ -1300,30 +1300,40 @@ and never writes into it. Each step saves its list or database under
    inputs of a used gate go to its cluster's tie cells.
 4. The router rewires the spares, moves the changed registers' inputs, and
    puts spare buffers and delay cells into any changed path that misses setup
-   or hold. A comparison of the rewired database with the patched synthesis,
-   endpoint by endpoint, must pass, and the cell table must equal the start's.
+   or hold. Each rewired pin reads the proven copy of its signal with a pin
+   nearest it, and every rewired net whose pins span over 100 um is held to
+   M4 to M7. A rewired load whose slew in the router's estimate passes 240 ps
+   gets a spare buffer in front of it or of the whole spare branch of its net,
+   or, where its net is driven by an inverter at the end of a repeated wire,
+   reads the inverter's input through a spare inverter. A comparison of the
+   rewired database with the patched synthesis, endpoint by endpoint, must
+   pass, and the cell table must equal the start's.
 5. The changed nets are routed again with the others held, the final report
    extracts and the merge writes the GDS. No cell is added, removed, moved or
    resized, fill included.
 
-On the working build of release 1.4 (run s5 of the record "Spare cells run
-1") one existing register changes (``u_apb_regs.rdata_q[5]``) and three are
-new. The cones are cut at 32 existing signals, and the patch takes 37 spare
-cells: 10 ``nor2``, 8 ``nand2``, 7 ``inv``, 5 ``aoi21``, 4 ``oai21``, 2
-``flop_clk`` and 1 ``flop_pclk``. It moves 108 pins and routes 84 nets anew.
+On the build of release 1.4 one existing register changes
+(``u_apb_regs.rdata_q[5]``) and three are new. The cones are cut at 32
+existing signals, and the patch takes 36 spare cells: 9 ``nor2``, 9
+``nand2``, 6 ``inv``, 5 ``oai21``, 4 ``aoi21``, 2 ``flop_clk`` and 1
+``flop_pclk``. The slew repair takes two more, ``spare_00_buf`` and
+``spare_32_inv``. The change moves 106 pins and routes 82 nets anew.
 
 ================================== ====================== =================
 register                           spare                  distance to its cone
 ================================== ====================== =================
-``u_core_config.sts_data[33]``     ``spare_00_flop_clk``  2.1 um
-``u_core_config.flags_unsent[5]``  ``spare_02_flop_clk``  9.2 um
-``u_apb_regs.overflow[5]``         ``spare_00_flop_pclk`` 84.5 um
+``u_core_config.sts_data[33]``     ``spare_02_flop_clk``  3.9 um
+``u_core_config.flags_unsent[5]``  ``spare_20_flop_clk``  19.6 um
+``u_apb_regs.overflow[5]``         ``spare_00_flop_pclk`` 38.0 um
 ================================== ====================== =================
 
 The ``pclk`` flop stands farther from its cone because only four clusters
-carry ``pclk`` flops, and ``pclk`` at 10 ns leaves that wire ample time. No
-spare buffer or delay cell was needed: the changed endpoints keep at least
-+442.2 ps of setup at SS and +28.4 ps of hold at FF in ``func``. The sign-off
+carry ``pclk`` flops, and ``pclk`` at 10 ns leaves that wire ample time. The
+changed endpoints keep at least +366.4 ps of setup at SS and +42.6 ps of hold
+at FF in ``func`` in the router's estimate. Four pins of ``eco1_net_25`` stay
+over the slew limit, at up to 0.428 ns, because the net is driven by an
+``INVx1`` of ECO 1 at x = 235 um and no spare buffer or inverter lies within
+75 um of it. The sign-off
 configuration ``signoff/catawba_pme_eco2.toml`` freezes base layers,
 placement, clock tree, pins, pin order and outline from the routed ECO 1,
 with goals of no cell added, removed, moved or resized, and names the used
