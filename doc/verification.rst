@@ -473,6 +473,32 @@ flat ECO hold    +5.7          +8.8          -32.4 (172)  -51.3 (377)  -2.1 (4) 
 Release 1.3 meets the rule at every level and flat. The window-free bound (a)
 misses hold at every level, by up to 51.3 ps flat, and is reported only.
 
+Release 1.4 was read by ``make checks`` on the working build of its repairs
+(run ``rel14r``, commit ``4091862``), with sign-off's parasitics. Reading (c)
+gives the clock trees' own coupling as a bound, and its failing endpoints are
+in brackets.
+
+================ ========= ======= =================
+level and check  factor 1  (b)     (c)
+================ ========= ======= =================
+lane setup       +44.8     +23.2   -0.7 (1)
+lane hold        +9.7      +7.7    -10.9 (125)
+base top setup   +89.4     +21.0   -27.8 (60)
+base top hold    +10.6     +9.9    -17.6 (39)
+flat base setup  +44.8     +11.9   -29.9 (199)
+flat base hold   +9.7      +7.7    -34.6 (354)
+ECO 1 setup      +42.5     -42.2   -103.4 (190)
+ECO 1 hold       +7.5      +5.5    -24.6 (74)
+ECO 2 setup      +43.0     -42.1   -106.7 (200)
+ECO 2 hold       +7.5      +5.5    -26.2 (92)
+flat ECO 2 setup +44.8     -13.8   -92.3 (379)
+flat ECO 2 hold  +7.5      +5.5    -32.8 (400)
+================ ========= ======= =================
+
+The base levels meet the rule. The ECO tops miss setup under (b), ECO 1 at 98
+endpoints and ECO 2 at 97, most of them the spectrum store's write data and
+the sequencer's cycle count, and the flat ECO 2 engine at 32.
+
 Left out: glitches and noise at receivers, a second RC corner (the kit has
 one), couplings under 0.1 fF (grounded by the extraction), clock crosstalk
 under (b), whose model leaves clock arrivals as they are, and shift mode in
@@ -482,7 +508,8 @@ own extraction, not sign-off's; the check then reads sign-off's.
 Not tested
 ----------
 
-Crosstalk is closed at every level and flat. ``make checks`` times every
+Crosstalk is closed at the base levels and flat base engine of release 1.4,
+and open at its ECO tops. ``make checks`` times every
 level and the flat engine under the three readings of the specification's
 section on crosstalk. In the sixth crosstalk run the lane, the base top and
 the flat base engine met the rule (worst setup under (b) +21.4, +18.3 and
@@ -506,8 +533,10 @@ are armed by the reset alone, with the transpose queue check held off in test
 mode (six seeds), and on a copy of the mended RTL whose crossbar checks came
 back on as soon as ``test_mode`` fell (eight seeds, and three with the resets
 10 cycles late). Such a check passes the run, while one that stays on in
-capture fails it. The three runs added for release 1.4 have not been run on
-the netlists or in the four-state simulator. An OVERFLOW clear in the same
+capture fails it. The three runs added for release 1.4 run in the four-state
+simulator on the RTL and on the synthesized and routed netlists of both ECO
+tops, in the released-bench checks of ``make checks``, but not on the base
+top's netlists. An OVERFLOW clear in the same
 cycle as a new flag. Several statuses arriving while one is returned. RTL runs
 from a random start are possible but no run of ``design.json`` asks for one.
 The seeds 2 and 3 were not drawn again after the data registers lost their

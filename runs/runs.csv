@@ -164,3 +164,6 @@ spare1_s4,catawba_pme,route,,,,,,,"SRAM clocks aligned to register leaves only (
 eco2_1,catawba_pme_eco2,route,,,,,,,"ECO 2 on the s3 ECO 1: 37 spares used (10 nor2, 8 nand2, 7 inv, 5 aoi21, 4 oai21, 2 flop_clk, 1 flop_pclk), 84 nets routed anew, no cell added; EQUIVALENT; crosstalk (b) on flow parasitics -3.55 ps top, -3.39 ps flat"
 xtalk8,catawba_pme_eco1,xtalk,,,,,,,"reading (c) on release 1.3's third sign-off build: hold misses at every level (flat ECO -45.8 ps on 491), most on port paths that cannot occur; see xtalk_8_clock.rst"
 spare1_s5,catawba_pme,route,,,,,,,"crosstalk repair after routing held to the few-cell steps (faea673): lane GDS equal to s3's; base top 25,014 placed cells with 71 repair cells after routing (2,193 on s3); ECO 1 adds 257 cone cells, 402 repair, 132 crosstalk and removes 119; engine 120,702 against 120,000; ECO 1 setup under (b) in the flow -22.0 ps; taken"
+rel14r_lane,pme_lane,signoff,44.8,0,9.7,,0,18588,"release 1.4 repairs (commit 4091862 flow, RTL of 4506b58): lane netlist and GDS unchanged (a04fbe19), 23,754 placed cells; SIGNOFF PASS 28"
+rel14r_top,catawba_pme,signoff,88.3,0,10.6,,0,109217,"repaired base top, laid out again with the lane clock feeds on the clock layers: 18,736 synthesized and 24,730 placed cells, 27 setup and 744 hold cells of the crosstalk repair after routing; SIGNOFF PASS 29"
+rel14r_eco1,catawba_pme_eco1,signoff,42.9,0,7.5,,0,109217,"ECO 1 on the repaired base: 520 cone cells, 456 repair, 146 crosstalk, 709 removed, no spare touched; SIGNOFF FAIL on goals: cells added 1,122 against 1,000, engine 120,159 against 120,000"
