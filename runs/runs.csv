@@ -167,3 +167,5 @@ spare1_s5,catawba_pme,route,,,,,,,"crosstalk repair after routing held to the fe
 rel14r_lane,pme_lane,signoff,44.8,0,9.7,,0,18588,"release 1.4 repairs (commit 4091862 flow, RTL of 4506b58): lane netlist and GDS unchanged (a04fbe19), 23,754 placed cells; SIGNOFF PASS 28"
 rel14r_top,catawba_pme,signoff,88.3,0,10.6,,0,109217,"repaired base top, laid out again with the lane clock feeds on the clock layers: 18,736 synthesized and 24,730 placed cells, 27 setup and 744 hold cells of the crosstalk repair after routing; SIGNOFF PASS 29"
 rel14r_eco1,catawba_pme_eco1,signoff,42.9,0,7.5,,0,109217,"ECO 1 on the repaired base: 520 cone cells, 456 repair, 146 crosstalk, 709 removed, no spare touched; SIGNOFF FAIL on goals: cells added 1,122 against 1,000, engine 120,159 against 120,000"
+rel14r_eco2,catawba_pme_eco2,signoff,42.5,0,7.5,,0,109217,"ECO 2 on the repaired ECO 1: 36 spares rewired, spare_00_buf and spare_32_inv in the slew repair, 82 nets routed anew, long rewired nets on M4 to M7; no cell added, removed, moved or resized; SIGNOFF OPEN on the slew of four pins of eco1_net_25 (0.428 ns) and the engine count"
+ci25,all,ci,,,,,,,"bash .ci/run on a clean clone of 352d97f with an empty HOME: 15 of 15 steps passed in about 26 minutes beside sign-off runs"

@@ -7,99 +7,101 @@ each sample by i times its signed wavenumber along x, y and z, and runs three
 inverse real 3D transforms that give the field grids. The top level
 `catawba_pme` holds the spectrum store, the ik stage, the scatter crossbar, the
 sequencer and the APB registers around four copies of the hardened transform
-lane `pme_lane`. The shipping layout of release 1.3 is `catawba_pme_eco1`, the
-base top after functional ECO 1 (step markers on both streams, and a wait for
-the last input plane); from release 1.4 it is `catawba_pme_eco2`, which adds
-a step over budget flag in metal on spare cells.
+lane `pme_lane`. Both base levels carry spare cells. `catawba_pme_eco1` is the
+base top after functional ECO 1 (step markers on both streams), and the
+shipping layout of release 1.4 is `catawba_pme_eco2`, which adds the step over
+budget flag OVERFLOW[5] in metal on spare cells of ECO 1.
 
-![catawba_pme_eco1 routed](runs/catawba_pme_eco1_routed.png)
+![catawba_pme_eco2 routed](runs/catawba_pme_eco2_routed.png)
 
 ## Targets and results
 
-The figures are those of release 1.3, commit `76e0fb2`, from its third
-sign-off (run `release13c`, [record](runs/release_1_3_third.rst)): sign-off's
-reports, and `make checks` for the project's own checks. A cell with three
-figures gives the lane, the base top and the ECO top. The engine is the top's own
-cells and four lanes. SRAM timing, power and IR drop rest on typical-only SRAM
-views and are estimates.
+The figures are those of release 1.4 on the working build of commit
+`4091862`, from the sign-off runs `rel14r_lane`, `rel14r_top`,
+`rel14r_eco1` and `rel14r_eco2` (one level at a time, with `--record`) and
+`make checks` on the same build ([record](runs/release_1_4_repairs.rst)). A
+cell with several figures gives the lane, the base top, ECO 1 and ECO 2 in
+that order. The engine is the top's own cells and four lanes. SRAM timing,
+power and IR drop rest on typical-only SRAM views and are estimates.
 
-| target | limit | release 1.3 | run |
+| target | limit | release 1.4 | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS at all three | release13c |
-| step cycles, streams held high | 3,200 | 2,334 | release13c |
-| setup at SS / hold, worst corner | 0 ps | +50.2 / +10.0, +78.4 / +10.5, +78.4 / +8.8 ps | release13c |
-| flat engine, setup / hold | 0 ps | +50.1 / +10.0 base, +50.1 / +8.8 ECO | release13c |
-| crosstalk rule, (b) setup / hold | 0 ps | +21.4 / +9.5, +18.3 / +7.2, +9.4 / +7.2, flat ECO +3.8 / +6.9 | xtalk6_lane, xtalk6_top, xtalk7_eco1 |
-| clock skew over `clk`, flat | 100 ps | 69.9 base, 71.6 ECO (SS) | release13c |
-| static IR drop | 0.8% lane, 1.2% top | 0.47%, 0.92%, 0.92% | release13c |
-| SLVT share | 35% | 5.6%, 11.8%, 12.9%, engine 6.9% (7.1% after ECO 1's swaps) | release13c |
-| lane utilization | 50% | 50.5% | release13c |
-| widest channel between partitions | 12 um | 11.904 um | release13c |
-| die area (locked goals) | 19,750, 112,900 um2 | 18,588, 109,217 um2 (711.9 x 153.4 um) | release13c |
-| routing layers | M1 to M6 lane, M7 top | 0 nets above | release13c |
-| clock nets, root to last buffer | M5 and above | 0 violations | release13c |
-| padding, cells with 5+ signal pins | 1 site each side | 0 sites taken | release13c |
-| reserved M7 tracks | 1 in 4 | 0 shapes on 2,781 | release13c |
-| pin edges | spectrum S, field N (central third), APB and scan W | 0 pins off | release13c |
-| engine placed cells | 120,000 goal, 112,000 estimate | 118,792 | release13c |
-| placed cells, estimate | 24,000 lane, 16,000 top | 23,442, 24,621, 25,024 | release13c |
-| ECO 1 cells | 1,000 added, 0 moved | 536 added, 133 removed, 0 moved | release13c |
-| DRC beyond a stock block's | none | 0 | release13c, lane13_drc_s*, top13b_drc_s*, eco13c_drc_s* |
-| mutants, all / control | 85% / 70% | 96.7 / 70, 96.7 / 80, 100 / 80% | release13c |
-| line and branch coverage | 90% | 100% | release13c |
-| scatter latency | 5 cycles | 4 edges, by design | not measured |
-| CI | about 20 min | 19 min, 13 of 13 | ci17 |
+| sign-off | SIGNOFF PASS | PASS lane and base top; ECO 1 FAIL (goals), ECO 2 OPEN (electrical, goals) | rel14r |
+| step cycles, streams held high | 3,200 | 2,334 | rel14r |
+| setup at SS / hold, worst corner | 0 ps | +44.8 / +9.7, +88.3 / +10.6, +42.9 / +7.5, +42.5 / +7.5 ps | rel14r |
+| flat engine, setup / hold | 0 ps | +44.7 / +9.7 base, +44.7 / +7.5 ECO 2 | rel14r checks |
+| crosstalk rule, (b) setup / hold | 0 ps | +23.2 / +7.7, +21.0 / +9.9, -42.2 (98) / +5.5, -42.1 (97) / +5.5, flat base +11.9 / +7.7, flat ECO 2 -13.8 (32) / +5.5 | rel14r checks |
+| clock skew over `clk`, flat | 100 ps | 49.6 base, 50.0 ECO 2 (SS) | rel14r checks |
+| static IR drop | 0.8% lane, 1.2% top | 0.47%, 0.92% | rel14r |
+| SLVT share | 35% | 7.0%, 11.0%, 12.1%, engine 8.1% | rel14r |
+| die area (locked goals) | 19,750, 112,900 um2 | 18,588, 109,217 um2 | rel14r |
+| clock nets, root to last buffer, `clk` and `pclk` | M5 and above | 0 violations at every level (`clk` 141, 103, `pclk` 10 non-leaf nets, lane clock feeds included) | rel14r checks |
+| engine placed cells | 120,000 goal | 120,159 | rel14r |
+| placed cells | 24,000 lane, 16,000 top (estimates) | 23,754, 24,730, 25,143 | rel14r |
+| spare cells | about 1% of the engine | 110 a lane, 488 at the top (928, 0.77%) | rel14r |
+| ECO 1 cells | 1,000 added, 0 moved | 1,122 added (520 cone, 456 repair, 146 crosstalk), 709 removed, 0 moved | rel14r_eco1 |
+| ECO 2 cells | 0 added, removed, moved, resized | 0 / 0 / 0 / 0, 36 spares rewired and 2 in the slew repair, 82 nets routed anew | rel14r_eco2 |
+| mutants, all / control | 85% / 70% | 96.7 / 70, 96.7 / 80, 100 / 80, 100 / 80% | rel14r |
+| line and branch coverage | 90% | 97.7 / 94.0% lane, 100% tops | rel14r |
+| CI | about 20 min | 26 min, 15 of 15 | ci25 |
 
-The tops' own SLVT shares follow from the counts that the layout check
-prints. Crosstalk under every reading is in the
+Crosstalk under every reading is in the
 [verification notes](doc/verification.rst), and earlier releases in
 [runs/releases.rst](runs/releases.rst).
 
 ## Closed and open
 
-Release 1.3 is signed off at all three levels with the release bars, from a
-clean checkout whose GDS equal the working build's, and every own check passes,
-the crosstalk rule included. The table above gives its figures.
+Release 1.4 repairs four faults of the levels as laid out before: status
+flags lost when an APB reset meets a status launch, design assertions that
+fired in test mode, the base top's readout before beat 575, and the
+clock-layer rule, which now judges the `pclk` tree and the nets into the
+lanes' clock pins. Each fault has a test that fails before its repair
+([Tests 1](runs/tests_1_repairs.rst), [Clock-layer run 1](runs/clock_layers_1.rst)).
+All of it went into one new layout of release 1.4: the lane's netlist and
+GDS are unchanged, the base top was laid out again, and ECO 1 and ECO 2 were
+applied again by their own stages. No ECO script or patch was retired.
 
-Release 1.4 is in progress and not signed off. It puts spare cells into both
-base levels (110 in each lane, 488 at the top), applies ECO 1 again on the new
-base top, and adds OVERFLOW[5], step over budget, as the metal-only ECO 2 on
-spare cells. On the working build of commit `faea673`
-([Release 1.4 working build](runs/release_1_4_working.rst), run s5 of
-[Spare cells run 1](runs/spare_cells_1_base.rst)):
+Signed off, on the build above:
 
-| level | sign-off | setup / hold, ps | placed cells |
-|---|---|---|---|
-| `pme_lane` | PASS | +44.8 / +9.7 | 23,754 |
-| `catawba_pme` | PASS | +73.8 / +8.5 | 25,014 |
-| `catawba_pme_eco1` | OPEN (engine goal) | +74.5 / +4.2 | 25,686 |
-| `catawba_pme_eco2` | FAIL (slew at one spare input; engine goal) | +74.5 / +4.2 | 25,686, 37 spares used |
+- `pme_lane`: SIGNOFF PASS, 28 passed. Its netlist and GDS (`a04fbe19...`) are
+  those of the layout before the repairs.
+- `catawba_pme`: SIGNOFF PASS, 29 passed.
+- The own checks of the base levels (`make checks-base`) pass, the crosstalk
+  rule included: under (b) the lane reads +23.2 / +7.7 ps, the base top
+  +21.0 / +9.9 ps and the flat base engine +11.9 / +7.7 ps. Of ECO 1's own
+  checks all pass but crosstalk.
 
-- ECO 1 leaves every spare unused and in place. ECO 2 adds, removes, moves and
-  resizes no cell, routes 84 nets anew and is proved equal to its RTL, but
-  one rewired spare input reads a long APB wire and misses the slew limit
-  (0.447 ns against 0.32), since its repair checks no slew.
-- The engine has 120,702 placed cells against the goal of 120,000, 702 over
-  at the best of three attempts. This stands in `signoff/pending`.
-- The crosstalk rule (b) is not met on the new bases: the base top misses
-  setup by 3.0 ps, the ECO tops by 4.7 and 7.4 ps, and the flat engine by
-  45.5 ps (flow parasitics).
-- Reading (c) of the clock trees misses hold and setup at every level. Most
-  of its hold misses cannot occur; the rest need hold repair at their
-  endpoints, which is not yet in the flow.
-- The new GDS have had only the sign-off runs' DRC draws.
+Still open:
 
-Still open from release 1.3:
+- `catawba_pme_eco2`: SIGNOFF OPEN, 28 passed, open on the slew at four
+  pins and the engine count, both pending. It adds, removes, moves and
+  resizes no cell and is proved equal to its RTL.
+- `catawba_pme_eco1`: SIGNOFF FAIL on its goals. It adds 1,122 cells against
+  1,000, because its cone comparison against the newly synthesized base
+  netlist takes 520 cone cells where it took 257, and the engine has 120,159
+  placed cells against 120,000. The base top's hold repair under the
+  crosstalk model took 744 cells on the new routes, where it took 28 before.
+  Both stand in `signoff/pending`.
+- The crosstalk rule (b) is missed at both ECO tops, by 42.2 ps of setup at
+  ECO 1 (98 endpoints, at the spectrum store's write data and the sequencer's
+  cycle count) and 42.1 ps at ECO 2, and by 13.8 ps flat. The base levels
+  meet it. ECO 1's repair under the model did not close the new base.
+- Four pins of `eco1_net_25` at ECO 2 read up to 0.428 ns of slew against
+  0.32, because the net's driver is an `INVx1` of ECO 1 with no spare within
+  75 um. It stands in `signoff/pending`.
+- ECO 2's cell breakdown fails: three hold buffers reach no sink after the
+  rewiring. The cause is not traced.
+- No clean release run (`make signoff` on a fresh checkout) was made, so
+  the release has no record in [runs/releases.rst](runs/releases.rst). The
+  new GDS have had only the sign-off runs' DRC draws.
+- Reading (c) of the clock trees misses setup and hold at every level, and
+  the hold repairs at its endpoints are not in the flow. The window-free
+  bound (a) misses hold at every level. Both are reported, not the rule.
+- The engine is over the estimate of 112,000 placed cells. No glitch or noise
+  check is run. 570 of the lane's 19,541 equivalence compare points rest on
+  random cycles. The untested cases and the surviving mutants are listed in
+  the verification notes.
 
-- The window-free bound (a) misses hold at every level. It is a bound and not
-  the rule, and is reported only.
-- The engine is over the estimate of 112,000 placed cells.
-- No glitch or noise check is run.
-- DRC ran on sampled windows only, and the new layouts have had only the
-  sign-off runs' draws.
-- 570 of the lane's 19,541 equivalence compare points rest on random cycles.
-- The untested framing and budget cases and the surviving mutants are listed
-  in the verification notes.
 
 ## Using the repository
 
@@ -120,14 +122,8 @@ and [tools/README.rst](tools/README.rst) gives their versions and steps.
 | `make checks` | the own checks of every level, crosstalk included |
 | `make signoff` | rebuilds every level from a clean build, signs each off with the release bars, then runs `make checks` |
 
-To rebuild release 1.3, start from an empty `build/`. The lock check needs the
-one file locked after the release, so the second line restores it:
-
-```
-git checkout 76e0fb2
-git show main:signoff/catawba_pme_eco2.limits.toml > signoff/catawba_pme_eco2.limits.toml
-make signoff
-```
+To rebuild a signed-off release, check out its commit and start from an
+empty `build/`, as [runs/releases.rst](runs/releases.rst) describes.
 
 The specification, interface, integration notes, design review and
 verification notes are in `doc/`, and the run table and records in `runs/`.
