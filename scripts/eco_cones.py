@@ -562,11 +562,22 @@ class Editor:
         for (inst_name, pin), new_net in rewires.items():
             votes[self.base_signatures.key(base.insts[inst_name]["pins"][pin])][new_net] += 1
         swaps = {key: max(counts.items(), key=lambda item: (item[1], item[0]))[0] for key, counts in votes.items()}
+        # Where no swap known so far serves, a search looks for the few leaf signals of the base
+        # cone that, replaced by signals of the register's new cone, give it the new function (a
+        # register whose enable changed keeps its multiplexer and takes the new enable). What it
+        # finds is added to the swaps and tried first on the registers after it.
+        self.searched = 0
         for key in changed:
             kind, _, rest = key.partition(":")
             if key in done or kind != "reg" or rest not in base.registers:
                 continue
             found = self.mend_by_swaps(base.registers[rest], endpoints_cache(new)[key], swaps)
+            if not found:
+                found = self.mend_by_search(base.registers[rest], endpoints_cache(new)[key])
+                if found:
+                    self.searched += 1
+                    for (inst_name, pin), new_net in found.items():
+                        swaps.setdefault(self.base_signatures.key(base.insts[inst_name]["pins"][pin]), new_net)
             if found:
                 rewires.update(found)
                 done.add(key)
@@ -713,8 +724,8 @@ class Editor:
                 moves.update(deeper)
         return moves
 
-    def mend_by_swaps(self, register_name, new_net, swaps):
-        """Pin moves that give a register's own base cone the new function by swapping signals."""
+    def base_cone(self, register_name):
+        """The gates that serve a register's D alone, inputs first last, and the pins where the cone ends."""
         base = self.base
         library = self.new.library
         gates = []
@@ -736,19 +747,14 @@ class Editor:
             if len(gates) > 64:
                 return None
             stack.extend((gate["name"], input_pin) for input_pin in library.inputs[gate["master"]])
-        # Evaluate the cone from its leaves, with the swapped signals
+        return gates, leaves
+
+    def evaluate_cone(self, register_name, gates, leaf_value, words):
+        """The value at a register's D from its cone, given a value for each leaf pin."""
+        library = self.new.library
+        ones = np.full(words, np.iinfo(np.uint64).max, dtype=np.uint64)
+        zeros = np.zeros(words, dtype=np.uint64)
         value = {}
-        moves = {}
-        for inst_name, pin, net in leaves:
-            key = self.base_signatures.key(net)
-            if key in swaps:
-                moves[(inst_name, pin)] = swaps[key]
-        if not moves:
-            return None
-        ones = np.full(self.args.words, np.iinfo(np.uint64).max, dtype=np.uint64)
-        zeros = np.zeros(self.args.words, dtype=np.uint64)
-        leaf_value = {(inst_name, pin): (self.new_signatures.value[moves[(inst_name, pin)]] if (inst_name, pin) in moves
-                                         else self.base_signatures.value[net]) for inst_name, pin, net in leaves}
         for gate in reversed(gates):
             values = {"v": {}, "ONES": ones, "ZEROS": zeros}
             for input_pin in library.inputs[gate["master"]]:
@@ -758,11 +764,133 @@ class Editor:
             for output_pin, code in library.functions[gate["master"]].items():
                 if output_pin in gate["pins"]:
                     value[gate["pins"][output_pin]] = np.asarray(eval(code, {"__builtins__": {}}, values), dtype=np.uint64) & ones
-        top = base.insts[register_name]["pins"]["D"]
-        result = leaf_value[(register_name, "D")] if (register_name, "D") in leaf_value else value.get(top)
+        if (register_name, "D") in leaf_value:
+            return leaf_value[(register_name, "D")]
+        return value.get(self.base.insts[register_name]["pins"]["D"])
+
+    def mend_by_swaps(self, register_name, new_net, swaps):
+        """Pin moves that give a register's own base cone the new function by swapping signals."""
+        cone = self.base_cone(register_name)
+        if cone is None:
+            return None
+        gates, leaves = cone
+        moves = {}
+        for inst_name, pin, net in leaves:
+            key = self.base_signatures.key(net)
+            if key in swaps:
+                moves[(inst_name, pin)] = swaps[key]
+        if not moves:
+            return None
+        leaf_value = {(inst_name, pin): (self.new_signatures.value[moves[(inst_name, pin)]] if (inst_name, pin) in moves
+                                         else self.base_signatures.value[net]) for inst_name, pin, net in leaves}
+        result = self.evaluate_cone(register_name, gates, leaf_value, self.args.words)
         if result is None or not np.array_equal(result, self.new_signatures.value[new_net]):
             return None
         return moves
+
+    def search_candidates(self, new_net, limit=12, depth=4):
+        """Nets of a register's new cone, nearest first, that the edit can carry in the database.
+
+        A candidate is a base signal, or the output of a new logic gate. Ports without a buffered
+        base copy and registers that the base lacks are left out, as are constants.
+        """
+        new = self.new
+        ones = np.full(self.args.words, np.iinfo(np.uint64).max, dtype=np.uint64)
+        result = []
+        seen = {new_net}
+        frontier = [new_net]
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                driver = new.driver.get(net)
+                if driver is None or driver[0] != "inst":
+                    continue
+                inst = new.insts[driver[1]]
+                if inst["kind"] != "logic":
+                    continue
+                for pin in new.library.inputs[inst["master"]]:
+                    input_net = inst["pins"].get(pin)
+                    if input_net is None or input_net in seen:
+                        continue
+                    seen.add(input_net)
+                    following.append(input_net)
+                    value = self.new_signatures.value[input_net]
+                    if not value.any() or np.array_equal(value, ones):
+                        continue
+                    source = new.driver.get(input_net)
+                    if self.new_signatures.key(input_net) in self.reuse or \
+                            (source is not None and source[0] == "inst" and new.insts[source[1]]["kind"] == "logic"):
+                        result.append(input_net)
+                        if len(result) >= limit:
+                            return result
+            frontier = following
+        return result
+
+    def mend_by_search(self, register_name, new_net, keep_sinks=False):
+        """Pin moves that replace one to three leaf signals of a register's base cone by new ones.
+
+        With keep_sinks, as for a metal-only change, which removes no cell, a leaf signal is only
+        replaced where its net keeps a load outside the moved pins, so that no driver is left
+        without a sink.
+        """
+        cone = self.base_cone(register_name)
+        if cone is None:
+            return None
+        gates, leaves = cone
+        by_key = defaultdict(list)
+        for inst_name, pin, net in leaves:
+            by_key[self.base_signatures.key(net)].append((inst_name, pin, net))
+        keys = sorted(by_key)
+        if keep_sinks:
+            def keeps_a_load(key):
+                moved = defaultdict(set)
+                for inst_name, pin, net in by_key[key]:
+                    moved[net].add((inst_name, pin))
+                return all(set(self.loads_of(net)) - pins for net, pins in moved.items())
+            keys = [key for key in keys if keeps_a_load(key)]
+        if not keys or len(keys) > (10 if keep_sinks else 6):
+            return None
+        candidates = self.search_candidates(new_net)
+        if not candidates:
+            return None
+        target = self.new_signatures.value[new_net]
+        first = target[:1]
+
+        # A signal that the base carries costs no cell, and a new one is shared by its loads in
+        # the new netlist, so the cheapest replacement of one or two signals is taken, and three
+        # are tried only where none serves.
+        def cost(net):
+            if self.new_signatures.key(net) in self.reuse:
+                return 0.0
+            return 1.0 / max(1, len(self.new.net_pins.get(net, [])) - 1)
+
+        best = None
+        for count in (1, 2, 3):
+            if best is not None or (count == 3 and (len(keys) > 4 or len(candidates) > 12)):
+                break
+            for chosen in itertools.combinations(keys, count):
+                for picks in itertools.product(candidates, repeat=count):
+                    price = sum(cost(net) for net in set(picks))
+                    if best is not None and price >= best[0]:
+                        continue
+                    swap = dict(zip(chosen, picks))
+                    leaf_value = {(inst_name, pin): (self.new_signatures.value[swap[key]][:1] if key in swap
+                                                     else self.base_signatures.value[net][:1])
+                                  for key in keys for inst_name, pin, net in by_key[key]}
+                    result = self.evaluate_cone(register_name, gates, leaf_value, 1)
+                    if result is None or not np.array_equal(result, first):
+                        continue
+                    leaf_value = {(inst_name, pin): (self.new_signatures.value[swap[key]] if key in swap
+                                                     else self.base_signatures.value[net])
+                                  for key in keys for inst_name, pin, net in by_key[key]}
+                    result = self.evaluate_cone(register_name, gates, leaf_value, self.args.words)
+                    if result is not None and np.array_equal(result, target):
+                        best = (price, swap)
+        if best is None:
+            return None
+        swap = best[1]
+        return {(inst_name, pin): swap[key] for key in swap for inst_name, pin, _ in by_key[key]}
+        return None
 
     def swaps(self, master):
         """Orders of a cell's inputs that leave its function unchanged, the given order first."""
@@ -1178,6 +1306,7 @@ class Editor:
             for kind, count in sorted(kinds.items()):
                 out.write(f"  {kind} {count}\n")
             out.write(f"changed registers that keep their base gates {self.mended}\n")
+            out.write(f"  of them by a searched swap {self.searched}\n")
             out.write(f"base pins moved onto new signals {self.rewired}\n")
             out.write(f"base nets whose signal changed {len(self.changed_nets - set(removed_nets))}\n")
             out.write(f"cells removed {len(removed)}\n")
@@ -1185,7 +1314,8 @@ class Editor:
             out.write(f"base nets reused by new cells {len(set(self.mapped.values()) - set(self.created_nets))}\n")
             for successor_inst, successor_pin, net, register, chain in self.chain_inserts:
                 out.write(f"register {register} joins chain {chain}\n")
-        print(f"eco_cones: {self.mended} changed registers keep their base gates, {self.rewired} base pins moved")
+        print(f"eco_cones: {self.mended} changed registers keep their base gates ({self.searched} by a searched swap), "
+              f"{self.rewired} base pins moved")
         print(f"eco_cones: {len(self.created_insts)} cells added ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))}), "
               f"{len(removed)} removed, {len(reconnects)} endpoints moved, {len(self.new_ports)} ports added")
         for successor_inst, successor_pin, net, register, chain in self.chain_inserts:
