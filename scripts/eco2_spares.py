@@ -10,7 +10,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_cones import Library, Netlist, Signatures, endpoints, register_key, tcl_word  # noqa: E402
+from eco_cones import Editor, Library, Netlist, Signatures, endpoints, register_key, tcl_word  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d\d)_(nand2|nor2|inv|buf|aoi21|oai21|xor2|delay|flop_clk|flop_pclk|tiehi|tielo)(?:_(\d+))?$")
 KIND_MASTERS = {
@@ -306,8 +306,31 @@ class Cut:
             if self.registers[key]["qn"]:
                 self.leaf_of[self.registers[key]["qn"]] = name
 
+        # Keep the gates of a changed register where the new function is its base cone with one to
+        # three leaf signals replaced: only those leaf pins are rewired, onto the new signals, so
+        # that the gates and hold cells before the register stay in its path and none is left
+        # without a sink. A replaced leaf keeps a load elsewhere.
+        mender = Editor(self.base, new, self.base_signatures, self.new_signatures,
+                        argparse.Namespace(words=self.args.words, seed=self.args.seed, prefix="eco2"))
+        self.mended = {}
+        for key in changed:
+            kind, _, rest = key.partition(":")
+            if kind != "reg" or rest not in self.base.registers:
+                continue
+            moves = mender.mend_by_search(self.base.registers[rest], new_ends[key], keep_sinks=True)
+            if moves:
+                self.mended[key] = moves
+                say(f"  {key} keeps its gates: " + ", ".join(f"{inst}/{pin}" for inst, pin in sorted(moves)))
+        say(f"{len(self.mended)} changed registers keep their gates and take new signals at their leaves")
+
         # Walk each changed cone back to existing signals
         for key in changed + added:
+            if key in self.mended:
+                register_pin = [self.base.registers[key[4:]], "D"]
+                for (inst_name, pin), new_net in sorted(self.mended[key].items()):
+                    self.outputs.append({"port": f"o{len(self.outputs)}", "endpoint": key, "net": self.signal(new_net),
+                                         "pin": [inst_name, pin], "end": register_pin})
+                continue
             data = new_ends[key]
             output = {"port": f"o{len(self.outputs)}", "endpoint": key, "net": self.signal(data)}
             register = self.registers.get(key)
@@ -839,6 +862,13 @@ class Assignment:
                 created[net] = True
                 connections.append((flop["name"], "QN", None, net))
 
+        # No cell of the layout may be left without a sink, since a metal-only change removes none
+        sinkless = self.sinkless(connections)
+        if sinkless:
+            fail(f"the rewiring leaves {len(sinkless)} cells without a sink: "
+                 + ", ".join(f"{name} ({base.insts[name]['master']})" for name in sinkless[:12]))
+        say("every cell that had a sink keeps one")
+
         touched = set(created) | freed_nets | {conn[3] for conn in connections}
         used_cells = sorted(self.used)
         lines = ["# ECO 2 spare rewiring", "", "set block [ord::get_db_block]", ""]
@@ -900,10 +930,12 @@ class Assignment:
                 out.write(net + "\n")
         endpoints_out = []
         for output in self.cut["outputs"]:
-            pin_inst, pin = output["pin"]
+            pin_inst, pin = output.get("end", output["pin"])
             if pin_inst in self.flops:
                 pin_inst = self.flops[pin_inst]["name"]
-            endpoints_out.append(f"{pin_inst} {pin} {output['endpoint']}")
+            line = f"{pin_inst} {pin} {output['endpoint']}"
+            if line not in endpoints_out:
+                endpoints_out.append(line)
         (folder / "endpoints.txt").write_text("\n".join(endpoints_out) + "\n")
 
         total, free = self.spares.counts()
@@ -939,6 +971,42 @@ class Assignment:
         (folder / "spares.rpt").write_text("\n".join(report) + "\n")
         say(f"{len(used_cells)} spares used ({', '.join(f'{k} {v}' for k, v in by_kind.items())}), "
             f"{len(connections)} pins moved, {len(touched)} nets change")
+
+
+    def sinkless(self, connections):
+        """Cells that had a load and that the rewiring leaves with none, followed back through their inputs."""
+        base = self.base
+        loads = defaultdict(set)
+        for net, pins in base.net_pins.items():
+            for name, pin in pins:
+                if base.insts[name]["dirs"].get(pin) == "INPUT":
+                    loads[net].add((name, pin))
+        for inst_name, pin, old, net in connections:
+            if old:
+                loads[old].discard((inst_name, pin))
+            loads[net].add((inst_name, pin))
+
+        def has_sink(net):
+            return bool(loads[net]) or any(base.ports[port][0] == "OUTPUT" for port in base.net_ports.get(net, []))
+
+        dead = []
+        frontier = [old for _, _, old, _ in connections if old]
+        while frontier:
+            net = frontier.pop()
+            if has_sink(net):
+                continue
+            driver = base.driver.get(net)
+            if driver is None or driver[0] != "inst" or driver[1] in self.spares.cells or driver[1] in dead:
+                continue
+            inst = base.insts[driver[1]]
+            if any(has_sink(out) for pin, out in inst["pins"].items() if inst["dirs"][pin] == "OUTPUT"):
+                continue
+            dead.append(driver[1])
+            for pin, input_net in inst["pins"].items():
+                if inst["dirs"][pin] == "INPUT":
+                    loads[input_net].discard((driver[1], pin))
+                    frontier.append(input_net)
+        return dead
 
 
 # Comparison of the rewired layout with the patched synthesis
