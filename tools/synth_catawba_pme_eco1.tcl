@@ -30,6 +30,16 @@ set_design_rules -needed_arms
 read_rtl -top catawba_pme -blackbox pme_lane $rtl_files
 read_sdc -read_dir /opt/signoff $src_dir/constraints/catawba_pme_func.sdc
 
+# Keep the sequencer's selects of the stream handshake
+# The RTL decides both outcomes of each handshake ahead, so that spec_valid and spec_first drive
+# only the last selects. Without these nets held, synthesis merged the selects into a chain of up
+# to 17 cells behind spec_valid (in_count[8] at -110 ps in its own report, and the cycle count 38 ps
+# short under the crosstalk rule after layout); with them the worst path from spec_valid or
+# spec_first has +84 ps in the same report.
+set_dont_touch [get_nets {u_sequencer.accept u_sequencer.step_start u_sequencer.abandon u_sequencer.count_enable
+  u_sequencer.count_marked u_sequencer.count_unmarked u_sequencer.marked_open u_sequencer.unmarked_open
+  u_sequencer.drain_open u_sequencer.beat_capture}]
+
 # Build for the core clock
 synthesize -effort high -stages $out_dir/stages
 report_results
