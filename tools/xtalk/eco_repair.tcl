@@ -95,7 +95,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::env(XT_AIM_COUPLING) 2
 source [file join $xtalk_dir aim.tcl]
 source [file join [file dirname [info script]] .. .. flow scripts padding.tcl]
-set_opt_config -area_per_period 20
+# The repair's price of area against period: at 20, on the repaired base, it stopped at -67 ps
+# under the model with one cell changed, since each further step gained less than it cost; at
+# 81, the most that the router takes for a near miss, and at high effort, it reached +5.8 ps with
+# 181 cells, well inside the ECO's budget of added cells.
+set_opt_config -area_per_period 81 -effort high
 
 # Sizing and buffering of the ECO's own cells
 unset_dont_use $hold_delay_cells
