@@ -79,20 +79,20 @@ start = "build/catawba_pme/results/asap7/catawba_pme/base/6_final.def"
 keep = ["placement", "outline", "pins", "clock_tree"]
 reason = "functional ECO 1 adds the step markers and the wait for the last input plane on the routed base top of this release (release 1.4), whose spare cells it leaves unused and in place"
 # BEGIN frozen except, written by scripts/eco_frozen_except.py from the ECO's edit lists
-# 1568 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
+# 777 nets routed anew, listed in build/catawba_pme_eco1/eco/rerouted_nets.txt
 except = [
   # new flops, under their RTL names, as new sinks of the clock tree (23)
   "u_apb_regs.framing$_DFFE_PP_",
   "u_core_config.shadow\\[14\\]$_DFFE_PP_",
-  "u_sequencer.drain_count\\[5\\]$_DFF_P_",
-  "u_sequencer.drain_count\\[4\\]$_DFF_P_",
-  "u_sequencer.drain_count\\[3\\]$_DFF_P_",
   "u_sequencer.drain_count\\[2\\]$_DFF_P_",
   "u_sequencer.drain_count\\[0\\]$_DFF_P_",
+  "u_sequencer.drain_count\\[4\\]$_DFF_P_",
+  "u_sequencer.drain_count\\[5\\]$_DFF_P_",
+  "u_sequencer.drain_count\\[3\\]$_DFF_P_",
   "u_sequencer.drain_count\\[1\\]$_DFF_P_",
   "u_sequencer.abandon_pending$_DFFE_PP_",
-  "u_apb_regs.overflow\\[4\\]$_DFF_P_",
   "u_sequencer.framing_error$_DFF_P_",
+  "u_apb_regs.overflow\\[4\\]$_DFF_P_",
   "u_assembler.out_first$_DFF_P_",
   "u_apb_regs.cfg_data\\[14\\]$_DFFE_PP_",
   "u_core_config.sts_data\\[32\\]$_DFFE_PP_",
@@ -105,550 +105,22 @@ except = [
   "u_assembler.g_entry\\[6\\].first_q$_DFF_P_",
   "u_assembler.g_entry\\[7\\].first_q$_DFF_P_",
   "u_core_config.flags_unsent\\[4\\]$_DFF_P_",
-  # base cells of the replaced cones, removed from the placement (709)
-  "hold20916",
-  "_30873_",
-  "hold18370",
-  "hold20850",
-  "hold20496",
-  "hold20216",
-  "_30848_",
-  "hold20848",
-  "hold20495",
-  "hold20215",
-  "_30865_",
-  "hold20825",
-  "hold20476",
-  "hold20238",
-  "_30855_",
-  "hold20822",
-  "hold20469",
-  "hold20125",
-  "_30854_",
-  "hold20816",
-  "hold20461",
-  "hold20234",
-  "hold19597",
-  "_30861_",
-  "hold20814",
-  "hold20462",
-  "hold19665",
-  "_30876_",
-  "input144",
-  "hold20798",
-  "hold20241",
-  "hold20116",
-  "_30866_",
+  # base cells of the replaced cones, removed from the placement (105)
   "hold20794",
   "_33076_",
   "_33075_",
   "_33073_",
-  "hold20781",
-  "hold20444",
-  "hold20262",
-  "_30862_",
-  "hold20769",
-  "hold20438",
-  "hold20130",
-  "_30858_",
-  "hold20723",
-  "hold20258",
-  "hold20100",
-  "_30863_",
   "hold20646",
   "hold20374",
   "hold20176",
   "_21117_",
   "_21110_",
-  "hold20616",
-  "_30852_",
-  "hold20531",
-  "hold20112",
-  "_30877_",
-  "hold20527",
-  "hold20250",
-  "hold19606",
-  "_30864_",
-  "hold20525",
-  "hold20249",
-  "hold19262",
-  "_30867_",
-  "hold20519",
-  "hold20245",
-  "hold19620",
-  "_30872_",
-  "hold20517",
-  "hold20219",
-  "_30869_",
-  "hold20303",
-  "hold20254",
-  "hold19691",
-  "_30857_",
-  "hold20121",
-  "hold18372",
-  "_30834_",
-  "hold20113",
-  "_30841_",
-  "hold19966",
-  "_30851_",
-  "hold19898",
-  "hold18722",
-  "hold18721",
-  "_30821_",
-  "hold19579",
-  "hold19897",
-  "hold18720",
-  "hold18719",
-  "_30811_",
-  "hold19580",
-  "hold19896",
-  "hold19895",
-  "hold18704",
-  "hold18703",
-  "_30828_",
-  "hold19544",
-  "hold19686",
-  "_30860_",
-  "hold19681",
-  "_30842_",
-  "hold19671",
-  "_30853_",
-  "hold19666",
-  "_30843_",
-  "hold19650",
-  "_30840_",
-  "hold19632",
-  "_30856_",
-  "hold19578",
-  "_30792_",
-  "hold18540",
-  "hold18539",
-  "hold18538",
-  "hold19577",
-  "_30802_",
-  "hold18528",
-  "hold18527",
-  "hold18526",
-  "hold19576",
-  "_30796_",
-  "hold18585",
-  "hold18584",
-  "hold18583",
-  "hold19574",
-  "_30790_",
-  "hold18552",
-  "hold18551",
-  "hold18550",
-  "hold19573",
-  "_30826_",
-  "input216",
-  "hold18712",
-  "hold19572",
-  "_30823_",
-  "input213",
-  "hold18716",
-  "hold19571",
-  "_30807_",
-  "hold18615",
-  "hold18614",
-  "hold18613",
-  "hold19570",
-  "_30791_",
-  "hold18543",
-  "hold18542",
-  "hold18541",
-  "hold19569",
-  "_30814_",
-  "input203",
-  "hold18708",
-  "hold19568",
-  "_30778_",
-  "hold18537",
-  "hold18536",
-  "hold18535",
-  "hold19567",
-  "_30777_",
-  "hold18549",
-  "hold18548",
-  "hold18547",
-  "hold19566",
-  "_30752_",
-  "hold18531",
-  "hold18530",
-  "hold18529",
-  "hold19565",
-  "_30795_",
-  "hold18534",
-  "hold18533",
-  "hold18532",
-  "hold19564",
-  "_30820_",
-  "input210",
-  "hold18702",
-  "hold19563",
-  "hold19190",
-  "_30818_",
-  "input207",
-  "hold18694",
-  "hold19561",
-  "_30825_",
-  "input215",
-  "hold18698",
-  "hold19560",
-  "_30833_",
-  "input224",
-  "hold18706",
-  "hold19559",
-  "_30815_",
-  "hold18690",
-  "hold18689",
-  "hold18688",
-  "hold19558",
-  "_30755_",
-  "hold18522",
-  "hold18521",
-  "hold18520",
-  "hold19556",
-  "_30817_",
-  "hold18660",
-  "hold18659",
-  "hold18658",
-  "hold19553",
-  "_30827_",
-  "input217",
-  "hold18696",
-  "hold19552",
-  "_30767_",
-  "input151",
-  "hold18749",
-  "hold19551",
-  "_30757_",
-  "hold18519",
-  "hold18518",
-  "hold18517",
-  "hold19550",
-  "_30760_",
-  "hold18639",
-  "hold18638",
-  "hold18637",
-  "hold19549",
-  "_30824_",
-  "hold18669",
-  "hold18668",
-  "hold18667",
-  "hold19548",
-  "_30831_",
-  "hold18657",
-  "hold18656",
-  "hold18655",
-  "hold19547",
-  "_30819_",
-  "input208",
-  "hold18700",
-  "hold19546",
-  "_30798_",
-  "hold18651",
-  "hold18650",
-  "hold18649",
-  "hold19545",
-  "_30822_",
-  "hold18666",
-  "hold18665",
-  "hold18664",
-  "hold19543",
-  "_30763_",
-  "hold18624",
-  "hold18623",
-  "hold18622",
-  "hold19542",
-  "_30816_",
-  "hold18654",
-  "hold18653",
-  "hold18652",
-  "hold19541",
-  "_30765_",
-  "hold18612",
-  "hold18611",
-  "hold18610",
-  "hold19540",
-  "_30797_",
-  "hold18672",
-  "hold18671",
-  "hold18670",
-  "hold19539",
-  "_30786_",
-  "hold18513",
-  "hold18512",
-  "hold18511",
-  "hold19538",
-  "_30764_",
-  "hold18558",
-  "hold18557",
-  "hold18556",
-  "hold19537",
-  "_30769_",
-  "hold18675",
-  "hold18674",
-  "hold18673",
-  "hold19536",
-  "_30830_",
-  "input221",
-  "hold18692",
-  "hold19535",
-  "_30775_",
-  "hold18510",
-  "hold18509",
-  "hold18508",
-  "hold19533",
-  "_30768_",
-  "hold18597",
-  "hold18596",
-  "hold18595",
-  "hold19532",
-  "_30770_",
-  "hold18516",
-  "hold18515",
-  "hold18514",
-  "hold19531",
-  "_30783_",
-  "hold18576",
-  "hold18575",
-  "hold18574",
-  "hold19530",
-  "_30832_",
-  "hold18609",
-  "hold18608",
-  "hold18607",
-  "hold19529",
-  "_30787_",
-  "hold18525",
-  "hold18524",
-  "hold18523",
-  "hold19528",
-  "_30803_",
-  "hold18648",
-  "hold18647",
-  "hold18646",
-  "hold19527",
-  "_30754_",
-  "hold18684",
-  "hold18683",
-  "hold18682",
-  "hold19526",
-  "_30758_",
-  "hold18591",
-  "hold18590",
-  "hold18589",
-  "hold19525",
-  "_30808_",
-  "hold18681",
-  "hold18680",
-  "hold18679",
-  "hold19524",
-  "_30750_",
-  "hold18630",
-  "hold18629",
-  "hold18628",
-  "hold19523",
-  "_30773_",
-  "hold18642",
-  "hold18641",
-  "hold18640",
-  "hold19522",
-  "_30751_",
-  "hold18588",
-  "hold18587",
-  "hold18586",
-  "hold19521",
-  "_30779_",
-  "hold18645",
-  "hold18644",
-  "hold18643",
-  "hold19520",
-  "_30781_",
-  "hold18573",
-  "hold18572",
-  "hold18571",
-  "hold19519",
-  "_30799_",
-  "hold18594",
-  "hold18593",
-  "hold18592",
-  "hold19518",
-  "_30780_",
-  "hold18627",
-  "hold18626",
-  "hold18625",
-  "hold19517",
-  "_30753_",
-  "hold18504",
-  "hold18503",
-  "hold18502",
-  "hold19516",
-  "_30771_",
-  "hold18621",
-  "hold18620",
-  "hold18619",
-  "hold19515",
-  "_30805_",
-  "hold18570",
-  "hold18569",
-  "hold18568",
-  "hold19514",
-  "_30829_",
-  "hold18687",
-  "hold18686",
-  "hold18685",
-  "hold19513",
-  "_30772_",
-  "hold18564",
-  "hold18563",
-  "hold18562",
-  "hold19512",
-  "_30766_",
-  "hold18546",
-  "hold18545",
-  "hold18544",
-  "hold19511",
-  "_30762_",
-  "hold18678",
-  "hold18677",
-  "hold18676",
-  "hold19509",
-  "_30776_",
-  "hold18618",
-  "hold18617",
-  "hold18616",
-  "hold19508",
-  "_30784_",
-  "hold18582",
-  "hold18581",
-  "hold18580",
-  "hold19507",
-  "_30756_",
-  "hold18567",
-  "hold18566",
-  "hold18565",
-  "hold19506",
-  "_30794_",
-  "hold18606",
-  "hold18605",
-  "hold18604",
-  "hold19505",
-  "_30788_",
-  "hold18603",
-  "hold18602",
-  "hold18601",
-  "hold19504",
-  "_30759_",
-  "hold18751",
-  "hold18750",
-  "hold19503",
-  "_30809_",
-  "hold18561",
-  "hold18560",
-  "hold18559",
-  "hold19502",
-  "_30785_",
-  "hold18636",
-  "hold18635",
-  "hold18634",
-  "hold19501",
-  "_30793_",
-  "hold18555",
-  "hold18554",
-  "hold18553",
-  "hold19500",
-  "_30789_",
-  "hold18507",
-  "hold18506",
-  "hold18505",
-  "hold19499",
-  "_30774_",
-  "hold18600",
-  "hold18599",
-  "hold18598",
-  "hold19498",
-  "_30761_",
-  "hold18579",
-  "hold18578",
-  "hold18577",
-  "hold19263",
-  "_30837_",
-  "hold19197",
-  "_30813_",
-  "input202",
-  "hold18710",
-  "hold18793",
-  "hold18792",
-  "_30835_",
-  "hold20796",
-  "hold20454",
-  "hold20143",
-  "hold18779",
-  "hold18778",
-  "_30804_",
-  "hold20845",
-  "hold20491",
-  "hold20144",
-  "hold18759",
-  "hold18758",
-  "_30801_",
-  "hold19894",
-  "hold18726",
-  "hold18725",
-  "_30836_",
-  "hold20734",
-  "hold20141",
-  "hold18724",
-  "hold18723",
-  "_30782_",
-  "hold19555",
-  "hold18374",
-  "_30839_",
-  "hold20908",
-  "hold18373",
-  "_30849_",
-  "hold18368",
-  "hold18367",
-  "_30846_",
-  "hold18366",
-  "hold18365",
-  "_30844_",
-  "hold18364",
-  "hold18363",
-  "_30838_",
-  "hold18362",
-  "hold18361",
-  "_30874_",
-  "hold18360",
-  "hold18359",
-  "_30847_",
-  "hold18352",
-  "hold18351",
-  "hold18350",
-  "_33101_",
-  "hold18195",
-  "hold18194",
-  "_30739_",
-  "hold18191",
-  "hold18190",
-  "_30745_",
-  "hold18183",
-  "hold18182",
-  "_30737_",
-  "hold18175",
-  "hold18174",
-  "_30741_",
-  "hold18169",
-  "hold18168",
-  "_30735_",
-  "hold18163",
-  "hold18162",
-  "_30743_",
-  "hold18151",
-  "hold18150",
-  "_33021_",
+  "hold20435",
+  "rebuffer19872",
+  "rebuffer19871",
+  "hold18349",
+  "hold18348",
+  "hold18347",
   "hold18112",
   "hold18111",
   "hold18110",
@@ -664,125 +136,51 @@ except = [
   "_33108_",
   "_33107_",
   "_26351_",
+  "_26349_",
   "_30916_",
-  "_30911_",
-  "_21116_",
+  "_23539_",
   "_33105_",
   "_33104_",
   "_27406_",
   "_33103_",
   "_33102_",
   "_26555_",
-  "hold18098",
-  "hold18097",
-  "hold18096",
-  "hold18095",
-  "_30868_",
-  "hold18094",
-  "hold18093",
-  "hold18092",
-  "hold18091",
-  "_30875_",
-  "hold18090",
-  "hold18089",
-  "hold18088",
-  "hold18087",
-  "_30850_",
-  "hold18086",
-  "hold18085",
-  "hold18084",
-  "hold18083",
-  "hold18082",
-  "hold18081",
-  "_30870_",
   "load_slew17618",
   "_23730_",
-  "_33144_",
-  "_33092_",
-  "_33081_",
-  "_33078_",
-  "_33077_",
-  "hold18344",
-  "_33074_",
-  "_33072_",
-  "_33020_",
   "load_slew17613",
-  "_30941_",
-  "_30940_",
-  "_30939_",
-  "_30938_",
-  "_30927_",
-  "_30926_",
-  "_30914_",
-  "_23543_",
-  "_30913_",
-  "_30912_",
-  "hold20435",
-  "_30907_",
-  "_30906_",
-  "_30903_",
-  "_30905_",
-  "_30904_",
-  "_30742_",
-  "_30902_",
-  "_30900_",
-  "_30899_",
-  "_30897_",
-  "_30896_",
-  "_30895_",
-  "_30871_",
-  "hold18349",
-  "hold18348",
-  "hold18347",
-  "hold18103",
-  "hold18102",
-  "hold18101",
-  "hold18100",
-  "hold18099",
-  "_30859_",
-  "hold18371",
-  "_30845_",
-  "rebuffer19876",
-  "hold18369",
-  "_30812_",
-  "hold18763",
-  "hold18762",
-  "_30810_",
-  "load_slew17591",
-  "hold18633",
-  "hold18632",
-  "hold18631",
-  "load_slew17611",
-  "_30806_",
-  "hold18663",
-  "hold18662",
-  "hold18661",
-  "_30800_",
-  "rebuffer19877",
-  "load_slew17590",
-  "load_slew17589",
-  "hold18761",
-  "hold18760",
-  "rebuffer19878",
-  "load_slew17612",
-  "load_slew17610",
   "load_slew17609",
   "_30733_",
   "_30732_",
   "_30731_",
   "_30730_",
+  "_33144_",
+  "_33081_",
+  "_33079_",
+  "_33078_",
+  "_33077_",
+  "hold18344",
+  "_33074_",
+  "_33072_",
+  "_30908_",
+  "_30907_",
+  "_30906_",
+  "_30903_",
+  "_30905_",
+  "_30904_",
+  "_30902_",
+  "_30900_",
+  "_30899_",
+  "_30897_",
+  "_30896_",
+  "_30880_",
+  "_29745_",
   "_29744_",
-  "_26538_",
-  "_26537_",
-  "_26536_",
   "_26535_",
   "hold18354",
   "hold18353",
   "_26534_",
   "rebuffer20158",
   "hold18345",
-  "_26533_",
-  "_26532_",
   "_26477_",
   "_26475_",
   "_26476_",
@@ -791,6 +189,9 @@ except = [
   "_26464_",
   "_26463_",
   "_26462_",
+  "_25151_",
+  "_25145_",
+  "load_slew17574",
   "_23733_",
   "_23732_",
   "_23731_",
@@ -801,19 +202,14 @@ except = [
   "_23659_",
   "_23461_",
   "_23460_",
-  "_23426_",
-  "_23423_",
-  "_23420_",
-  "load_slew17574",
   "_23413_",
   "_23408_",
   "_23387_",
   "_23381_",
-  "_23380_",
-  "_23379_",
-  "_23378_",
   "_23386_",
   "_23384_",
+  "_21083_",
+  "_21082_",
   "_21062_",
   # new ports (2)
   "spec_first",
