@@ -802,7 +802,9 @@ ECO 1 is applied again by its own stage on the new base top, and its
 the ECO's own cells, and buffers the base nets whose signal the ECO changed,
 under the model with every base cell held, then swaps the base logic cells on
 the paths that still miss from LVT to their SLVT twins, which have the same
-footprint and pins, and repairs its own cells once more. No base cell moves,
+footprint and pins, and repairs its own cells once more. Its repair pays up
+to 81% of area for 1% of period, the router's highest price for a near
+miss, at high effort. No base cell moves,
 so the frozen placement and clock tree hold; the swaps count as resized
 cells, which no goal bounds. From the seventh crosstalk run the ECO keeps the
 base gates of its changed registers where they can stay (step 3 of the ECO
@@ -1160,7 +1162,12 @@ under ``build/catawba_pme_eco1``, so a rerun starts from the step whose
 inputs changed.
 
 1. The patched top is synthesized with the base settings, so that every
-   register keeps its RTL name.
+   register keeps its RTL name. The sequencer's ten handshake selects
+   (``accept``, ``step_start``, ``abandon``, ``count_enable``,
+   ``count_marked``, ``count_unmarked``, ``marked_open``, ``unmarked_open``,
+   ``drain_open`` and ``beat_capture``) are held as nets, so that
+   ``spec_valid`` and ``spec_first`` drive only the last selects, as the RTL
+   decides them.
 2. The routed base and the new netlist are listed in one text form, and
    ``scripts/eco_cones.py`` gives every net of both a random signature over
    the inputs that they share: ports, register outputs by register name and
@@ -1177,8 +1184,15 @@ inputs changed.
    Where the new gate differs (synthesis may build one mux bit as an AO21 on
    an OA21 and the next the other way round), the register's own base cone
    stays if swapping the old signals for the new ones that the other moves
-   took them to gives the new function on every signature. Moves that cover
-   every load of a buffer or an inverter go up to its input. The base nets
+   took them to gives the new function on every signature. Where no swap
+   known so far serves, a search tries to replace one, then two, then three
+   leaf signals of that cone by signals of the register's new cone, and takes
+   the cheapest replacement that gives the new function on every signature
+   (a signal that the base carries costs nothing, a new one is shared by its
+   loads); what it finds is tried as a swap on the registers after it. A
+   register whose enable changed so keeps its multiplexer and takes the new
+   enable. Moves that cover every load of a buffer or an inverter go up to
+   its input. The base nets
    whose signal changes this way are not reused for new logic, and the
    repairs may buffer them. Every other changed endpoint has its cone copied
    from the new netlist back to the first nets that the base already has with
@@ -1227,7 +1241,12 @@ changed registers keep their base gates and 506 base pins move (seventh
 crosstalk run): 536 cells are added (231 copied logic cells, 23 flops, 2 port
 buffers, 184 repair cells before routing and 96 in the crosstalk step), 133
 are removed, none moves and 150 are swapped to SLVT. The engine holds 118,792
-placed cells.
+placed cells. In release 1.4, on the repaired base top (record "Release 1.4
+ECO mends"), 221 of the 249 changed registers keep their base gates, 133 of
+them by a searched replacement, and 605 cells are added (202 copied logic
+cells, 23 flops, 2 port buffers, 197 repair cells before routing and 181 in
+the crosstalk step) and 105 removed. The top holds 25,230 placed cells and
+the engine 120,246.
 
 Metal-only ECO 2
 ----------------
@@ -1293,11 +1312,18 @@ and never writes into it. Each step saves its list or database under
 2. ``scripts/eco2_spares.py`` compares every endpoint of the new netlist with
    the routed ECO 1 netlist by signatures, as ECO 1's comparison does, and
    cuts each changed cone at existing signals. Each cut signal is confirmed
-   over every value of its inputs before it is used.
+   over every value of its inputs before it is used. A changed register
+   first tries to keep its gates, as ECO 1's search does: where one to three
+   leaf signals of its own cone, replaced by signals of its new cone, give
+   the new function, only those leaf pins are rewired, and a replaced leaf
+   must keep a load elsewhere.
 3. Synthesis maps what lies between the cut and the changed registers onto
    the spare kinds alone. Each new register takes the nearest free spare flop
    of its clock, and each gate the nearest free spare of its kind. Unused
-   inputs of a used gate go to its cluster's tie cells.
+   inputs of a used gate go to its cluster's tie cells. The step follows
+   every net that the rewiring frees back through the cells that lose their
+   last load, and stops if it finds one, since a metal-only change removes
+   no cell.
 4. The router rewires the spares, moves the changed registers' inputs, and
    puts spare buffers and delay cells into any changed path that misses setup
    or hold. Each rewired pin reads the proven copy of its signal with a pin
@@ -1312,28 +1338,28 @@ and never writes into it. Each step saves its list or database under
    extracts and the merge writes the GDS. No cell is added, removed, moved or
    resized, fill included.
 
-On the build of release 1.4 one existing register changes
-(``u_apb_regs.rdata_q[5]``) and three are new. The cones are cut at 32
-existing signals, and the patch takes 36 spare cells: 9 ``nor2``, 9
-``nand2``, 6 ``inv``, 5 ``oai21``, 4 ``aoi21``, 2 ``flop_clk`` and 1
-``flop_pclk``. The slew repair takes two more, ``spare_00_buf`` and
-``spare_32_inv``. The change moves 106 pins and routes 82 nets anew.
+On the build of release 1.4 (record "Release 1.4 ECO mends") one existing
+register changes (``u_apb_regs.rdata_q[5]``) and three are new. The changed
+register keeps its ``OAI22``, the ``OA332`` before it and its three hold
+cells: only the three inputs ``A1`` to ``A3`` of the ``OA332`` are rewired.
+The cones are cut at 28 existing signals, and the patch takes 36 spare
+cells: 10 ``inv``, 8 ``nand2``, 6 ``nor2``, 6 ``aoi21``, 3 ``oai21``, 2
+``flop_clk`` and 1 ``flop_pclk``. The slew repair takes one more,
+``spare_00_buf``. The change moves 104 pins and routes 77 nets anew, and
+every cell that had a load keeps one.
 
 ================================== ====================== =================
 register                           spare                  distance to its cone
 ================================== ====================== =================
 ``u_core_config.sts_data[33]``     ``spare_02_flop_clk``  3.9 um
 ``u_core_config.flags_unsent[5]``  ``spare_20_flop_clk``  19.6 um
-``u_apb_regs.overflow[5]``         ``spare_00_flop_pclk`` 38.0 um
+``u_apb_regs.overflow[5]``         ``spare_00_flop_pclk`` 31.9 um
 ================================== ====================== =================
 
 The ``pclk`` flop stands farther from its cone because only four clusters
 carry ``pclk`` flops, and ``pclk`` at 10 ns leaves that wire ample time. The
-changed endpoints keep at least +366.4 ps of setup at SS and +42.6 ps of hold
-at FF in ``func`` in the router's estimate. Four pins of ``eco1_net_25`` stay
-over the slew limit, at up to 0.428 ns, because the net is driven by an
-``INVx1`` of ECO 1 at x = 235 um and no spare buffer or inverter lies within
-75 um of it. The sign-off
+changed endpoints keep at least +344.8 ps of setup at SS and +65.6 ps of hold
+at FF in ``func`` in the router's estimate after routing. The sign-off
 configuration ``signoff/catawba_pme_eco2.toml`` freezes base layers,
 placement, clock tree, pins, pin order and outline from the routed ECO 1,
 with goals of no cell added, removed, moved or resized, and names the used
