@@ -473,10 +473,11 @@ flat ECO hold    +5.7          +8.8          -32.4 (172)  -51.3 (377)  -2.1 (4) 
 Release 1.3 meets the rule at every level and flat. The window-free bound (a)
 misses hold at every level, by up to 51.3 ps flat, and is reported only.
 
-Release 1.4 was read by ``make checks`` on the working build of its repairs
-(run ``rel14r``, commit ``4091862``), with sign-off's parasitics. Reading (c)
-gives the clock trees' own coupling as a bound, and its failing endpoints are
-in brackets.
+Release 1.4 was read by ``make checks`` on the build of its ECO mends (runs
+``rel14m``; lane and base top of commit ``4091862``, ECO levels built by the
+stages of ``734e367``), with sign-off's parasitics. Reading (c) gives the
+clock trees' own coupling as a bound, and its failing endpoints are in
+brackets.
 
 ================ ========= ======= =================
 level and check  factor 1  (b)     (c)
@@ -487,17 +488,18 @@ base top setup   +89.4     +21.0   -27.8 (60)
 base top hold    +10.6     +9.9    -17.6 (39)
 flat base setup  +44.8     +11.9   -29.9 (199)
 flat base hold   +9.7      +7.7    -34.6 (354)
-ECO 1 setup      +42.5     -42.2   -103.4 (190)
-ECO 1 hold       +7.5      +5.5    -24.6 (74)
-ECO 2 setup      +43.0     -42.1   -106.7 (200)
-ECO 2 hold       +7.5      +5.5    -26.2 (92)
-flat ECO 2 setup +44.8     -13.8   -92.3 (379)
-flat ECO 2 hold  +7.5      +5.5    -32.8 (400)
+ECO 1 setup      +86.8     +19.3   -31.3 (99)
+ECO 1 hold       +7.4      +5.5    -24.6 (43)
+ECO 2 setup      +86.6     +19.1   -33.9 (113)
+ECO 2 hold       +7.4      +5.5    -26.1 (48)
+flat ECO 1 setup +44.8     +11.4   -42.1 (245)
+flat ECO 2 setup +44.8     +11.4   -61.4 (244)
+flat ECO 2 hold  +7.4      +5.5    -32.2 (322)
 ================ ========= ======= =================
 
-The base levels meet the rule. The ECO tops miss setup under (b), ECO 1 at 98
-endpoints and ECO 2 at 97, most of them the spectrum store's write data and
-the sequencer's cycle count, and the flat ECO 2 engine at 32.
+Every level and both flat engines meet the rule. The figures of the layout
+before the mends, and of the one before the repairs, are in the record
+"Release 1.4 ECO mends".
 
 Left out: glitches and noise at receivers, a second RC corner (the kit has
 one), couplings under 0.1 fF (grounded by the extraction), clock crosstalk

@@ -169,3 +169,8 @@ rel14r_top,catawba_pme,signoff,88.3,0,10.6,,0,109217,"repaired base top, laid ou
 rel14r_eco1,catawba_pme_eco1,signoff,42.9,0,7.5,,0,109217,"ECO 1 on the repaired base: 520 cone cells, 456 repair, 146 crosstalk, 709 removed, no spare touched; SIGNOFF FAIL on goals: cells added 1,122 against 1,000, engine 120,159 against 120,000"
 rel14r_eco2,catawba_pme_eco2,signoff,42.5,0,7.5,,0,109217,"ECO 2 on the repaired ECO 1: 36 spares rewired, spare_00_buf and spare_32_inv in the slew repair, 82 nets routed anew, long rewired nets on M4 to M7; no cell added, removed, moved or resized; SIGNOFF OPEN on the slew of four pins of eco1_net_25 (0.428 ns) and the engine count"
 ci25,all,ci,,,,,,,"bash .ci/run on a clean clone of 352d97f with an empty HOME: 15 of 15 steps passed in about 26 minutes beside sign-off runs"
+rel14m_lane,pme_lane,signoff,44.8,0,9.7,,0,18588,"release 1.4 ECO mends, sign-off again on the same lane (GDS a04fbe19, 23,754 placed cells); SIGNOFF PASS 28"
+rel14m_top,catawba_pme,signoff,88.3,0,10.6,,0,109217,"release 1.4 ECO mends, sign-off again on the same base top (GDS 618d5f9c, 24,730 placed cells); SIGNOFF PASS 29"
+rel14m_eco1,catawba_pme_eco1,signoff,87.6,0,7.4,,0,109217,"ECO 1 with searched swaps, held handshake selects and its crosstalk repair at an area price of 81 (stages of 734e367): 227 cone cells, 197 repair, 181 crosstalk, 105 removed, 605 added; 25,230 placed cells; SIGNOFF OPEN on the engine count, 120,246 against 120,000"
+ci26,all,ci,,,,,,,"bash .ci/run on a clean clone of 974e448 with an empty HOME: 15 of 15 steps passed in about 23 minutes beside sign-off runs"
+rel14m_eco2,catawba_pme_eco2,signoff,86.8,0,7.4,,0,109217,"ECO 2 on the mended ECO 1 (stage of 734e367): rdata_q[5] keeps its gates with three leaf pins rewired, 36 spares in the patch and spare_00_buf in the slew repair, 77 nets routed anew, no cell left without a sink; no cell added, removed, moved or resized; SIGNOFF OPEN on the engine count, 120,246 against 120,000"
