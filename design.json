@@ -67,7 +67,7 @@
       "+test=stalls +seed=2",
       "+test=apb",
       "+test=saturate",
-      "+test=reset_core",
+      "+test=reset_core,reset_read",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_cdc",

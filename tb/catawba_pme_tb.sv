@@ -1095,6 +1095,29 @@ module catawba_pme_tb;
     check_status(step_cycles(0));
   endtask
 
+  // A core reset while the store is read, at each of the eight cycles of the read pattern, which
+  // reads in four cycles of eight. No read may outlive the reset: the step after it is checked
+  // beat by beat, and with its status.
+  task automatic test_reset_read();
+    realtime start;
+    initial_reset();
+    program_scale(scale_mem[SCALE_ALT]);
+    for (int offset = 0; offset < 8; offset++) begin
+      note($sformatf("rst_n %0d cycles after spectrum beat 300", offset));
+      plan_step(RANDOM_A, SCALE_ALT);
+      fork
+        stream(100, 100);
+        begin
+          wait_spectrum_beats(300);
+          repeat (offset) @(negedge clk);
+          start_core_reset(start);
+        end
+      join
+      restart_after_core_reset(start, RANDOM_A, SCALE_ALT);
+      check_status(step_cycles(0));
+    end
+  endtask
+
   task automatic test_reset_apb();
     initial_reset();
     program_scale(scale_mem[SCALE_ALT]);
@@ -1554,6 +1577,8 @@ module catawba_pme_tb;
       return 20000 * clk_period + 5000.0;
     if (name == "stalls")
       return 80000 * clk_period + 5000.0;
+    if (name == "reset_read")
+      return 2 * 8 * (4000 * clk_period + 400.0) + 10000.0;
     if (name == "reset_cdc")
       return 2 * (8.0 * PCLK_PERIOD / clk_period + 1) * (4000 * clk_period + 400.0) + 5000.0;
     if (name == "reset_launch")
@@ -1574,6 +1599,8 @@ module catawba_pme_tb;
       test_saturate();
     else if (name == "reset_core")
       test_reset_core();
+    else if (name == "reset_read")
+      test_reset_read();
     else if (name == "reset_apb")
       test_reset_apb();
     else if (name == "reset_both")
