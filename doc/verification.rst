@@ -25,6 +25,11 @@ apb                 register map, error responses, SCALE written during a step a
 saturate            every overflow flag, and one case per pass that sets only that pass's flag
 reset_core          ``rst_n`` alone in mid-input and mid-readout at the minimum length, the
                     restart at beat 0, the resent configuration, a beat in the first ready cycle
+reset_read          ``rst_n`` alone in mid-input while the spectrum store is read, at each of
+                    the eight cycles of its read pattern (four reads in eight cycles): the
+                    pin falls 0 to 7 cycles after spectrum beat 300, and each reset is followed
+                    by a step checked beat by beat and by its STEPS and CYCLES. No store read
+                    may outlive a core reset
 reset_apb           ``preset_n`` alone during a step and during a transfer, an access in the
                     first cycle after release
 reset_both          both resets together from a state reached by random traffic
@@ -44,6 +49,9 @@ input_pause         two steps with beat 512 offered 2,000 cycles after beat 511 
 
 A run can name several tests, separated by commas (``+test=scan,input_pause``),
 which then follow each other in one simulation, each from its own reset.
+A bench allows twelve runs, so every design file of the top runs ``reset_read``
+after ``reset_core`` in one entry (``+test=reset_core,reset_read``). The
+lane's design file does not run it.
 
 In ``reset_launch`` the steps hold their last field beat until they have run
 2,400 cycles, and ``pclk`` runs at 9,996 ps, which is 10.5 ``clk`` periods.
@@ -150,6 +158,30 @@ synthesized and routed netlists, with the check off. It does not connect
 ``spec_first``, which is tied low in a wrapper as the integration notes ask
 of a neighbour without the marker. Left open, the input read as unknown in the
 netlists' four-state runs and every run failed on the lanes' FFT assertion.
+
+``reset_read`` is seen to fail on a copy of the RTL in which the
+sequencer's ``read_valid`` has lost its reset, so that it keeps its value
+through a core reset. Read from the RTL, a store read that is pending when
+the reset falls then goes on to the ik stage and the lanes after the release.
+On the base top, built by sign-off's own Verilator command, lane 0's FFT
+input order assertion stops the run. With assertions off in Verilator, and in
+the simulator, the first field beat of the step after the reset at offset 3
+differs from the model::
+
+   [17728.1 ns] reset_read: step 0 (scale_alt) field beat 0: component 0, y 0, x 0
+   [17728.1 ns] reset_read: field data mismatch
+   BENCH FAIL
+
+The patched copies of ECO 1 and ECO 2 with the same line taken out fail in
+the same place (Verilator, assertions off). Run one offset at a time on the
+base copy, the resets at offsets 3 to 6 fail and those at 0, 1, 2 and 7 pass,
+as the store is read in four cycles of eight. ``reset_core`` alone passes on
+that copy. The four-state reset check (``xcheck``) counts no unknown value at
+the ports on it, and fails because the simulator reports the ik stage's and
+the crossbar's assertions. The record "Core reset during store reads" in
+``runs/`` gives the commands and the runs. The test has not yet run on the
+synthesized and routed netlists, which sign-off's ``gatesim`` does at the
+next release run.
 
 Step over budget (release 1.4)
 ------------------------------

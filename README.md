@@ -94,6 +94,11 @@ Still open:
   the release has no record in [runs/releases.rst](runs/releases.rst). The
   new GDS have had only the sign-off runs' DRC draws, and the ECO levels'
   hand-off views were not written again.
+- The testbench's `reset_read` (commit `d97d143`: a core reset at each
+  cycle of the spectrum store's read pattern, with the step after it
+  checked) has run on the RTL of every top only. The sign-off runs above
+  predate it, and no gate-level run has made it
+  ([record](runs/core_reset_store_reads.rst)).
 - Reading (c) of the clock trees misses setup and hold at every level, and
   the hold repairs at its endpoints are not in the flow. The window-free
   bound (a) misses hold at every level. Both are reported, not the rule.
