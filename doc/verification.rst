@@ -179,9 +179,10 @@ as the store is read in four cycles of eight. ``reset_core`` alone passes on
 that copy. The four-state reset check (``xcheck``) counts no unknown value at
 the ports on it, and fails because the simulator reports the ik stage's and
 the crossbar's assertions. The record "Core reset during store reads" in
-``runs/`` gives the commands and the runs. The test has not yet run on the
-synthesized and routed netlists, which sign-off's ``gatesim`` does at the
-next release run.
+``runs/`` gives the commands and the runs. On netlists the test has run
+only on the base top's synthesized netlist with the lane's RTL, where it
+passes. Sign-off's ``gatesim`` runs it on the synthesized and routed
+netlists at the next release run.
 
 Step over budget (release 1.4)
 ------------------------------

@@ -68,11 +68,21 @@ follows, with the step line and the sixteen per-sample lines left out::
    [17728.1 ns] reset_read: field data mismatch
    BENCH FAIL
 
+Netlist
+-------
+
+``+test=reset_core,reset_read`` passed on the base top's synthesized netlist,
+with the lane's RTL, in the simulator without delays
+(``scripts/released_bench.py --netlist build/catawba_pme/synth/catawba_pme.v``
+with a copy of the design file that holds only this run). The netlist is the
+one that ``make synth`` wrote in a CI run on a clean clone of ``d97d143``.
+
 Not run
 -------
 
-``reset_read`` has not run on the synthesized or routed netlists of any
-level: sign-off's ``gatesim`` and the released-testbench checks on the ECO
-netlists (``make released-bench-eco1``, ``released-bench-eco2``) need the
-builds, which this machine did not hold. Mutant draws other than the default
-one were not run.
+``reset_read`` has not run on the lane's netlists, on the routed netlist of
+any level, or on the ECO tops' netlists: sign-off's ``gatesim`` and the
+released-testbench checks on the ECO netlists (``make released-bench-eco1``,
+``released-bench-eco2``) need the routed builds, which this machine did not
+hold. The faulted RTL was not synthesized. Mutant draws other than the
+default one were not run.

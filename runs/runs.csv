@@ -174,3 +174,4 @@ rel14m_top,catawba_pme,signoff,88.3,0,10.6,,0,109217,"release 1.4 ECO mends, sig
 rel14m_eco1,catawba_pme_eco1,signoff,87.6,0,7.4,,0,109217,"ECO 1 with searched swaps, held handshake selects and its crosstalk repair at an area price of 81 (stages of 734e367): 227 cone cells, 197 repair, 181 crosstalk, 105 removed, 605 added; 25,230 placed cells; SIGNOFF OPEN on the engine count, 120,246 against 120,000"
 ci26,all,ci,,,,,,,"bash .ci/run on a clean clone of 974e448 with an empty HOME: 15 of 15 steps passed in about 23 minutes beside sign-off runs"
 rel14m_eco2,catawba_pme_eco2,signoff,86.8,0,7.4,,0,109217,"ECO 2 on the mended ECO 1 (stage of 734e367): rdata_q[5] keeps its gates with three leaf pins rewired, 36 spares in the patch and spare_00_buf in the slew repair, 77 nets routed anew, no cell left without a sink; no cell added, removed, moved or resized; SIGNOFF OPEN on the engine count, 120,246 against 120,000"
+ci37,all,ci,,,,,,,"bash .ci/run on a clean clone of d97d143 with an empty HOME, reset_read in the bench runs: 15 of 15 steps passed in about 12 minutes"

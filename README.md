@@ -45,7 +45,7 @@ typical-only SRAM views and are estimates.
 | ECO 2 cells | 0 added, removed, moved, resized | 0 / 0 / 0 / 0, 36 spares rewired and 1 in the slew repair, 77 nets routed anew, no cell left without a sink | rel14m_eco2 |
 | mutants, all / control | 85% / 70% | 96.7 / 70, 96.7 / 80, 100 / 80, 100 / 80% | rel14m |
 | line and branch coverage | 90% | 97.7 / 94.0% lane, 100% tops | rel14m |
-| CI | about 20 min | 23 min, 15 of 15 | ci26 |
+| CI | about 20 min | 12 min, 15 of 15 | ci37 |
 
 Crosstalk under every reading is in the
 [verification notes](doc/verification.rst), and earlier releases in
@@ -96,9 +96,9 @@ Still open:
   hand-off views were not written again.
 - The testbench's `reset_read` (commit `d97d143`: a core reset at each
   cycle of the spectrum store's read pattern, with the step after it
-  checked) has run on the RTL of every top only. The sign-off runs above
-  predate it, and no gate-level run has made it
-  ([record](runs/core_reset_store_reads.rst)).
+  checked) has run on the RTL of every top and on the base top's
+  synthesized netlist. The sign-off runs above predate it, and no routed
+  netlist has run it ([record](runs/core_reset_store_reads.rst)).
 - Reading (c) of the clock trees misses setup and hold at every level, and
   the hold repairs at its endpoints are not in the flow. The window-free
   bound (a) misses hold at every level. Both are reported, not the rule.
