@@ -25,33 +25,38 @@ Runs
 All runs were made on 2026-12-26 with sign-off 1.6d, Verilator 5.046 and the
 simulator of the tools notes, on the working tree of ``d97d143``.
 
-=============================================================== ======================================================
-run                                                             result
-=============================================================== ======================================================
-``signoff run signoff/catawba_pme.toml --only                   SIGNOFF PARTIAL, 5 passed: bench 16 of 16 items,
-lock,design,bench,mutants,coverage``                            12 runs, 10.0 s of simulation together; lines and
-                                                                branches 100% and 100%; mutants 29 of 30 and 16 of 20
-``signoff run signoff/catawba_pme_eco1.toml --only              SIGNOFF PARTIAL, 3 passed, bench 16 of 16 items
-lock,design,bench``
-``signoff run signoff/catawba_pme_eco2.toml --only              SIGNOFF PARTIAL, 3 passed, bench 16 of 16 items
-lock,design,bench``
-``make sim TEST=reset_core,reset_read`` (simulator, base RTL)   BENCH PASS
-base faulted copy, sign-off's own Verilator build and run       stops at 16,208 ns on lane 0's assertion "FFT beat 0
-command, ``+test=reset_core,reset_read``                        not followed by the next beat"
-base faulted copy, Verilator ``--no-assert``, same run          BENCH FAIL, field data mismatch at 17,728.1 ns
-base faulted copy, simulator, same run                          BENCH FAIL, field data mismatch at 17,728.1 ns
-ECO 1 faulted copy, Verilator ``--no-assert``, same run         BENCH FAIL, field data mismatch at 17,728.1 ns
-ECO 2 faulted copy, Verilator ``--no-assert``, same run         BENCH FAIL, field data mismatch at 17,728.1 ns
-ECO 1 and ECO 2 unfaulted copies, Verilator, same run           BENCH PASS
-base faulted copy, Verilator ``--no-assert``,                   offsets 3, 4, 5 and 6 fail; 0, 1, 2 and 7 pass
-``reset_read`` one offset at a time (a scratch copy of the
-testbench with an offset plusarg)
-base faulted copy, ``+test=reset_core`` alone                   BENCH PASS
-base faulted copy, four-state reset check (``make -f            0 unknown values at the ports; the step fails on the
-tools/checks.mk xcheck XCHECK_RTL=...``)                        simulator's reports of the ik stage's assertion "store
-                                                                word and ik tag out of step" and the crossbar's
-                                                                "inbound word of kind 0"
-=============================================================== ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - result
+   * - ``signoff run signoff/catawba_pme.toml --only lock,design,bench,mutants,coverage``
+     - SIGNOFF PARTIAL, 5 passed: bench 16 of 16 items, 12 runs, 10.0 s of simulation together; lines and branches 100% and 100%; mutants 29 of 30 and 16 of 20
+   * - ``signoff run signoff/catawba_pme_eco1.toml --only lock,design,bench``
+     - SIGNOFF PARTIAL, 3 passed, bench 16 of 16 items
+   * - ``signoff run signoff/catawba_pme_eco2.toml --only lock,design,bench``
+     - SIGNOFF PARTIAL, 3 passed, bench 16 of 16 items
+   * - ``make sim TEST=reset_core,reset_read`` (simulator, base RTL)
+     - BENCH PASS
+   * - base faulted copy, sign-off's own Verilator build and run command, ``+test=reset_core,reset_read``
+     - stops at 16,208 ns on lane 0's assertion "FFT beat 0 not followed by the next beat"
+   * - base faulted copy, Verilator ``--no-assert``, same run
+     - BENCH FAIL, field data mismatch at 17,728.1 ns
+   * - base faulted copy, simulator, same run
+     - BENCH FAIL, field data mismatch at 17,728.1 ns
+   * - ECO 1 faulted copy, Verilator ``--no-assert``, same run
+     - BENCH FAIL, field data mismatch at 17,728.1 ns
+   * - ECO 2 faulted copy, Verilator ``--no-assert``, same run
+     - BENCH FAIL, field data mismatch at 17,728.1 ns
+   * - ECO 1 and ECO 2 unfaulted copies, Verilator, same run
+     - BENCH PASS
+   * - base faulted copy, Verilator ``--no-assert``, ``reset_read`` one offset at a time (a scratch copy of the testbench with an offset plusarg)
+     - offsets 3, 4, 5 and 6 fail; 0, 1, 2 and 7 pass
+   * - base faulted copy, ``+test=reset_core`` alone
+     - BENCH PASS
+   * - base faulted copy, four-state reset check (``make -f tools/checks.mk xcheck XCHECK_RTL=...``)
+     - 0 unknown values at the ports; the step fails on the simulator's reports of the ik stage's assertion "store word and ik tag out of step" and the crossbar's "inbound word of kind 0"
 
 The mutants figures are those of the default draw, which does not hold this
 fault. They equal those of release 1.4.
